@@ -1,0 +1,25 @@
+// Two-flop synchronizer
+
+module spb_sync2 #(
+  parameter logic RESET_VALUE = 1'b0
+) (
+  input  logic clk,
+  input  logic rst_n,
+  input  logic d,
+  output logic q
+);
+
+  logic meta;
+
+  // Tie rst_n high where no reset is wanted; synthesis then drops the reset term.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      meta <= RESET_VALUE;
+      q <= RESET_VALUE;
+    end else begin
+      meta <= d;
+      q <= meta;
+    end
+  end
+
+endmodule
