@@ -1,0 +1,711 @@
+// Frame admission and XOFF
+
+module spb_admit
+  import spb_pkg::*;
+(
+  input  logic                              clk,
+  input  logic                              rst_n,
+
+  // head requests and answers
+  input  logic [NUM_PORTS-1:0]              hd_valid,
+  input  logic [NUM_PORTS-1:0]              hd_bad,
+  input  logic [NUM_PORTS*3-1:0]            hd_class,
+  input  logic [NUM_PORTS*6-1:0]            hd_cells,
+  output logic [NUM_PORTS-1:0]              adm_valid,
+  output logic [NUM_PORTS-1:0]              adm_accept,
+
+  // cell descriptors
+  input  logic [NUM_SLICES-1:0]             cd_valid,
+  input  logic [NUM_SLICES-1:0]             cd_port,
+  input  logic [NUM_SLICES*3-1:0]           cd_class,
+  input  logic [NUM_SLICES-1:0]             cd_last,
+  input  logic [NUM_SLICES-1:0]             cd_err,
+  input  logic [NUM_SLICES*6-1:0]           cd_unused,
+
+  // cell releases
+  input  logic                              rel_valid,
+  input  logic [3:0]                        rel_port,
+  input  logic [2:0]                        rel_class,
+
+  // configuration
+  input  logic [NUM_PORTS*COUNT_BITS-1:0]   reserve,
+  input  logic [NUM_PORTS*3-1:0]            port_exp,
+  input  logic [NUM_CLASSES*3-1:0]          class_exp,
+  input  logic [NUM_PORTS*COUNT_BITS-1:0]   pause,
+  input  logic [NUM_PORTS*COUNT_BITS-1:0]   resume,
+  input  logic                              reserve_check_valid,
+  input  logic [3:0]                        reserve_check_port,
+  input  logic [COUNT_BITS-1:0]             reserve_check_value,
+  output logic                              reserve_check_done,
+  output logic                              reserve_ok,
+
+  // status
+  output logic [NUM_PORTS-1:0]              xoff_req,
+  output logic [NUM_PORTS*COUNT_BITS-1:0]   committed_port,
+  output logic [NUM_CLASSES*COUNT_BITS-1:0] committed_class,
+  output logic [COUNT_BITS-1:0]             uncommitted,
+  output logic [COUNT_BITS-1:0]             shared_pool,
+  output logic [NUM_PORTS*STAT_BITS-1:0]    admitted_cnt,
+  output logic [NUM_PORTS*STAT_BITS-1:0]    dropped_cnt,
+  output logic [NUM_PORTS*STAT_BITS-1:0]    errored_cnt
+);
+
+  localparam int CELL_W = 6;
+  localparam int HALF_W = 9;
+  localparam int SUM_W = 10;
+  localparam int UNC_W = 13;
+  localparam int CALC_W = 19;
+  localparam int FREE_ROOM_W = 10;
+  localparam int RESERVE_ROOM_W = 6;
+  localparam int PORT_ROOM_W = 12;
+  localparam int CLASS_ROOM_W = 14;
+
+  // A threshold count <= 2^exponent x pool is compared with both sides scaled, so that no division is
+  // needed. A negative exponent shifts the count left, a positive one shifts the pool left.
+  function automatic logic signed [CALC_W-1:0] scale_count(input logic signed [CALC_W-1:0] value,
+                                                           input logic [2:0] exponent);
+    logic signed [CALC_W-1:0] scaled;
+    scaled = value;
+    if (exponent[2]) begin
+      scaled = value <<< (3'd0 - exponent);
+    end
+    return scaled;
+  endfunction
+
+  function automatic logic signed [CALC_W-1:0] scale_pool(input logic signed [CALC_W-1:0] value,
+                                                          input logic [2:0] exponent);
+    logic signed [CALC_W-1:0] scaled;
+    scaled = value;
+    if (!exponent[2]) begin
+      scaled = value <<< exponent[1:0];
+    end
+    return scaled;
+  endfunction
+
+  function automatic logic signed [CALC_W-1:0] widen(input logic [COUNT_BITS-1:0] value);
+    return $signed(CALC_W'(value));
+  endfunction
+
+  // Clip a room to what the largest term can ask for. Every term is at least 1, so a room of 0 refuses.
+  function automatic logic [CALC_W-1:0] clip(input logic signed [CALC_W-1:0] value, input int width);
+    logic [CALC_W-1:0] clipped;
+    clipped = value;
+    if (value < 0) begin
+      clipped = '0;
+    end else if (value > $signed(CALC_W'((1 << width) - 1))) begin
+      clipped = CALC_W'((1 << width) - 1);
+    end
+    return clipped;
+  endfunction
+
+  // counters and pool
+  logic [COUNT_BITS-1:0]   port_count [NUM_PORTS];
+  logic [COUNT_BITS-1:0]   class_count [NUM_CLASSES];
+  logic signed [UNC_W-1:0] free_count;
+  logic [COUNT_BITS-1:0]   pool;
+  logic                    freeze;
+  logic [NUM_PORTS*COUNT_BITS-1:0] reserve_q;
+  logic [COUNT_BITS-1:0]   settled [NUM_PORTS];
+
+  // copy the exponents
+  logic [2:0] port_exp_q [NUM_PORTS];
+  logic [2:0] class_exp_q [NUM_CLASSES];
+
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      port_exp_q[p] <= port_exp[3*p +: 3];
+    end
+    for (int c = 0; c < NUM_CLASSES; c++) begin
+      class_exp_q[c] <= class_exp[3*c +: 3];
+    end
+  end
+
+  // ---------------------------------------------------------------------------------------------
+  // Rooms
+
+  // Every room is the headroom left for the next decision. It is taken from the counters of this cycle
+  // less the cells charged at the end of it, so it is never larger than the headroom a cycle later.
+  logic [FREE_ROOM_W-1:0]    room_free;
+  logic [FREE_ROOM_W-1:0]    room_pool;
+  logic [RESERVE_ROOM_W-1:0] room_reserve [NUM_PORTS];
+  logic [PORT_ROOM_W-1:0]    room_port [NUM_PORTS];
+  logic [CLASS_ROOM_W-1:0]   room_class [NUM_CLASSES];
+  logic [2:0]               room_port_exp [NUM_PORTS];
+  logic [2:0]               room_class_exp [NUM_CLASSES];
+
+  logic [SUM_W-1:0]         judge_total;
+  logic [SUM_W-1:0]         judge_class_total [NUM_CLASSES];
+  logic signed [CALC_W-1:0] pool_left;
+  logic signed [CALC_W-1:0] class_after [NUM_CLASSES];
+
+  always_comb begin
+    pool_left = widen(pool) - $signed(CALC_W'(judge_total));
+    for (int c = 0; c < NUM_CLASSES; c++) begin
+      class_after[c] = widen(class_count[c]) + $signed(CALC_W'(judge_class_total[c]));
+    end
+  end
+
+  // The rooms need no reset, because no head reaches them in the first cycle after reset.
+  always_ff @(posedge clk) begin
+    room_free <= FREE_ROOM_W'(clip(CALC_W'(free_count) - $signed(CALC_W'(judge_total)), FREE_ROOM_W));
+    room_pool <= FREE_ROOM_W'(clip(pool_left, FREE_ROOM_W));
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      room_reserve[p] <= RESERVE_ROOM_W'(clip(widen(reserve_q[COUNT_BITS*p +: COUNT_BITS]) - widen(port_count[p]),
+                                              RESERVE_ROOM_W));
+      room_port[p] <= PORT_ROOM_W'(clip(scale_pool(pool_left, port_exp_q[p])
+                                        - scale_count(widen(port_count[p]), port_exp_q[p]), PORT_ROOM_W));
+      room_port_exp[p] <= port_exp_q[p];
+    end
+    for (int c = 0; c < NUM_CLASSES; c++) begin
+      room_class[c] <= CLASS_ROOM_W'(clip(scale_pool(pool_left, class_exp_q[c])
+                                          - scale_count(class_after[c], class_exp_q[c]), CLASS_ROOM_W));
+      room_class_exp[c] <= class_exp_q[c];
+    end
+  end
+
+  // ---------------------------------------------------------------------------------------------
+  // Head pipeline
+
+  // register heads at the pins
+  logic [NUM_PORTS-1:0] head_valid;
+  logic [NUM_PORTS-1:0] head_bad;
+  logic [2:0]           head_class [NUM_PORTS];
+  logic [CELL_W-1:0]    head_cells [NUM_PORTS];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_valid <= '0;
+    end else begin
+      head_valid <= hd_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      head_bad[p] <= hd_bad[p];
+      head_class[p] <= hd_class[3*p +: 3];
+      head_cells[p] <= hd_cells[CELL_W*p +: CELL_W];
+    end
+  end
+
+  // check each head alone
+  logic [CALC_W-1:0]        head_need [NUM_PORTS];
+  logic [NUM_PORTS-1:0]     lone_fits_reserve;
+  logic [NUM_PORTS-1:0]     lone_fits_shared;
+  logic [NUM_PORTS-1:0]     lone_sane;
+  logic [NUM_PORTS-1:0]     lone_pass;
+
+  always_comb begin
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      head_need[p] = CALC_W'(head_cells[p]);
+
+      lone_fits_reserve[p] = (head_need[p] <= CALC_W'(room_reserve[p]))
+                           && (head_need[p] <= CALC_W'(room_free));
+
+      lone_fits_shared[p] = (head_need[p] <= CALC_W'(room_pool))
+                          && (scale_count(head_need[p], room_port_exp[p]) <= CALC_W'(room_port[p]))
+                          && (scale_count(head_need[p], room_class_exp[head_class[p]])
+                              <= CALC_W'(room_class[head_class[p]]));
+
+      lone_sane[p] = !head_bad[p] && (head_cells[p] != '0) && (head_cells[p] <= CELL_W'(MAX_FRAME_CELLS));
+      lone_pass[p] = head_valid[p] && lone_sane[p] && (lone_fits_reserve[p] || lone_fits_shared[p]);
+    end
+  end
+
+  // register candidates
+  logic [NUM_PORTS-1:0]        cand_valid;
+  logic [NUM_PORTS-1:0]        cand;
+  logic [NUM_PORTS*3-1:0]      cand_class;
+  logic [NUM_PORTS*CELL_W-1:0] cand_cells;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cand_valid <= '0;
+      cand <= '0;
+    end else begin
+      cand_valid <= head_valid;
+      cand <= lone_pass;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      cand_class[3*p +: 3] <= head_class[p];
+      cand_cells[CELL_W*p +: CELL_W] <= head_cells[p];
+    end
+  end
+
+  // rotate the first port of the order every cycle
+  logic [3:0] start_port;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      start_port <= '0;
+    end else begin
+      start_port <= start_port + 1'b1;
+    end
+  end
+
+  // sum the cells of the candidates ahead of each one
+  logic [NUM_PORTS*HALF_W-1:0] ahead_low;
+  logic [NUM_PORTS*HALF_W-1:0] ahead_high;
+  logic [NUM_PORTS*HALF_W-1:0] ahead_class_low;
+  logic [NUM_PORTS*HALF_W-1:0] ahead_class_high;
+
+  spb_admit_prefix #(
+    .CELL_W (CELL_W),
+    .HALF_W (HALF_W)
+  ) u_prefix (
+    .clk              (clk),
+    .start_port       (start_port),
+    .cand             (cand),
+    .cand_cells       (cand_cells),
+    .cand_class       (cand_class),
+    .ahead_low        (ahead_low),
+    .ahead_high       (ahead_high),
+    .ahead_class_low  (ahead_class_low),
+    .ahead_class_high (ahead_class_high)
+  );
+
+  logic [NUM_PORTS-1:0] sum_valid;
+  logic [NUM_PORTS-1:0] sum_cand;
+  logic [2:0]           sum_class [NUM_PORTS];
+  logic [CELL_W-1:0]    sum_cells [NUM_PORTS];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sum_valid <= '0;
+      sum_cand <= '0;
+    end else begin
+      sum_valid <= cand_valid;
+      sum_cand <= cand;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      sum_class[p] <= cand_class[3*p +: 3];
+      sum_cells[p] <= cand_cells[CELL_W*p +: CELL_W];
+    end
+  end
+
+  // fold the prefix sums into the terms of each compare
+  logic [SUM_W-1:0]         fold_ahead [NUM_PORTS];
+  logic [SUM_W-1:0]         fold_ahead_class [NUM_PORTS];
+  logic [2:0]               fold_class_exp [NUM_PORTS];
+  logic signed [CALC_W-1:0] fold_draw [NUM_PORTS];
+  logic signed [CALC_W-1:0] fold_port_term [NUM_PORTS];
+  logic signed [CALC_W-1:0] fold_class_term [NUM_PORTS];
+  logic [CELL_W-1:0]        fold_charge [NUM_PORTS];
+  logic [SUM_W-1:0]         fold_total;
+  logic [SUM_W-1:0]         fold_class_total [NUM_CLASSES];
+
+  always_comb begin
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      fold_ahead[p] = SUM_W'(ahead_low[HALF_W*p +: HALF_W]) + SUM_W'(ahead_high[HALF_W*p +: HALF_W]);
+      fold_ahead_class[p] = SUM_W'(ahead_class_low[HALF_W*p +: HALF_W])
+                          + SUM_W'(ahead_class_high[HALF_W*p +: HALF_W]);
+      fold_class_exp[p] = class_exp_q[sum_class[p]];
+      fold_draw[p] = $signed(CALC_W'(fold_ahead[p])) + $signed(CALC_W'(sum_cells[p]));
+      fold_port_term[p] = scale_count($signed(CALC_W'(sum_cells[p])), port_exp_q[p])
+                        + scale_pool($signed(CALC_W'(fold_ahead[p])), port_exp_q[p]);
+      fold_class_term[p] = scale_count($signed(CALC_W'(fold_ahead_class[p])) + $signed(CALC_W'(sum_cells[p])),
+                                       fold_class_exp[p])
+                         + scale_pool($signed(CALC_W'(fold_ahead[p])), fold_class_exp[p]);
+      fold_charge[p] = sum_cells[p] & {CELL_W{sum_cand[p]}};
+    end
+
+    fold_total = '0;
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      fold_total = fold_total + SUM_W'(fold_charge[p]);
+    end
+
+    for (int c = 0; c < NUM_CLASSES; c++) begin
+      fold_class_total[c] = '0;
+      for (int p = 0; p < NUM_PORTS; p++) begin
+        fold_class_total[c] = fold_class_total[c] + SUM_W'(fold_charge[p] & {CELL_W{sum_class[p] == 3'(c)}});
+      end
+    end
+  end
+
+  // register decision operands
+  logic [NUM_PORTS-1:0]     judge_valid;
+  logic [NUM_PORTS-1:0]     judge_cand;
+  logic [2:0]               judge_class [NUM_PORTS];
+  logic [CELL_W-1:0]        judge_cells [NUM_PORTS];
+  logic [FREE_ROOM_W-1:0]   judge_draw [NUM_PORTS];
+  logic [PORT_ROOM_W-1:0]   judge_port_term [NUM_PORTS];
+  logic [CLASS_ROOM_W-1:0]  judge_class_term [NUM_PORTS];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      judge_valid <= '0;
+      judge_cand <= '0;
+      judge_total <= '0;
+      for (int c = 0; c < NUM_CLASSES; c++) begin
+        judge_class_total[c] <= '0;
+      end
+    end else begin
+      judge_valid <= sum_valid;
+      judge_cand <= sum_cand;
+      judge_total <= fold_total;
+      for (int c = 0; c < NUM_CLASSES; c++) begin
+        judge_class_total[c] <= fold_class_total[c];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      judge_class[p] <= sum_class[p];
+      judge_cells[p] <= sum_cells[p];
+      judge_draw[p] <= FREE_ROOM_W'(fold_draw[p]);
+      judge_port_term[p] <= PORT_ROOM_W'(fold_port_term[p]);
+      judge_class_term[p] <= CLASS_ROOM_W'(fold_class_term[p]);
+    end
+  end
+
+  // Judge every candidate against the rooms. The reserve branch takes no account of the candidates
+  // ahead, because the reserves left unused never exceed the uncommitted cells, and the shared branch
+  // counts every candidate ahead.
+  logic [RESERVE_ROOM_W-1:0] judge_need [NUM_PORTS];
+  logic [NUM_PORTS-1:0]     judge_fits_reserve;
+  logic [NUM_PORTS-1:0]     judge_fits_shared;
+  logic [NUM_PORTS-1:0]     admit;
+
+  always_comb begin
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      judge_need[p] = RESERVE_ROOM_W'(judge_cells[p]);
+
+      judge_fits_reserve[p] = (judge_need[p] <= room_reserve[p])
+                            && (FREE_ROOM_W'(judge_need[p]) <= room_free);
+
+      judge_fits_shared[p] = !freeze
+                           && (judge_draw[p] <= room_pool)
+                           && (judge_port_term[p] <= room_port[p])
+                           && (judge_class_term[p] <= room_class[judge_class[p]]);
+
+      admit[p] = judge_cand[p] && (judge_fits_reserve[p] || judge_fits_shared[p]);
+    end
+  end
+
+  // register answers and the candidates to credit back
+  logic [NUM_PORTS-1:0] drop_charged;
+  logic [CELL_W-1:0]    answer_cells [NUM_PORTS];
+  logic [2:0]           answer_class [NUM_PORTS];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      adm_valid <= '0;
+      adm_accept <= '0;
+      drop_charged <= '0;
+    end else begin
+      adm_valid <= judge_valid;
+      adm_accept <= admit;
+      drop_charged <= judge_cand & ~admit;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      answer_cells[p] <= judge_cells[p];
+      answer_class[p] <= judge_class[p];
+    end
+  end
+
+  // ---------------------------------------------------------------------------------------------
+  // Credits
+
+  // sum the cells of admitted and dropped candidates
+  logic [CELL_W-1:0] drop_credit [NUM_PORTS];
+  logic [SUM_W-1:0]  drop_total;
+  logic [SUM_W-1:0]  drop_class_total [NUM_CLASSES];
+  logic [SUM_W-1:0]  accept_total;
+  logic [SUM_W-1:0]  admitted_total;
+
+  always_comb begin
+    drop_total = '0;
+    accept_total = '0;
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      drop_credit[p] = answer_cells[p] & {CELL_W{drop_charged[p]}};
+      drop_total = drop_total + SUM_W'(drop_credit[p]);
+      accept_total = accept_total + SUM_W'(answer_cells[p] & {CELL_W{adm_accept[p]}});
+    end
+    for (int c = 0; c < NUM_CLASSES; c++) begin
+      drop_class_total[c] = '0;
+      for (int p = 0; p < NUM_PORTS; p++) begin
+        drop_class_total[c] = drop_class_total[c] + SUM_W'(drop_credit[p] & {CELL_W{answer_class[p] == 3'(c)}});
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      admitted_total <= '0;
+    end else begin
+      admitted_total <= accept_total;
+    end
+  end
+
+  // register cell descriptors at the pins
+  logic [NUM_SLICES-1:0] desc_end;
+  logic [NUM_SLICES-1:0] desc_port;
+  logic [NUM_SLICES-1:0] desc_err;
+  logic [2:0]            desc_class [NUM_SLICES];
+  logic [CELL_W-1:0]     desc_unused [NUM_SLICES];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      desc_end <= '0;
+    end else begin
+      desc_end <= cd_valid & cd_last;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < NUM_SLICES; s++) begin
+      desc_port[s] <= cd_port[s];
+      desc_err[s] <= cd_err[s];
+      desc_class[s] <= cd_class[3*s +: 3];
+      desc_unused[s] <= cd_unused[CELL_W*s +: CELL_W];
+    end
+  end
+
+  // register releases
+  logic       release_valid;
+  logic [3:0] release_port;
+  logic [2:0] release_class;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      release_valid <= 1'b0;
+    end else begin
+      release_valid <= rel_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    release_port <= rel_port;
+    release_class <= rel_class;
+  end
+
+  // sum unused reservations and releases by port, class and buffer
+  logic [CELL_W-1:0]    unused_credit [NUM_SLICES];
+  logic [CELL_W-1:0]    unused_port [NUM_PORTS];
+  logic [NUM_PORTS-1:0] error_event;
+  logic [SUM_W-1:0]     unused_total;
+  logic [SUM_W-1:0]     unused_class_total [NUM_CLASSES];
+
+  always_comb begin
+    unused_total = '0;
+    for (int s = 0; s < NUM_SLICES; s++) begin
+      unused_credit[s] = desc_unused[s] & {CELL_W{desc_end[s]}};
+      unused_port[2*s] = unused_credit[s] & {CELL_W{!desc_port[s]}};
+      unused_port[2*s+1] = unused_credit[s] & {CELL_W{desc_port[s]}};
+      error_event[2*s] = desc_end[s] && desc_err[s] && !desc_port[s];
+      error_event[2*s+1] = desc_end[s] && desc_err[s] && desc_port[s];
+      unused_total = unused_total + SUM_W'(unused_credit[s]);
+    end
+    for (int c = 0; c < NUM_CLASSES; c++) begin
+      unused_class_total[c] = '0;
+      for (int s = 0; s < NUM_SLICES; s++) begin
+        unused_class_total[c] = unused_class_total[c]
+                              + SUM_W'(unused_credit[s] & {CELL_W{desc_class[s] == 3'(c)}});
+      end
+    end
+  end
+
+  // register the sums of unused cells, since the drop sums join them later
+  logic [SUM_W-1:0] unused_total_q;
+  logic [SUM_W-1:0] unused_class_q [NUM_CLASSES];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      unused_total_q <= '0;
+      for (int c = 0; c < NUM_CLASSES; c++) begin
+        unused_class_q[c] <= '0;
+      end
+    end else begin
+      unused_total_q <= unused_total;
+      for (int c = 0; c < NUM_CLASSES; c++) begin
+        unused_class_q[c] <= unused_class_total[c];
+      end
+    end
+  end
+
+  // register the credits
+  logic [CELL_W:0]   port_credit [NUM_PORTS];
+  logic [SUM_W:0]    class_credit [NUM_CLASSES];
+  logic [SUM_W+1:0]  free_credit;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      free_credit <= '0;
+      for (int p = 0; p < NUM_PORTS; p++) begin
+        port_credit[p] <= '0;
+      end
+      for (int c = 0; c < NUM_CLASSES; c++) begin
+        class_credit[c] <= '0;
+      end
+    end else begin
+      free_credit <= (SUM_W+2)'(drop_total) + (SUM_W+2)'(unused_total_q) + (SUM_W+2)'(release_valid);
+      for (int p = 0; p < NUM_PORTS; p++) begin
+        port_credit[p] <= (CELL_W+1)'(unused_port[p]) + (CELL_W+1)'(release_valid && (release_port == 4'(p)));
+      end
+      for (int c = 0; c < NUM_CLASSES; c++) begin
+        class_credit[c] <= (SUM_W+1)'(drop_class_total[c]) + (SUM_W+1)'(unused_class_q[c])
+                         + (SUM_W+1)'(release_valid && (release_class == 3'(c)));
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------------------------
+  // Counters
+
+  // Charge every candidate at the decision. A dropped candidate is credited back to its port in the
+  // next cycle and to its class and the buffer in the one after.
+  logic [CELL_W-1:0] port_charge [NUM_PORTS];
+
+  always_comb begin
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      port_charge[p] = judge_cells[p] & {CELL_W{judge_cand[p]}};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      free_count <= UNC_W'(NUM_CELLS);
+      for (int p = 0; p < NUM_PORTS; p++) begin
+        port_count[p] <= '0;
+      end
+      for (int c = 0; c < NUM_CLASSES; c++) begin
+        class_count[c] <= '0;
+      end
+    end else begin
+      free_count <= free_count - $signed(UNC_W'(judge_total)) + $signed(UNC_W'(free_credit));
+      for (int p = 0; p < NUM_PORTS; p++) begin
+        port_count[p] <= port_count[p] + COUNT_BITS'(port_charge[p]) - COUNT_BITS'(drop_credit[p])
+                       - COUNT_BITS'(port_credit[p]);
+      end
+      for (int c = 0; c < NUM_CLASSES; c++) begin
+        class_count[c] <= class_count[c] + COUNT_BITS'(judge_class_total[c]) - COUNT_BITS'(class_credit[c]);
+      end
+    end
+  end
+
+  // settle each port count by its pending drop credit
+  logic [NUM_PORTS*COUNT_BITS-1:0] settled_flat;
+
+  always_comb begin
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      settled[p] = port_count[p] - COUNT_BITS'(drop_credit[p]);
+      settled_flat[COUNT_BITS*p +: COUNT_BITS] = settled[p];
+    end
+  end
+
+  spb_admit_pool #(
+    .SUM_W (SUM_W)
+  ) u_pool (
+    .clk                 (clk),
+    .rst_n               (rst_n),
+    .reserve             (reserve),
+    .settled             (settled_flat),
+    .judge_total         (judge_total),
+    .admitted_total      (admitted_total),
+    .reserve_check_valid (reserve_check_valid),
+    .reserve_check_port  (reserve_check_port),
+    .reserve_check_value (reserve_check_value),
+    .reserve_check_done  (reserve_check_done),
+    .reserve_ok          (reserve_ok),
+    .reserve_q           (reserve_q),
+    .pool                (pool),
+    .freeze              (freeze)
+  );
+
+  // ---------------------------------------------------------------------------------------------
+  // XOFF and status
+
+  // follow the settled count with pause and resume hysteresis
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      if (!rst_n) begin
+        xoff_req[p] <= 1'b0;
+      end else begin
+        xoff_req[p] <= (settled[p] > pause[COUNT_BITS*p +: COUNT_BITS])
+                    || (xoff_req[p] && !(settled[p] < resume[COUNT_BITS*p +: COUNT_BITS]));
+      end
+    end
+  end
+
+  always_comb begin
+    committed_port = settled_flat;
+    for (int c = 0; c < NUM_CLASSES; c++) begin
+      committed_class[COUNT_BITS*c +: COUNT_BITS] = class_count[c];
+    end
+    uncommitted = free_count[UNC_W-1] ? '0 : COUNT_BITS'(free_count);
+    shared_pool = pool;
+  end
+
+  spb_admit_stats u_stats (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .admit_event  (adm_valid & adm_accept),
+    .drop_event   (adm_valid & ~adm_accept),
+    .error_event  (error_event),
+    .admitted_cnt (admitted_cnt),
+    .dropped_cnt  (dropped_cnt),
+    .errored_cnt  (errored_cnt)
+  );
+
+  // ---------------------------------------------------------------------------------------------
+  // Assertions
+
+  logic [15:0]              committed_total;
+  logic signed [CALC_W-1:0] true_pool;
+  logic signed [CALC_W-1:0] copied_pool;
+
+  always_comb begin
+    committed_total = '0;
+    true_pool = CALC_W'(NUM_CELLS);
+    copied_pool = CALC_W'(NUM_CELLS);
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      committed_total = committed_total + 16'(settled[p]);
+      true_pool = true_pool - ((reserve[COUNT_BITS*p +: COUNT_BITS] > settled[p])
+                               ? widen(reserve[COUNT_BITS*p +: COUNT_BITS]) : widen(settled[p]));
+      copied_pool = copied_pool - ((reserve_q[COUNT_BITS*p +: COUNT_BITS] > settled[p])
+                                   ? widen(reserve_q[COUNT_BITS*p +: COUNT_BITS]) : widen(settled[p]));
+    end
+  end
+
+  committed_within_buffer: assert property (@(posedge clk) disable iff (!rst_n)
+    committed_total <= 16'(NUM_CELLS));
+
+  shared_pool_not_negative: assert property (@(posedge clk) disable iff (!rst_n)
+    true_pool >= 0);
+
+  shared_pool_conservative: assert property (@(posedge clk) disable iff (!rst_n)
+    (!freeze && (reserve == reserve_q)) |-> (widen(pool) <= copied_pool));
+
+  // A request is answered only if reset stayed released through the whole latency.
+  generate
+    for (genvar p = 0; p < NUM_PORTS; p++) begin : g_port_checks
+      answer_after_latency: assert property (@(posedge clk) disable iff (!rst_n)
+        ($past(rst_n, 1) && $past(rst_n, 2) && $past(rst_n, 3) && $past(rst_n, 4) && $past(rst_n, 5)
+         && $past(hd_valid[p], ADMIT_LATENCY)) |-> adm_valid[p]);
+
+      answer_only_to_request: assert property (@(posedge clk)
+        adm_valid[p] |-> $past(hd_valid[p], ADMIT_LATENCY));
+
+      bad_head_dropped: assert property (@(posedge clk) disable iff (!rst_n)
+        ($past(rst_n, 1) && $past(rst_n, 2) && $past(rst_n, 3) && $past(rst_n, 4) && $past(rst_n, 5)
+         && $past(hd_valid[p] && hd_bad[p], ADMIT_LATENCY)) |-> !adm_accept[p]);
+
+      one_request_per_port: assert property (@(posedge clk) disable iff (!rst_n)
+        hd_valid[p] |-> !(head_valid[p] || cand_valid[p] || sum_valid[p] || judge_valid[p] || adm_valid[p]));
+
+      port_count_no_underflow: assert property (@(posedge clk) disable iff (!rst_n)
+        (13'(port_count[p]) + 13'(port_charge[p])) >= (13'(drop_credit[p]) + 13'(port_credit[p])));
+    end
+  endgenerate
+
+endmodule
