@@ -1,0 +1,19 @@
+# Global placement
+
+source $::env(FLOW_DIR)/load.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# Place once by wire length, then stitch the chains by location
+global_placement -density $place_density
+source $flow_dir/scan_stitch.tcl
+global_connect
+
+# Place again, driven by timing, from the first result
+global_placement -timing_driven -incremental -density $place_density
+
+# Check the grid as a floorplan, since the cells are not yet on their rows
+set grid_check_options -floorplanning
+source $flow_dir/checks.tcl
+write_db $out.odb
+write_def $out.def
+write_verilog $out.v

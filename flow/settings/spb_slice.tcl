@@ -1,0 +1,77 @@
+# Partition settings
+
+set revision $::env(REV)
+
+# Libraries
+set vt_flavours {R L SL}
+set macro_masters {fakeram_256x64 fakeram7_256x32}
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4*}
+
+# Floorplan
+# The outline holds 2,920 um2 of placed cells and taps at 50% of the core area
+# outside the macros (5,969 um2). The b0 strip is 21 rows (5.67 um), which
+# takes the same cells to 56%, and it comes out of the north band alone.
+set row_height 0.270
+set die_width 112.320
+set b0_strip 5.670
+set die_height 107.190
+if {$revision eq "b0"} {
+  set die_height [expr {$die_height - $b0_strip}]
+}
+set core_margin 0.540
+set utilization_target [dict get {a0 50 b0 56} $revision]
+set utilization_tolerance 3
+
+# Macros
+# Data macros stand in two rows of four from the south band up. Each column
+# pair is mirrored so that both pin edges face the channel between them.
+set data_master fakeram_256x64
+set link_master fakeram7_256x32
+set south_band 3.240
+set west_band 5.400
+set data_channel 8.640
+set pair_gap 0.000
+set link_channel 6.480
+set macro_halo_x 1.080
+set macro_halo_y 0.540
+set row_min_width 3.000
+
+# Pins
+set pin_layer M5
+set pin_margin 2.000
+set clock_port clk_core
+set north_pattern {port_*}
+set south_groups {
+  {xp_out* xp_in* xf_sync}
+  {wr_* rd_valid rd_addr*}
+  {rd_data* lk_valid lk_we lk_row* lk_wdata* lk_rdata*}
+  {cd_* hd_* adm_* xoff_req* cb_*}
+  {rst_core_n slice_id* scan_en test_mode scan_in* scan_out*}
+}
+
+# Power grid
+set tap_distance 25
+set rail_width 0.018
+set m5_strap_width 0.120
+set m5_strap_spacing 0.072
+set m5_strap_pitch 2.700
+set m6_strap_width 0.288
+set m6_strap_spacing 0.096
+set m6_strap_pitch 5.400
+set power_pin_layer M6
+
+# Scan
+set scan_enable_port scan_en
+set scan_in_port scan_in
+set scan_out_port scan_out
+set scan_domains {clk_core {0 1 2 3}}
+set scan_band 5.0
+set scan_out_buffer BUFx2_ASAP7_75t_R
+
+# Placement
+set signal_layers M2-M6
+set clock_layers M4-M6
+set place_density 0.65
+set macro_orientations {R0 MY}
+set max_wire_length 0
+set setup_goal_ps -50

@@ -1,0 +1,83 @@
+# Top settings
+
+set revision $::env(REV)
+
+# Libraries
+set vt_flavours {R L SL}
+set macro_masters {}
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4*}
+
+# Floorplan
+# The partitions are 112.32 um wide on a pitch of 117.312 um, a whole number
+# of M5 tracks, so that their pins stay on the top's tracks. Their origin at
+# 43.2 um is on the cell rows and on the M4 and M6 tracks alike. The spine
+# below them is that tall for its horizontal wires, since global routing of
+# a 34.56 um spine overflowed with 98,000 cells.
+set row_height 0.270
+set die_width 942.192
+set b0_strip 5.670
+set die_height 152.550
+if {$revision eq "b0"} {
+  set die_height [expr {$die_height - $b0_strip}]
+}
+set core_margin 0.540
+set partition_master spb_slice
+set partition_pattern {^u_slice(\d+)$}
+set partition_count 8
+set partition_x 4.320
+set partition_y 43.200
+set partition_pitch 117.312
+set macro_halo_x 1.080
+set macro_halo_y 0.540
+set row_min_width 3.000
+
+# Pins
+set vertical_pin_layer M5
+set horizontal_pin_layer M4
+set pin_margin 2.000
+set lane_pin_inset 10.000
+set clock_port clk_core
+set north_pattern {port_*}
+set lane_patterns {up_tdata* up_tkeep*}
+set centre_patterns {rst_core_n up_tvalid up_tlast up_tuser* up_tready}
+set west_patterns {cfg_in_* mgmt_clk rst_mgmt_n cfg_out_*}
+set east_patterns {scan_en test_mode scan_in* scan_out*}
+
+# Power grid
+# Bumps of each rail are 50 um apart in x and y, over M9 straps on the same pitch.
+set tap_distance 25
+set rail_width 0.018
+set m5_strap_width 0.120
+set m5_strap_spacing 0.072
+set m5_strap_pitch 5.400
+set m6_strap_width 0.288
+set m6_strap_spacing 0.096
+set m6_strap_pitch 5.400
+set m7_strap_width 0.544
+set m7_strap_pitch 10.800
+set m8_strap_width 1.600
+set m8_strap_pitch 25.000
+set m9_strap_width 1.600
+set m9_strap_pitch 50.000
+set m6_m7_cut_pitch {0.34 0.08}
+set m8_m9_cut_pitch 0.114
+set power_pin_layer M9
+set power_layer_resistance {M8 8.4e-3 M9 8.9e-3}
+
+# Scan
+# The partitions' chains pass through on scan_in and scan_out 0 to 31.
+set scan_enable_port scan_en
+set scan_in_port scan_in
+set scan_out_port scan_out
+set scan_domains {clk_core {32 33 34 35 36 37 38 39} mgmt_clk {40}}
+set scan_band 5.0
+set scan_out_buffer BUFx2_ASAP7_75t_R
+
+# Placement
+set signal_layers M2-M7
+set clock_layers M4-M7
+set place_density 0.65
+set macro_orientations {R0}
+set lane_register_tolerance 0.10
+set max_wire_length 100
+set setup_goal_ps -50

@@ -1,0 +1,110 @@
+# Layout stages
+
+REV ?= a0
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+LAYOUT_DIR := build/layout/$(REV)
+LAYOUT_PICTURE_SIZE ?= 480
+
+SLICE_DIR := $(LAYOUT_DIR)/spb_slice
+TOP_DIR := $(LAYOUT_DIR)/spb_top
+SLICE_NETLIST ?= build/synth/spb_slice.v
+TOP_NETLIST ?= build/synth/spb_top.v
+SLICE_SDC ?= constraints/spb_slice.func.sdc
+TOP_SDC ?= constraints/spb_top.func.sdc
+SLICE_LEF := $(SLICE_DIR)/6_abstract.lef
+SLICE_LIB := $(SLICE_DIR)/6_abstract_CORNER.lib
+
+LAYOUT_COMMON := flow/load.tcl flow/libraries.tcl
+
+# Stamp a stage's inputs by content, rewriting the stamp only when they change
+define layout_stamp
+	@mkdir -p $(dir $@)
+	@md5sum $(filter-out layout-force,$^) > $@.new
+	@echo "REV=$(REV)" >> $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "layout: inputs of $(basename $(@F)) changed"; fi
+endef
+
+# Run one stage script in the router, with its log beside its database
+# (arguments: design, stage, script, extra environment)
+define layout_stage
+	@echo "layout: $(1) $(2) ($(REV))"
+	@start=$$(date +%s); \
+	DESIGN=$(1) REV=$(REV) PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=flow OUT=$(basename $@) $(4) \
+	  $(ROUTER) flow/$(3).tcl > $(basename $@).log 2>&1 \
+	  || { tail -30 $(basename $@).log; echo "layout: $(1) $(2) failed, log in $(basename $@).log"; exit 1; }; \
+	echo "layout: $(1) $(2) done in $$(( $$(date +%s) - start )) s"
+endef
+
+.PHONY: layout-force
+layout-force:
+
+# Stage chain of one level (arguments: design, stage folder, netlist, constraints, extra inputs, extra environment)
+define layout_level
+$(2)/1_floorplan.inputs: $(LAYOUT_COMMON) flow/settings/$(1).tcl flow/floorplan.tcl flow/$(1)_floorplan.tcl flow/$(1)_pins.tcl flow/pin_rows.tcl $(3) $(4) $(5) layout-force
+	$$(layout_stamp)
+$(2)/1_floorplan.odb: $(2)/1_floorplan.inputs
+	$$(call layout_stage,$(1),floorplan,floorplan,NETLIST=$(3) SDC=$(4) $(6))
+
+$(2)/2_scan.inputs: $(LAYOUT_COMMON) flow/settings/$(1).tcl flow/scan.tcl $(4) $(5) $(2)/1_floorplan.odb layout-force
+	$$(layout_stamp)
+$(2)/2_scan.odb: $(2)/2_scan.inputs
+	$$(call layout_stage,$(1),scan swap,scan,IN_DB=$(2)/1_floorplan.odb SDC=$(4) $(6))
+
+$(2)/3_grid.inputs: $(LAYOUT_COMMON) flow/settings/$(1).tcl flow/grid.tcl flow/$(1)_grid.tcl $(4) $(5) $(2)/2_scan.odb layout-force
+	$$(layout_stamp)
+$(2)/3_grid.odb: $(2)/3_grid.inputs
+	$$(call layout_stage,$(1),power grid,grid,IN_DB=$(2)/2_scan.odb SDC=$(4) $(6))
+
+$(2)/4_gplace.inputs: $(LAYOUT_COMMON) flow/settings/$(1).tcl flow/global_place.tcl flow/scan_stitch.tcl flow/checks.tcl $(4) $(5) $(2)/3_grid.odb layout-force
+	$$(layout_stamp)
+$(2)/4_gplace.odb: $(2)/4_gplace.inputs
+	$$(call layout_stage,$(1),global placement,global_place,IN_DB=$(2)/3_grid.odb SDC=$(4) $(6))
+
+$(2)/5_place.inputs: $(LAYOUT_COMMON) flow/settings/$(1).tcl flow/place.tcl flow/checks.tcl $(wildcard flow/$(1)_registers.tcl) $(4) $(5) $(2)/4_gplace.odb layout-force
+	$$(layout_stamp)
+$(2)/5_place.odb: $(2)/5_place.inputs
+	$$(call layout_stage,$(1),placement,place,IN_DB=$(2)/4_gplace.odb SDC=$(4) $(6))
+endef
+
+$(eval $(call layout_level,spb_slice,$(SLICE_DIR),$(SLICE_NETLIST),$(SLICE_SDC),,))
+$(eval $(call layout_level,spb_top,$(TOP_DIR),$(TOP_NETLIST),$(TOP_SDC),$(SLICE_LEF) $(subst CORNER,SS,$(SLICE_LIB)),BLOCK_LEF=$(SLICE_LEF) BLOCK_LIB=$(SLICE_LIB)))
+
+# Partition abstract and one timing view a corner, each corner in its own session
+$(SLICE_DIR)/6_abstract.inputs: $(LAYOUT_COMMON) flow/settings/spb_slice.tcl flow/abstract.tcl flow/timing_view.tcl $(SLICE_SDC) $(SLICE_DIR)/5_place.odb layout-force
+	$(layout_stamp)
+$(SLICE_DIR)/6_abstract.lef: $(SLICE_DIR)/6_abstract.inputs
+	$(call layout_stage,spb_slice,abstract,abstract,IN_DB=$(SLICE_DIR)/5_place.odb SDC=$(SLICE_SDC))
+$(SLICE_DIR)/6_abstract_%.lib: $(SLICE_DIR)/6_abstract.inputs
+	$(call layout_stage,spb_slice,timing view $*,timing_view,IN_DB=$(SLICE_DIR)/5_place.odb SDC=$(SLICE_SDC) CORNER=$*)
+
+# Picture of a placed level
+doc/images/spb_top_$(REV)_placed.png: LAYOUT_PICTURE_SIZE = 960
+doc/images/%_$(REV)_placed.png: $(LAYOUT_DIR)/%/5_place.odb flow/picture.tcl
+	@echo "layout: picture of $*"
+	@DESIGN=$* REV=$(REV) PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=flow DEF=$(LAYOUT_DIR)/$*/5_place.def \
+	  BLOCK_LEF=$(SLICE_LEF) IMAGE=$@ IMAGE_WIDTH=$(LAYOUT_PICTURE_SIZE) QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -exit flow/picture.tcl > $(LAYOUT_DIR)/$*/picture.log 2>&1 \
+	  || { tail -20 $(LAYOUT_DIR)/$*/picture.log; exit 1; }
+
+.PHONY: floorplan-slice place-slice abstract-slice place-top ci-place-slice layout-images \
+  check-floorplan check-floorplan-slice check-floorplan-top
+floorplan-slice: $(SLICE_DIR)/3_grid.odb
+place-slice: $(SLICE_DIR)/5_place.odb
+abstract-slice: $(SLICE_LEF) $(subst CORNER,SS,$(SLICE_LIB)) $(subst CORNER,FF,$(SLICE_LIB))
+place-top: abstract-slice $(TOP_DIR)/5_place.odb
+ci-place-slice: $(SLICE_DIR)/4_gplace.odb
+layout-images: doc/images/spb_slice_$(REV)_placed.png doc/images/spb_top_$(REV)_placed.png
+
+# Floorplan and scan check of each placed level, with b0 held to the pins of a0
+LAYOUT_REFERENCE = $(if $(filter b0,$(REV)),--reference build/layout/a0/$(1)/5_place.def)
+
+check-floorplan-slice: $(SLICE_DIR)/5_place.odb
+	python3 scripts/check_floorplan.py --level spb_slice --rev $(REV) --def $(SLICE_DIR)/5_place.def \
+	  --settings flow/settings/spb_slice.tcl --platform $(PLATFORM_DIR) $(call LAYOUT_REFERENCE,spb_slice)
+
+check-floorplan-top: $(TOP_DIR)/5_place.odb
+	python3 scripts/check_floorplan.py --level spb_top --rev $(REV) --def $(TOP_DIR)/5_place.def \
+	  --settings flow/settings/spb_top.tcl --platform $(PLATFORM_DIR) --block-lef $(SLICE_LEF) \
+	  $(call LAYOUT_REFERENCE,spb_top)
+
+check-floorplan: check-floorplan-slice check-floorplan-top
