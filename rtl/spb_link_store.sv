@@ -1,0 +1,300 @@
+// Pending link store
+
+module spb_link_store
+  import spb_pkg::*;
+#(
+  parameter int COLUMNS = 6,
+  parameter int ROWS = 12,
+  parameter int WORD_BITS_USED = 29
+) (
+  input  logic                        clk,
+  input  logic                        rst_n,
+
+  input  logic [4:0]                  insert_valid,
+  input  logic [5*ADDR_BITS-1:0]      insert_addr,
+  input  logic [5*WORD_BITS_USED-1:0] insert_word,
+  input  logic [3:0]                  cancel,
+
+  input  logic                        lookup_valid,
+  input  logic [ADDR_BITS-1:0]        lookup_addr,
+  output logic                        lookup_hit,
+  output logic [WORD_BITS_USED-1:0]   lookup_word,
+
+  input  logic                        read_valid,
+  input  logic [2:0]                  read_bank,
+  output logic [1:0]                  drain_offer,
+  output logic [1:0]                  drain_taken,
+  output logic [5:0]                  drain_bank,
+  output logic [2*ROW_BITS-1:0]       drain_row,
+  output logic [2*WORD_BITS_USED-1:0] drain_word
+);
+
+  // Entry e sits in column e mod COLUMNS. Each column takes at most one
+  // word a cycle, so an entry has a single write source.
+  localparam int DEPTH = COLUMNS * ROWS;
+  localparam int COLUMN_BITS = $clog2(COLUMNS);
+  localparam int INDEX_BITS = $clog2(DEPTH);
+  localparam int LEVEL_BITS = $clog2(ROWS);
+
+  logic [DEPTH-1:0]          entry_valid;
+  logic [ADDR_BITS-1:0]      entry_addr [DEPTH];
+  logic [WORD_BITS_USED-1:0] entry_word [DEPTH];
+
+  logic [COLUMN_BITS-1:0]    next_column;
+  logic [COLUMNS-1:0]        column_open;
+  logic [2:0]                word_rank [5];
+  logic [2:0]                word_count;
+  logic [ADDR_BITS-1:0]      packed_addr [5];
+  logic [WORD_BITS_USED-1:0] packed_word [5];
+  logic [2:0]                column_rank [COLUMNS];
+  logic [COLUMNS-1:0]        column_take;
+  logic [2:0]                open_count;
+  logic [COLUMN_BITS-1:0]    last_column;
+  logic [DEPTH-1:0]          insert_hot;
+  logic [ADDR_BITS-1:0]      column_addr [COLUMNS];
+  logic [WORD_BITS_USED-1:0] column_word [COLUMNS];
+  logic [LEVEL_BITS-1:0]     free_row [COLUMNS];
+  logic [INDEX_BITS-1:0]     word_index [4];
+  logic [INDEX_BITS-1:0]     inserted_index [4];
+
+  logic [DEPTH-1:0]          hit_hot;
+
+  logic                      plan_valid [2];
+  logic [DEPTH-1:0]          plan_hot [2];
+  logic [2:0]                plan_bank [2];
+  logic [2:0]                next_bank [2];
+  logic [ROW_BITS-1:0]       plan_row [2];
+  logic [WORD_BITS_USED-1:0] plan_word [2];
+  logic [DEPTH-1:0]          eligible [2];
+  logic [DEPTH-1:0]          next_hot [2];
+  logic [DEPTH-1:0]          remove_hot;
+
+  function automatic logic [DEPTH-1:0] lowest(input logic [DEPTH-1:0] bits);
+    logic [DEPTH-1:0] below;
+    below = bits;
+    for (int step = 1; step < DEPTH; step = step * 2) begin
+      below = below | (below << step);
+    end
+    return bits & ~(below << 1);
+  endfunction
+
+  // pack the words of this cycle in order
+  always_comb begin
+    word_count = '0;
+    for (int w = 0; w < 5; w++) begin
+      word_rank[w] = word_count;
+      word_count = word_count + 3'(insert_valid[w]);
+    end
+    for (int r = 0; r < 5; r++) begin
+      packed_addr[r] = '0;
+      packed_word[r] = '0;
+      for (int w = 0; w < 5; w++) begin
+        if (insert_valid[w] && word_rank[w] == 3'(r)) begin
+          packed_addr[r] = insert_addr[ADDR_BITS*w +: ADDR_BITS];
+          packed_word[r] = insert_word[WORD_BITS_USED*w +: WORD_BITS_USED];
+        end
+      end
+    end
+  end
+
+  // Deal the words to open columns in turn, starting after the column
+  // that took the last word.
+  always_comb begin
+    for (int c = 0; c < COLUMNS; c++) begin
+      column_open[c] = 1'b0;
+      for (int r = 0; r < ROWS; r++) begin
+        column_open[c] = column_open[c] || !entry_valid[COLUMNS*r + c];
+      end
+    end
+    open_count = '0;
+    last_column = next_column;
+    for (int c = 0; c < COLUMNS; c++) begin
+      column_rank[c] = 3'd7;
+    end
+    for (int offset = 0; offset < COLUMNS; offset++) begin
+      if (column_open[(int'(next_column) + offset) % COLUMNS]) begin
+        column_rank[(int'(next_column) + offset) % COLUMNS] = open_count;
+        if (open_count < word_count) begin
+          last_column = COLUMN_BITS'((int'(next_column) + offset + 1) % COLUMNS);
+        end
+        open_count = open_count + 3'd1;
+      end
+    end
+    for (int c = 0; c < COLUMNS; c++) begin
+      column_take[c] = column_rank[c] < word_count;
+      column_addr[c] = '0;
+      column_word[c] = '0;
+      for (int r = 0; r < 5; r++) begin
+        if (column_rank[c] == 3'(r)) begin
+          column_addr[c] = packed_addr[r];
+          column_word[c] = packed_word[r];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      next_column <= '0;
+    end else begin
+      next_column <= last_column;
+    end
+  end
+
+  // write each taking column at its lowest free row
+  always_comb begin
+    insert_hot = '0;
+    for (int c = 0; c < COLUMNS; c++) begin
+      free_row[c] = '0;
+      for (int r = ROWS - 1; r >= 0; r--) begin
+        if (!entry_valid[COLUMNS*r + c]) begin
+          free_row[c] = LEVEL_BITS'(r);
+        end
+      end
+      for (int r = 0; r < ROWS; r++) begin
+        insert_hot[COLUMNS*r + c] = column_take[c] && free_row[c] == LEVEL_BITS'(r);
+      end
+    end
+    for (int w = 0; w < 4; w++) begin
+      word_index[w] = '0;
+      for (int c = 0; c < COLUMNS; c++) begin
+        if (column_rank[c] == word_rank[w]) begin
+          word_index[w] = INDEX_BITS'(COLUMNS * int'(free_row[c]) + c);
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < COLUMNS; c++) begin
+      for (int r = 0; r < ROWS; r++) begin
+        if (insert_hot[COLUMNS*r + c]) begin
+          entry_addr[COLUMNS*r + c] <= column_addr[c];
+          entry_word[COLUMNS*r + c] <= column_word[c];
+        end
+      end
+    end
+  end
+
+  // keep where the splice words went, for a cancel in the next cycle
+  always_ff @(posedge clk) begin
+    for (int w = 0; w < 4; w++) begin
+      inserted_index[w] <= word_index[w];
+    end
+  end
+
+  // look up a word still pending for a link read
+  always_comb begin
+    lookup_word = '0;
+    for (int e = 0; e < DEPTH; e++) begin
+      hit_hot[e] = lookup_valid && entry_valid[e] && entry_addr[e] == lookup_addr;
+      if (hit_hot[e]) begin
+        lookup_word = lookup_word | entry_word[e];
+      end
+    end
+  end
+
+  assign lookup_hit = |hit_hot;
+
+  // Plan next cycle's writes, one for banks 0 to 3 and one for banks 4 to
+  // 7. Entries planned for this cycle are left out, so a write that the
+  // read blocks now is tried again a cycle later.
+  always_comb begin
+    for (int side = 0; side < 2; side++) begin
+      for (int e = 0; e < DEPTH; e++) begin
+        eligible[side][e] = entry_valid[e] && !plan_hot[0][e] && !plan_hot[1][e] && entry_addr[e][10] == 1'(side);
+      end
+      next_hot[side] = lowest(eligible[side]);
+      next_bank[side] = '0;
+      for (int e = 0; e < DEPTH; e++) begin
+        if (next_hot[side][e]) begin
+          next_bank[side] = next_bank[side] | entry_addr[e][10:8];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int side = 0; side < 2; side++) begin
+        plan_valid[side] <= 1'b0;
+        plan_hot[side] <= '0;
+      end
+    end else begin
+      for (int side = 0; side < 2; side++) begin
+        plan_valid[side] <= |eligible[side];
+        plan_hot[side] <= next_hot[side];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int side = 0; side < 2; side++) begin
+      plan_bank[side] <= next_bank[side];
+    end
+  end
+
+  // read the planned entries, which cannot be written meanwhile
+  always_comb begin
+    for (int side = 0; side < 2; side++) begin
+      plan_row[side] = '0;
+      plan_word[side] = '0;
+      for (int e = 0; e < DEPTH; e++) begin
+        if (plan_hot[side][e]) begin
+          plan_row[side] = plan_row[side] | entry_addr[e][7:0];
+          plan_word[side] = plan_word[side] | entry_word[e];
+        end
+      end
+    end
+  end
+
+  // Offer a planned write unless its entry went or the read being looked
+  // up takes it. The slice command drops the offer when the dequeue reads
+  // that macro, and the entry then stays.
+  always_comb begin
+    for (int side = 0; side < 2; side++) begin
+      drain_offer[side] = plan_valid[side]
+        && |(entry_valid & plan_hot[side])
+        && !(|(hit_hot & plan_hot[side]));
+      drain_taken[side] = drain_offer[side] && !(read_valid && read_bank == plan_bank[side]);
+      drain_bank[3*side +: 3] = plan_bank[side];
+      drain_row[ROW_BITS*side +: ROW_BITS] = plan_row[side];
+      drain_word[WORD_BITS_USED*side +: WORD_BITS_USED] = plan_word[side];
+    end
+  end
+
+  // retire written, bypassed and cancelled entries
+  always_comb begin
+    remove_hot = hit_hot;
+    for (int side = 0; side < 2; side++) begin
+      if (drain_taken[side]) begin
+        remove_hot = remove_hot | plan_hot[side];
+      end
+    end
+    for (int w = 0; w < 4; w++) begin
+      if (cancel[w]) begin
+        remove_hot[inserted_index[w]] = 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      entry_valid <= '0;
+    end else begin
+      entry_valid <= (entry_valid & ~remove_hot) | insert_hot;
+    end
+  end
+
+  // checks
+  property store_never_fills;
+    @(posedge clk) disable iff (!rst_n) word_count <= open_count && !(&(entry_valid | insert_hot));
+  endproperty
+  assert property (store_never_fills);
+
+  property one_pending_word_per_cell;
+    @(posedge clk) disable iff (!rst_n) $onehot0(hit_hot);
+  endproperty
+  assert property (one_pending_word_per_cell);
+
+endmodule
