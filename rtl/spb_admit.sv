@@ -51,7 +51,8 @@ module spb_admit
 );
 
   localparam int CELL_W = 6;
-  localparam int HALF_W = 9;
+  localparam int AHEAD_W = 9;
+  localparam int LONE_W = 6;
   localparam int SUM_W = 10;
   localparam int UNC_W = 13;
   localparam int CALC_W = 19;
@@ -77,6 +78,18 @@ module spb_admit
     logic signed [CALC_W-1:0] scaled;
     scaled = value;
     if (!exponent[2]) begin
+      scaled = value <<< exponent[1:0];
+    end
+    return scaled;
+  endfunction
+
+  // For the lone check the pool is scaled alone, rounding down, so that the head compares unscaled.
+  function automatic logic signed [CALC_W-1:0] scale_floor(input logic signed [CALC_W-1:0] value,
+                                                           input logic [2:0] exponent);
+    logic signed [CALC_W-1:0] scaled;
+    if (exponent[2]) begin
+      scaled = value >>> (3'd0 - exponent);
+    end else begin
       scaled = value <<< exponent[1:0];
     end
     return scaled;
@@ -130,8 +143,8 @@ module spb_admit
   logic [RESERVE_ROOM_W-1:0] room_reserve [NUM_PORTS];
   logic [PORT_ROOM_W-1:0]    room_port [NUM_PORTS];
   logic [CLASS_ROOM_W-1:0]   room_class [NUM_CLASSES];
-  logic [2:0]               room_port_exp [NUM_PORTS];
-  logic [2:0]               room_class_exp [NUM_CLASSES];
+  logic [LONE_W-1:0]        lone_room_port [NUM_PORTS];
+  logic [LONE_W-1:0]        lone_room_class [NUM_CLASSES];
 
   logic [SUM_W-1:0]         judge_total;
   logic [SUM_W-1:0]         judge_class_total [NUM_CLASSES];
@@ -154,12 +167,12 @@ module spb_admit
                                               RESERVE_ROOM_W));
       room_port[p] <= PORT_ROOM_W'(clip(scale_pool(pool_left, port_exp_q[p])
                                         - scale_count(widen(port_count[p]), port_exp_q[p]), PORT_ROOM_W));
-      room_port_exp[p] <= port_exp_q[p];
+      lone_room_port[p] <= LONE_W'(clip(scale_floor(pool_left, port_exp_q[p]) - widen(port_count[p]), LONE_W));
     end
     for (int c = 0; c < NUM_CLASSES; c++) begin
       room_class[c] <= CLASS_ROOM_W'(clip(scale_pool(pool_left, class_exp_q[c])
                                           - scale_count(class_after[c], class_exp_q[c]), CLASS_ROOM_W));
-      room_class_exp[c] <= class_exp_q[c];
+      lone_room_class[c] <= LONE_W'(clip(scale_floor(pool_left, class_exp_q[c]) - class_after[c], LONE_W));
     end
   end
 
@@ -189,7 +202,7 @@ module spb_admit
   end
 
   // check each head alone
-  logic [CALC_W-1:0]        head_need [NUM_PORTS];
+  logic [LONE_W-1:0]        head_need [NUM_PORTS];
   logic [NUM_PORTS-1:0]     lone_fits_reserve;
   logic [NUM_PORTS-1:0]     lone_fits_shared;
   logic [NUM_PORTS-1:0]     lone_sane;
@@ -197,15 +210,14 @@ module spb_admit
 
   always_comb begin
     for (int p = 0; p < NUM_PORTS; p++) begin
-      head_need[p] = CALC_W'(head_cells[p]);
+      head_need[p] = LONE_W'(head_cells[p]);
 
-      lone_fits_reserve[p] = (head_need[p] <= CALC_W'(room_reserve[p]))
-                           && (head_need[p] <= CALC_W'(room_free));
+      lone_fits_reserve[p] = (head_need[p] <= room_reserve[p])
+                           && (FREE_ROOM_W'(head_need[p]) <= room_free);
 
-      lone_fits_shared[p] = (head_need[p] <= CALC_W'(room_pool))
-                          && (scale_count(head_need[p], room_port_exp[p]) <= CALC_W'(room_port[p]))
-                          && (scale_count(head_need[p], room_class_exp[head_class[p]])
-                              <= CALC_W'(room_class[head_class[p]]));
+      lone_fits_shared[p] = (FREE_ROOM_W'(head_need[p]) <= room_pool)
+                          && (head_need[p] <= lone_room_port[p])
+                          && (head_need[p] <= lone_room_class[head_class[p]]);
 
       lone_sane[p] = !head_bad[p] && (head_cells[p] != '0) && (head_cells[p] <= CELL_W'(MAX_FRAME_CELLS));
       lone_pass[p] = head_valid[p] && lone_sane[p] && (lone_fits_reserve[p] || lone_fits_shared[p]);
@@ -247,24 +259,20 @@ module spb_admit
   end
 
   // sum the cells of the candidates ahead of each one
-  logic [NUM_PORTS*HALF_W-1:0] ahead_low;
-  logic [NUM_PORTS*HALF_W-1:0] ahead_high;
-  logic [NUM_PORTS*HALF_W-1:0] ahead_class_low;
-  logic [NUM_PORTS*HALF_W-1:0] ahead_class_high;
+  logic [NUM_PORTS*AHEAD_W-1:0] ahead;
+  logic [NUM_PORTS*AHEAD_W-1:0] ahead_class;
 
   spb_admit_prefix #(
     .CELL_W (CELL_W),
-    .HALF_W (HALF_W)
+    .SUM_W  (AHEAD_W)
   ) u_prefix (
     .clk              (clk),
     .start_port       (start_port),
     .cand             (cand),
     .cand_cells       (cand_cells),
     .cand_class       (cand_class),
-    .ahead_low        (ahead_low),
-    .ahead_high       (ahead_high),
-    .ahead_class_low  (ahead_class_low),
-    .ahead_class_high (ahead_class_high)
+    .ahead            (ahead),
+    .ahead_class      (ahead_class)
   );
 
   logic [NUM_PORTS-1:0] sum_valid;
@@ -302,9 +310,8 @@ module spb_admit
 
   always_comb begin
     for (int p = 0; p < NUM_PORTS; p++) begin
-      fold_ahead[p] = SUM_W'(ahead_low[HALF_W*p +: HALF_W]) + SUM_W'(ahead_high[HALF_W*p +: HALF_W]);
-      fold_ahead_class[p] = SUM_W'(ahead_class_low[HALF_W*p +: HALF_W])
-                          + SUM_W'(ahead_class_high[HALF_W*p +: HALF_W]);
+      fold_ahead[p] = SUM_W'(ahead[AHEAD_W*p +: AHEAD_W]);
+      fold_ahead_class[p] = SUM_W'(ahead_class[AHEAD_W*p +: AHEAD_W]);
       fold_class_exp[p] = class_exp_q[sum_class[p]];
       fold_draw[p] = $signed(CALC_W'(fold_ahead[p])) + $signed(CALC_W'(sum_cells[p]));
       fold_port_term[p] = scale_count($signed(CALC_W'(sum_cells[p])), port_exp_q[p])

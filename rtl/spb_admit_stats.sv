@@ -13,38 +13,34 @@ module spb_admit_stats
   output logic [NUM_PORTS*STAT_BITS-1:0] errored_cnt
 );
 
-  logic [STAT_BITS-1:0] admitted [NUM_PORTS];
-  logic [STAT_BITS-1:0] dropped [NUM_PORTS];
-  logic [STAT_BITS-1:0] errored [NUM_PORTS];
+  logic [NUM_PORTS*3-1:0] events;
+  logic [NUM_PORTS*3*STAT_BITS-1:0] counts;
 
-  // count frames, wrapping at 2^32
-  always_ff @(posedge clk) begin
+  always_comb begin
     for (int p = 0; p < NUM_PORTS; p++) begin
-      if (!rst_n) begin
-        admitted[p] <= '0;
-        dropped[p] <= '0;
-        errored[p] <= '0;
-      end else begin
-        if (admit_event[p]) begin
-          admitted[p] <= admitted[p] + 1'b1;
-        end
-        if (drop_event[p]) begin
-          dropped[p] <= dropped[p] + 1'b1;
-        end
-        if (error_event[p]) begin
-          errored[p] <= errored[p] + 1'b1;
-        end
-      end
+      events[3*p] = admit_event[p];
+      events[3*p+1] = drop_event[p];
+      events[3*p+2] = error_event[p];
+      admitted_cnt[STAT_BITS*p +: STAT_BITS] = counts[STAT_BITS*(3*p) +: STAT_BITS];
+      dropped_cnt[STAT_BITS*p +: STAT_BITS] = counts[STAT_BITS*(3*p+1) +: STAT_BITS];
+      errored_cnt[STAT_BITS*p +: STAT_BITS] = counts[STAT_BITS*(3*p+2) +: STAT_BITS];
     end
   end
 
-  // flatten
-  always_comb begin
-    for (int p = 0; p < NUM_PORTS; p++) begin
-      admitted_cnt[STAT_BITS*p +: STAT_BITS] = admitted[p];
-      dropped_cnt[STAT_BITS*p +: STAT_BITS] = dropped[p];
-      errored_cnt[STAT_BITS*p +: STAT_BITS] = errored[p];
+  // Hold each count inverted and count it down. The library's flops give only the inverted output,
+  // so the counts then leave without an inverter on every bit.
+  for (genvar k = 0; k < NUM_PORTS * 3; k++) begin : g_counter
+    logic [STAT_BITS-1:0] count_n;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        count_n <= '1;
+      end else if (events[k]) begin
+        count_n <= count_n - 1'b1;
+      end
     end
+
+    assign counts[STAT_BITS*k +: STAT_BITS] = ~count_n;
   end
 
 endmodule
