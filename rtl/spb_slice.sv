@@ -387,10 +387,10 @@ module spb_slice #(
   assign scan_out = 4'b0000;
 
   // bank and link port checks
-  assert_bank_conflict : assert property (@(posedge clk_core) disable iff (!rst_n)
+  assert_bank_conflict : assert property (@(posedge clk_core) disable iff (rst_n !== 1'b1)
     !(wr_valid_q && rd_valid_q && (wr_addr_q[10:8] == rd_addr_q[10:8])));
 
-  assert_link_one_access : assert property (@(posedge clk_core) disable iff (!rst_n)
+  assert_link_one_access : assert property (@(posedge clk_core) disable iff (rst_n !== 1'b1)
     lk_valid |-> !$isunknown(lk_we));
 
 endmodule

@@ -418,6 +418,6 @@ module spb_staging #(
   assign head_unused = meta_unused[rd_slot];
 
   // An answer only ever follows a request of this port.
-  assert_answer_requested : assert property (@(posedge clk) disable iff (!rst_n) adm_valid |-> req_pending);
+  assert_answer_requested : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) adm_valid |-> req_pending);
 
 endmodule

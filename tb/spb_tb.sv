@@ -1,0 +1,1804 @@
+// Shared packet buffer testbench
+`timescale 1ns/1ps
+
+module spb_tb;
+
+  localparam int PORTS = 16;
+  localparam int CLASSES = 8;
+  localparam int CELLS = 2048;
+  localparam int MAX_FRAMES = 1024;
+  localparam int ORDER_WINDOW = 128;
+  localparam int RESET_GRACE = 5;
+  localparam int MGMT_GRACE = 3;
+  localparam int WATCHDOG_CYCLES = 60000;
+  localparam int MAX_ERRORS = 25;
+
+  // frame states
+  localparam int F_WAITING = 0;
+  localparam int F_ACTIVE = 1;
+  localparam int F_PENDING = 2;
+  localparam int F_RECEIVED = 3;
+  localparam int F_PASSED = 4;
+  localparam int F_LOST = 5;
+  localparam int F_DISCARDED = 6;
+  localparam int F_REJECTED = 7;
+
+  // what the uplink must do with a frame
+  localparam int NEVER = 0;
+  localparam int MUST = 1;
+  localparam int MAY = 2;
+
+  // response status
+  localparam int ST_OK = 0;
+  localparam int ST_REFUSED = 3;
+  localparam int ST_ABORTED = 4;
+
+  // top ports
+  logic clk_core;
+  logic rst_core_n;
+  logic [15:0] port_tvalid;
+  logic [15:0] port_tlast;
+  logic [511:0] port_tdata;
+  logic [223:0] port_tuser;
+  logic [15:0] port_tready;
+  logic [15:0] port_xoff;
+  logic [511:0] up_tdata;
+  logic [63:0] up_tkeep;
+  logic up_tvalid;
+  logic up_tlast;
+  logic [21:0] up_tuser;
+  logic up_tready;
+  logic mgmt_clk;
+  logic rst_mgmt_n;
+  logic cfg_in_tvalid;
+  logic [31:0] cfg_in_tdata;
+  logic cfg_in_tlast;
+  logic cfg_in_tready;
+  logic cfg_out_tvalid;
+  logic [31:0] cfg_out_tdata;
+  logic cfg_out_tlast;
+  logic cfg_out_tready;
+  logic scan_en;
+  logic test_mode;
+  logic [40:0] scan_in;
+  logic [40:0] scan_out;
+
+  spb_top dut (
+    .clk_core       (clk_core),
+    .rst_core_n     (rst_core_n),
+    .port_tvalid    (port_tvalid),
+    .port_tlast     (port_tlast),
+    .port_tdata     (port_tdata),
+    .port_tuser     (port_tuser),
+    .port_tready    (port_tready),
+    .port_xoff      (port_xoff),
+    .up_tdata       (up_tdata),
+    .up_tkeep       (up_tkeep),
+    .up_tvalid      (up_tvalid),
+    .up_tlast       (up_tlast),
+    .up_tuser       (up_tuser),
+    .up_tready      (up_tready),
+    .mgmt_clk       (mgmt_clk),
+    .rst_mgmt_n     (rst_mgmt_n),
+    .cfg_in_tvalid  (cfg_in_tvalid),
+    .cfg_in_tdata   (cfg_in_tdata),
+    .cfg_in_tlast   (cfg_in_tlast),
+    .cfg_in_tready  (cfg_in_tready),
+    .cfg_out_tvalid (cfg_out_tvalid),
+    .cfg_out_tdata  (cfg_out_tdata),
+    .cfg_out_tlast  (cfg_out_tlast),
+    .cfg_out_tready (cfg_out_tready),
+    .scan_en        (scan_en),
+    .test_mode      (test_mode),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out)
+  );
+
+  real period_ns;
+
+  // bench state, loop bounds kept in variables so the test code is not unrolled
+  int ports;
+  int classes;
+  string test_name;
+  int errors;
+  int cycle;
+  int mgmt_cycle;
+  int unsigned stimulus_seed;
+  int unsigned uplink_seed;
+  int unsigned mgmt_seed;
+  bit checks_on;
+  bit core_in_reset;
+  int core_reset_cycle;
+  int mgmt_reset_cycle;
+
+  // frame records, one row a port
+  int f_stated [PORTS][MAX_FRAMES];
+  int f_beats [PORTS][MAX_FRAMES];
+  int f_gap [PORTS][MAX_FRAMES];
+  bit f_tagged [PORTS][MAX_FRAMES];
+  int f_pcp [PORTS][MAX_FRAMES];
+  int f_outcome [PORTS][MAX_FRAMES];
+  int f_class [PORTS][MAX_FRAMES];
+  int f_length [PORTS][MAX_FRAMES];
+  bit f_error [PORTS][MAX_FRAMES];
+  int f_state [PORTS][MAX_FRAMES];
+  int f_done [PORTS][MAX_FRAMES];
+
+  // port drivers
+  typedef struct packed {
+    logic [3:0] port;
+    logic [15:0] stated;
+    logic [15:0] beats;
+    logic vlan;
+    logic [2:0] pcp;
+    logic [15:0] gap;
+    logic [1:0] outcome;
+  } frame_request_t;
+  frame_request_t frame_requests [$];
+  int frame_count [PORTS];
+  int next_frame [PORTS];
+  int cur_frame [PORTS];
+  int cur_beat [PORTS];
+  int gap_left [PORTS];
+  int oldest [PORTS];
+  bit port_xfer [PORTS];
+  bit discard_pending [PORTS];
+  int source_bubble_pct;
+  int beats_in [PORTS];
+  int tlast_count [PORTS];
+  int tlast_cycle [PORTS];
+  int tready_low [PORTS];
+
+  // counts since the last core reset
+  int heads [PORTS];
+  int received [PORTS];
+  int received_error [PORTS];
+
+  // uplink
+  bit up_fixed;
+  int up_duty;
+  bit up_in_frame;
+  bit up_bad;
+  int up_port;
+  int up_seq;
+  int up_beat;
+  int up_cells;
+  logic [21:0] up_user_first;
+  bit up_was_stalled;
+  logic [511:0] up_data_held;
+  logic [63:0] up_keep_held;
+  logic [21:0] up_user_held;
+  logic up_last_held;
+  int up_beats;
+  int class_cells [CLASSES];
+  bit log_on;
+  int log_port [$];
+  int log_class [$];
+
+  // configuration shadows, reset values after a core reset
+  int sh_reserve [PORTS];
+  int sh_port_exp [PORTS];
+  int sh_pause [PORTS];
+  int sh_resume [PORTS];
+  int sh_default [PORTS];
+  logic [23:0] sh_map [PORTS];
+  int sh_class_exp [CLASSES];
+
+  // configuration interface
+  int cfg_ready_duty;
+  logic [32:0] resp_fifo [$];
+  bit cfg_out_stalled;
+  logic [32:0] cfg_out_held;
+  logic [31:0] read_data [16];
+  int read_status;
+  logic [32:0] request_words [$];
+  bit request_pending;
+
+  // admission model
+  int m_q [PORTS];
+  int m_queued [CLASSES];
+  int m_uncommitted;
+
+  // case files
+  logic [35:0] cfg_request_case [0:1023];
+  logic [35:0] cfg_response_case [0:1023];
+  logic [15:0] sched_case [0:1023];
+
+  // report an error
+  function automatic void error(string text);
+    errors++;
+    $display("ERROR cycle %0d: %s", cycle, text);
+    if (errors >= MAX_ERRORS) begin
+      $display("BENCH FAIL: too many errors");
+      $finish;
+    end
+  endfunction
+
+  // draw pseudo-random numbers
+  function automatic int unsigned next_random(ref int unsigned state);
+    state = state ^ (state << 13);
+    state = state ^ (state >> 17);
+    state = state ^ (state << 5);
+    return state;
+  endfunction
+
+  function automatic int stimulus_random(int range);
+    return int'(next_random(stimulus_seed) % range);
+  endfunction
+
+  // frame content
+  function automatic logic [7:0] frame_byte(int port, int seq, int index, bit vlan, int pcp);
+    int unsigned mix;
+    logic [7:0] value;
+    mix = port * 32'h9E3779B1 ^ seq * 32'h85EBCA77 ^ index * 32'hC2B2AE3D;
+    mix = mix ^ (mix >> 15);
+    mix = mix * 32'h2C1B3C6D;
+    mix = mix ^ (mix >> 12);
+    value = mix[7:0];
+    if (index == 0) value = seq[7:0];
+    if (index == 1) value = {port[3:0], seq[11:8]};
+    if (index == 12) value = vlan ? 8'h81 : 8'h08;
+    if (index == 13) value = 8'h00;
+    if (index == 14 && vlan) value = {pcp[2:0], 5'h05};
+    return value;
+  endfunction
+
+  function automatic logic [31:0] frame_beat(int port, int seq, int beat);
+    logic [31:0] word;
+    for (int j = 0; j < 4; j++) begin
+      word[8*j +: 8] = frame_byte(port, seq, 4 * beat + j, f_tagged[port][seq], f_pcp[port][seq]);
+    end
+    return word;
+  endfunction
+
+  // beat at which a frame is complete at its port
+  function automatic int done_beat(int p, int f);
+    int stated_beats;
+    stated_beats = (f_stated[p][f] + 3) / 4;
+    if (f_stated[p][f] < 64 || f_stated[p][f] > 2048) return f_beats[p][f] - 1;
+    if (f_beats[p][f] < stated_beats) return f_beats[p][f] - 1;
+    return stated_beats - 1;
+  endfunction
+
+  // Frames are queued as requests and entered by the port drivers, so the entry code exists once.
+  function automatic void add_frame(int p, int stated, int beats, bit vlan, int pcp, int gap, int outcome);
+    frame_requests.push_back({4'(p), 16'(stated), 16'(beats), vlan, 3'(pcp), 16'(gap), 2'(outcome)});
+  endfunction
+
+  // enter a frame at its port
+  function automatic void record_frame(frame_request_t request);
+    int p;
+    int stated;
+    int beats;
+    bit vlan;
+    int pcp;
+    int f;
+    int stated_beats;
+    p = int'(request.port);
+    stated = int'(request.stated);
+    beats = int'(request.beats);
+    vlan = request.vlan;
+    pcp = int'(request.pcp);
+    f = frame_count[p];
+    if (f >= MAX_FRAMES) begin
+      error($sformatf("port %0d frame table full", p));
+      return;
+    end
+    frame_count[p]++;
+    f_stated[p][f] = stated;
+    f_beats[p][f] = beats;
+    f_tagged[p][f] = vlan;
+    f_pcp[p][f] = pcp;
+    f_gap[p][f] = int'(request.gap);
+    f_state[p][f] = F_WAITING;
+    f_done[p][f] = 0;
+    f_outcome[p][f] = int'(request.outcome);
+    stated_beats = (stated + 3) / 4;
+    if (stated < 64 || stated > 2048) begin
+      f_outcome[p][f] = NEVER;
+      f_length[p][f] = 0;
+      f_error[p][f] = 0;
+    end else if (beats < stated_beats) begin
+      f_length[p][f] = 4 * beats;
+      f_error[p][f] = 1;
+    end else begin
+      f_length[p][f] = stated;
+      f_error[p][f] = beats > stated_beats;
+    end
+    if (vlan && beats >= 4) f_class[p][f] = int'(sh_map[p][3 * pcp +: 3]);
+    else f_class[p][f] = sh_default[p];
+  endfunction
+
+  // queue a whole-cell frame of a class through the identity class map
+  function automatic void add_cells(int p, int cells, int cls, int gap, int outcome);
+    add_frame(p, 64 * cells, 16 * cells, 1, cls, gap, outcome);
+  endfunction
+
+  // frame completion at its port
+  function automatic void account_beat(int p, int f, int b);
+    bit last;
+    last = (b == f_beats[p][f] - 1);
+    beats_in[p]++;
+    if (last) begin
+      tlast_count[p]++;
+      tlast_cycle[p] = cycle;
+    end
+    if (f_state[p][f] == F_WAITING) f_state[p][f] = F_ACTIVE;
+    if (core_in_reset) begin
+      f_state[p][f] = F_LOST;
+      return;
+    end
+    if (discard_pending[p]) begin
+      if (f_state[p][f] != F_LOST) f_state[p][f] = F_DISCARDED;
+      if (last) discard_pending[p] = 0;
+      return;
+    end
+    if (f_state[p][f] == F_ACTIVE && b == done_beat(p, f)) begin
+      f_done[p][f] = cycle;
+      heads[p]++;
+      if (f_stated[p][f] < 64 || f_stated[p][f] > 2048) f_state[p][f] = F_REJECTED;
+      else f_state[p][f] = F_PENDING;
+    end
+  endfunction
+
+  // drive one port for the coming clock edge
+  function automatic void drive_port(int p);
+    int f;
+    bit valid;
+    if (port_xfer[p]) begin
+      cur_beat[p]++;
+      if (cur_beat[p] == f_beats[p][cur_frame[p]]) cur_frame[p] = -1;
+    end
+    if (cur_frame[p] < 0 && next_frame[p] < frame_count[p]) begin
+      cur_frame[p] = next_frame[p];
+      next_frame[p]++;
+      cur_beat[p] = 0;
+      gap_left[p] = f_gap[p][cur_frame[p]];
+    end
+    f = cur_frame[p];
+    valid = 0;
+    if (f >= 0) begin
+      if (port_tvalid[p] && !port_xfer[p]) valid = 1;
+      else if (gap_left[p] > 0) gap_left[p]--;
+      else if (source_bubble_pct == 0 || cur_beat[p] == 0) valid = 1;
+      else if (stimulus_random(100) >= source_bubble_pct) valid = 1;
+    end
+    port_tvalid[p] = valid;
+    if (valid) begin
+      port_tdata[32*p +: 32] = frame_beat(p, f, cur_beat[p]);
+      port_tlast[p] = (cur_beat[p] == f_beats[p][f] - 1);
+      port_tuser[14*p +: 14] = (cur_beat[p] == 0) ? 14'(f_stated[p][f]) : 14'(f_stated[p][f] ^ 'h2A5A);
+    end else begin
+      port_tdata[32*p +: 32] = 32'(next_random(stimulus_seed));
+      port_tlast[p] = cycle[0];
+      port_tuser[14*p +: 14] = 14'(cycle);
+    end
+    port_xfer[p] = valid && port_tready[p];
+    if (valid && !port_tready[p] && !core_in_reset) tready_low[p]++;
+    if (port_xfer[p]) account_beat(p, f, cur_beat[p]);
+  endfunction
+
+  always @(negedge clk_core) begin
+    while (frame_requests.size() > 0) record_frame(frame_requests.pop_front());
+    for (int p = 0; p < PORTS; p++) drive_port(p);
+  end
+
+  // a frame left the uplink ahead of an older one it may not pass
+  function automatic void overtaken(int p, int f, int by_port, int by_seq);
+    if (f_outcome[p][f] == MUST) begin
+      error($sformatf("frame %0d/%0d (class %0d) overtaken by frame %0d/%0d", p, f, f_class[p][f], by_port, by_seq));
+    end
+    f_state[p][f] = F_PASSED;
+  endfunction
+
+  function automatic bit settled(int state);
+    return state >= F_RECEIVED;
+  endfunction
+
+  // Within a class, frames leave in the order their last cell was written. For one port that is the
+  // order of its frames. Across ports the bench only knows when a frame became complete at its port,
+  // and the last cell is written within ORDER_WINDOW cycles of that, so a frame completed more than
+  // ORDER_WINDOW cycles before another of its class must leave first. The order between classes is
+  // checked by the scheduler run alone.
+  function automatic void check_order(int p, int s);
+    int c;
+    c = f_class[p][s];
+    for (int k = oldest[p]; k < s; k++) begin
+      if (f_state[p][k] == F_PENDING && f_class[p][k] == c) overtaken(p, k, p, s);
+    end
+    for (int q = 0; q < PORTS; q++) begin
+      if (q == p) continue;
+      for (int k = oldest[q]; k < frame_count[q]; k++) begin
+        if (f_state[q][k] == F_WAITING || f_state[q][k] == F_ACTIVE) break;
+        if (f_state[q][k] == F_PENDING && f_done[q][k] + ORDER_WINDOW >= f_done[p][s]) break;
+        if (f_state[q][k] == F_PENDING && f_class[q][k] == c) overtaken(q, k, p, s);
+      end
+    end
+  endfunction
+
+  function automatic void advance_oldest();
+    for (int q = 0; q < PORTS; q++) begin
+      while (oldest[q] < frame_count[q] && settled(f_state[q][oldest[q]])) oldest[q]++;
+    end
+  endfunction
+
+  function automatic string state_name(int state);
+    case (state)
+      F_WAITING: return "not sent";
+      F_ACTIVE: return "incomplete";
+      F_RECEIVED: return "already received";
+      F_PASSED: return "overtaken or dropped";
+      F_LOST: return "lost to a core reset";
+      F_DISCARDED: return "discarded after reset";
+      F_REJECTED: return "of an illegal length";
+      default: return "pending";
+    endcase
+  endfunction
+
+  // first beat of an uplink frame
+  function automatic void uplink_start();
+    int p;
+    int s;
+    up_in_frame = 1;
+    up_bad = 0;
+    up_beat = 0;
+    up_user_first = up_tuser;
+    p = int'(up_tuser[17:14]);
+    s = int'({up_tdata[11:8], up_tdata[7:0]});
+    up_port = p;
+    up_seq = s;
+    up_cells = (int'(up_tuser[13:0]) + 63) / 64;
+    if (up_tdata[15:12] != p[3:0] || s >= frame_count[p]) begin
+      error($sformatf("uplink frame of unknown identity: port %0d, first word %h", p, up_tdata[31:0]));
+      up_bad = 1;
+      return;
+    end
+    if (f_state[p][s] != F_PENDING) begin
+      error($sformatf("frame %0d/%0d on the uplink is %s", p, s, state_name(f_state[p][s])));
+    end else if (f_outcome[p][s] == NEVER) begin
+      error($sformatf("frame %0d/%0d should have been dropped", p, s));
+    end
+    if (int'(up_tuser[13:0]) != f_length[p][s] || int'(up_tuser[20:18]) != f_class[p][s] ||
+        up_tuser[21] != f_error[p][s]) begin
+      error($sformatf("frame %0d/%0d tuser length %0d class %0d error %0d, expected %0d %0d %0d", p, s,
+                      up_tuser[13:0], up_tuser[20:18], up_tuser[21], f_length[p][s], f_class[p][s],
+                      f_error[p][s]));
+      up_bad = 1;
+    end
+    if (f_state[p][s] == F_PENDING) check_order(p, s);
+    f_state[p][s] = F_RECEIVED;
+    received[p]++;
+    if (f_error[p][s]) received_error[p]++;
+    advance_oldest();
+    if (log_on) begin
+      log_port.push_back(p);
+      log_class.push_back(int'(up_tuser[20:18]));
+    end
+  endfunction
+
+  // every uplink beat
+  function automatic void uplink_beat();
+    logic [63:0] keep;
+    int length;
+    int index;
+    bit last;
+    if (!up_in_frame) uplink_start();
+    up_beats++;
+    class_cells[up_tuser[20:18]]++;
+    if (up_tuser != up_user_first) error("up_tuser changed within a frame");
+    length = int'(up_user_first[13:0]);
+    last = (up_beat == up_cells - 1);
+    keep = '1;
+    if (last && length % 64 != 0) keep = (64'd1 << (length % 64)) - 64'd1;
+    if (up_tkeep != keep) error($sformatf("frame %0d/%0d beat %0d tkeep %h", up_port, up_seq, up_beat, up_tkeep));
+    if (up_tlast != last) error($sformatf("frame %0d/%0d beat %0d tlast %0d", up_port, up_seq, up_beat, up_tlast));
+    if (!up_bad) begin
+      for (int j = 0; j < 64; j++) begin
+        index = 64 * up_beat + j;
+        if (index < length && up_tdata[8*j +: 8] !==
+            frame_byte(up_port, up_seq, index, f_tagged[up_port][up_seq], f_pcp[up_port][up_seq])) begin
+          error($sformatf("frame %0d/%0d byte %0d is %h", up_port, up_seq, index, up_tdata[8*j +: 8]));
+          up_bad = 1;
+          break;
+        end
+      end
+    end
+    up_beat++;
+    if (up_tlast || last) up_in_frame = 0;
+  endfunction
+
+  // uplink ready, monitor and reset checks
+  always @(negedge clk_core) begin
+    if (up_duty >= 100) up_tready = up_fixed;
+    else up_tready = int'(next_random(uplink_seed) % 100) < up_duty;
+    if (checks_on && !core_in_reset) begin
+      if (up_was_stalled && (!up_tvalid || up_tdata !== up_data_held || up_tkeep !== up_keep_held ||
+                             up_tuser !== up_user_held || up_tlast !== up_last_held)) begin
+        error("uplink beat changed while stalled");
+      end
+      if (up_tvalid && up_tready) uplink_beat();
+      if (!up_tvalid && (up_tkeep !== '0 || up_tuser !== '0)) error("up_tkeep or up_tuser not zero while up_tvalid is low");
+      up_was_stalled = up_tvalid && !up_tready;
+      up_data_held = up_tdata;
+      up_keep_held = up_tkeep;
+      up_user_held = up_tuser;
+      up_last_held = up_tlast;
+      for (int p = 0; p < PORTS; p++) begin
+        if (sh_pause[p] >= CELLS && port_xoff[p]) error($sformatf("port_xoff[%0d] high with pause at %0d", p, sh_pause[p]));
+      end
+    end
+    if (core_in_reset && cycle - core_reset_cycle >= RESET_GRACE) begin
+      if (port_tready !== 16'h0 || up_tvalid !== 1'b0 || port_xoff !== 16'h0) begin
+        error($sformatf("outputs active in core reset: tready %h up_tvalid %b xoff %h", port_tready, up_tvalid, port_xoff));
+      end
+    end
+  end
+
+  // core clock from +period_ns, management clock asynchronous to it
+  initial begin
+    clk_core = 1'b0;
+    period_ns = 1.0;
+    if ($value$plusargs("period_ns=%f", period_ns)) $display("clk_core period %0.3f ns", period_ns);
+    forever #(period_ns / 2.0) clk_core = ~clk_core;
+  end
+
+  initial begin
+    mgmt_clk = 1'b0;
+    #(0.7373);
+    forever #(1.6) mgmt_clk = ~mgmt_clk;
+  end
+
+  always @(posedge clk_core) begin
+    cycle <= cycle + 1;
+  end
+
+  // configuration responses
+  always @(negedge mgmt_clk) begin
+    mgmt_cycle++;
+    if (cfg_ready_duty >= 100) cfg_out_tready = 1'b1;
+    else cfg_out_tready = int'(next_random(mgmt_seed) % 100) < cfg_ready_duty;
+    if (!rst_mgmt_n) begin
+      resp_fifo.delete();
+      cfg_out_stalled = 0;
+      if (checks_on && mgmt_cycle - mgmt_reset_cycle >= MGMT_GRACE && (cfg_in_tready !== 1'b0 || cfg_out_tvalid !== 1'b0)) begin
+        error("configuration port active in management reset");
+      end
+    end else if (checks_on) begin
+      if (cfg_out_stalled && (!cfg_out_tvalid || {cfg_out_tlast, cfg_out_tdata} !== cfg_out_held)) begin
+        error("cfg_out word changed while stalled");
+      end
+      if (cfg_out_tvalid && cfg_out_tready) resp_fifo.push_back({cfg_out_tlast, cfg_out_tdata});
+      cfg_out_stalled = cfg_out_tvalid && !cfg_out_tready;
+      cfg_out_held = {cfg_out_tlast, cfg_out_tdata};
+    end
+  end
+
+  // watchdog
+  initial begin
+    #1;
+    wait (cycle >= WATCHDOG_CYCLES);
+    $display("ERROR watchdog at cycle %0d", cycle);
+    $display("BENCH FAIL");
+    $finish;
+  end
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(negedge clk_core);
+  endtask
+
+  task automatic wait_until(int target);
+    while (cycle < target) @(negedge clk_core);
+  endtask
+
+  function automatic bit ports_idle();
+    if (frame_requests.size() > 0) return 0;
+    for (int p = 0; p < PORTS; p++) begin
+      if (cur_frame[p] >= 0 || next_frame[p] < frame_count[p]) return 0;
+    end
+    return 1;
+  endfunction
+
+  task automatic wait_ports_idle();
+    int start;
+    start = cycle;
+    while (!ports_idle()) begin
+      @(negedge clk_core);
+      if (cycle - start > 30000) begin
+        error("ports never went idle");
+        return;
+      end
+    end
+  endtask
+
+  // send one configuration packet
+  task automatic cfg_send(input logic [32:0] words [$], output bit aborted);
+    int i;
+    i = 0;
+    aborted = 0;
+    while (i < words.size()) begin
+      @(negedge mgmt_clk);
+      if (!rst_mgmt_n) begin
+        aborted = 1;
+        cfg_in_tvalid = 0;
+        return;
+      end
+      cfg_in_tvalid = 1;
+      cfg_in_tdata = words[i][31:0];
+      cfg_in_tlast = words[i][32];
+      if (cfg_in_tready) i++;
+    end
+    @(negedge mgmt_clk);
+    cfg_in_tvalid = 0;
+    cfg_in_tdata = 32'(next_random(mgmt_seed));
+  endtask
+
+  // wait for one response packet
+  task automatic cfg_receive(output logic [32:0] words [$], output bit aborted);
+    int waited;
+    bit done;
+    waited = 0;
+    done = 0;
+    aborted = 0;
+    words.delete();
+    while (!done) begin
+      if (resp_fifo.size() > 0) begin
+        words.push_back(resp_fifo.pop_front());
+        done = words[words.size() - 1][32];
+      end else begin
+        @(negedge mgmt_clk);
+        waited++;
+        if (!rst_mgmt_n) begin
+          aborted = 1;
+          return;
+        end
+        if (waited > 4000) begin
+          error("no configuration response");
+          aborted = 1;
+          return;
+        end
+      end
+    end
+  endtask
+
+  // one packet and its response, status into read_status and data into read_data
+  task automatic serve_request(input logic [32:0] words [$]);
+    logic [32:0] reply [$];
+    bit aborted;
+    cfg_send(words, aborted);
+    if (!aborted) cfg_receive(reply, aborted);
+    if (aborted) begin
+      read_status = ST_ABORTED;
+      return;
+    end
+    read_status = int'(reply[0][29:28]);
+    if (reply[0][31:30] != words[0][31:30] || reply[0][23:0] != words[0][23:0] || reply[0][27:24] != 0) begin
+      error($sformatf("response header %h to request %h", reply[0][31:0], words[0][31:0]));
+    end
+    for (int i = 1; i < reply.size() && i <= 16; i++) read_data[i - 1] = reply[i][31:0];
+    if (read_status == ST_OK && words[0][31:30] == 2'b10 && reply.size() != 1 + int'(words[0][23:16])) begin
+      error($sformatf("read response of %0d words to %h", reply.size(), words[0][31:0]));
+    end
+    if (!(read_status == ST_OK && words[0][31:30] == 2'b10) && reply.size() != 1) begin
+      error($sformatf("response of %0d words with status %0d", reply.size(), read_status));
+    end
+  endtask
+
+  // Register accesses are served by one process, so the access code is not repeated at every call.
+  initial begin
+    #1;
+    forever begin
+      wait (request_pending);
+      serve_request(request_words);
+      request_pending = 0;
+    end
+  end
+
+  task automatic cfg_transact(input logic [32:0] words [$]);
+    request_words = words;
+    request_pending = 1;
+    wait (!request_pending);
+  endtask
+
+  function automatic logic [31:0] cfg_header(int opcode, int count, int address);
+    return {opcode[1:0], 6'd0, count[7:0], address[15:0]};
+  endfunction
+
+  task automatic reg_read(int address, int count);
+    logic [32:0] words [$];
+    words.push_back({1'b1, cfg_header(2, count, address)});
+    cfg_transact(words);
+  endtask
+
+  task automatic reg_write(int address, logic [31:0] value);
+    logic [32:0] words [$];
+    words.push_back({1'b0, cfg_header(1, 1, address)});
+    words.push_back({1'b1, value});
+    cfg_transact(words);
+    if (read_status == ST_OK) shadow_write(address, value);
+  endtask
+
+  // register access that must succeed
+  task automatic set_reg(int address, logic [31:0] value);
+    reg_write(address, value);
+    if (read_status != ST_OK) error($sformatf("write of %h to %h got status %0d", value, address, read_status));
+  endtask
+
+  task automatic get_reg(int address, output logic [31:0] value);
+    reg_read(address, 1);
+    value = read_data[0];
+    if (read_status != ST_OK) begin
+      error($sformatf("read of %h got status %0d", address, read_status));
+      value = 0;
+    end
+  endtask
+
+  task automatic expect_reg(int address, logic [31:0] value);
+    logic [31:0] seen;
+    get_reg(address, seen);
+    if (seen !== value) error($sformatf("register %h reads %h, expected %h", address, seen, value));
+  endtask
+
+  function automatic int signed3(logic [31:0] value);
+    return value[2] ? int'(value[2:0]) - 8 : int'(value[2:0]);
+  endfunction
+
+  function automatic void shadow_write(int address, logic [31:0] value);
+    int p;
+    int c;
+    if (address >= 'h100 && address < 'h200) begin
+      p = (address - 'h100) / 16;
+      case (address % 16)
+        0: sh_reserve[p] = int'(value[11:0]);
+        1: sh_port_exp[p] = signed3(value);
+        2: sh_pause[p] = int'(value[11:0]);
+        3: sh_resume[p] = int'(value[11:0]);
+        4: sh_default[p] = int'(value[2:0]);
+        5: sh_map[p] = value[23:0];
+        default: ;
+      endcase
+    end else if (address >= 'h200 && address < 'h280) begin
+      c = (address - 'h200) / 16;
+      case (address % 16)
+        0: sh_class_exp[c] = signed3(value);
+        default: ;
+      endcase
+    end
+  endfunction
+
+  function automatic void shadow_reset();
+    for (int p = 0; p < PORTS; p++) begin
+      sh_reserve[p] = 0;
+      sh_port_exp[p] = 0;
+      sh_pause[p] = 2048;
+      sh_resume[p] = 2048;
+      sh_default[p] = 0;
+      sh_map[p] = 24'hFAC688;
+    end
+    for (int c = 0; c < CLASSES; c++) begin
+      sh_class_exp[c] = 0;
+    end
+  endfunction
+
+  // core reset from the pin, at an arbitrary point of the cycle
+  task automatic assert_core_reset();
+    @(negedge clk_core);
+    #(0.31);
+    rst_core_n = 0;
+    core_in_reset = 1;
+    core_reset_cycle = cycle;
+    up_in_frame = 0;
+    up_was_stalled = 0;
+    for (int p = 0; p < ports; p++) begin
+      heads[p] = 0;
+      received[p] = 0;
+      received_error[p] = 0;
+      for (int f = oldest[p]; f < frame_count[p]; f++) begin
+        if (f_state[p][f] == F_ACTIVE || f_state[p][f] == F_PENDING) f_state[p][f] = F_LOST;
+      end
+    end
+    shadow_reset();
+    advance_oldest();
+  endtask
+
+  task automatic release_core_reset();
+    @(negedge clk_core);
+    #(0.13);
+    rst_core_n = 1;
+    core_in_reset = 0;
+    for (int p = 0; p < PORTS; p++) discard_pending[p] = 1;
+  endtask
+
+  task automatic assert_mgmt_reset();
+    #(0.77);
+    rst_mgmt_n = 0;
+    mgmt_reset_cycle = mgmt_cycle;
+  endtask
+
+  task automatic release_mgmt_reset();
+    #(0.29);
+    rst_mgmt_n = 1;
+  endtask
+
+  // admission model, loaded from the registers while the buffer is static
+  function automatic int scale(int value, int exponent);
+    return exponent >= 0 ? value << exponent : value >> (-exponent);
+  endfunction
+
+  function automatic int shared_pool();
+    int pool;
+    pool = m_uncommitted;
+    for (int p = 0; p < PORTS; p++) begin
+      if (sh_reserve[p] > m_q[p]) pool -= sh_reserve[p] - m_q[p];
+    end
+    return pool;
+  endfunction
+
+  function automatic bit lone_fits(int p, int c, int n);
+    int pool;
+    if (m_q[p] + n <= sh_reserve[p] && n <= m_uncommitted) return 1;
+    pool = shared_pool();
+    return n <= pool && m_q[p] + n <= scale(pool, sh_port_exp[p]) && m_queued[c] + n <= scale(pool, sh_class_exp[c]);
+  endfunction
+
+  function automatic void charge(int p, int c, int n);
+    m_q[p] += n;
+    m_queued[c] += n;
+    m_uncommitted -= n;
+  endfunction
+
+  // read the counters, all of them when loading the model or when asked
+  task automatic counters(bit load, bit full);
+    logic [31:0] value;
+    int total;
+    int pool;
+    reg_read('h0001, 3);
+    if (read_status != ST_OK) error("counter read failed");
+    pool = int'(read_data[2]);
+    if (!load && (int'(read_data[1]) != m_uncommitted || int'(read_data[2]) != shared_pool())) begin
+      error($sformatf("uncommitted %0d shared %0d, expected %0d %0d", read_data[1], read_data[2], m_uncommitted, shared_pool()));
+    end
+    if (int'(read_data[1]) > CELLS) error($sformatf("uncommitted reads %0d", read_data[1]));
+    m_uncommitted = int'(read_data[1]);
+    if (!load && !full) return;
+    total = m_uncommitted;
+    for (int p = 0; p < PORTS; p++) begin
+      get_reg('h106 + 16 * p, value);
+      if (!load && int'(value) != m_q[p]) error($sformatf("COMMITTED(%0d) %0d, expected %0d", p, value, m_q[p]));
+      m_q[p] = int'(value);
+      total += m_q[p];
+    end
+    for (int c = 0; c < CLASSES; c++) begin
+      get_reg('h202 + 16 * c, value);
+      if (!load && int'(value) != m_queued[c]) error($sformatf("QUEUED(%0d) %0d, expected %0d", c, value, m_queued[c]));
+      m_queued[c] = int'(value);
+    end
+    if (total != CELLS) error($sformatf("committed plus uncommitted is %0d", total));
+    if (load && pool != shared_pool()) error($sformatf("shared pool %0d, expected %0d", pool, shared_pool()));
+  endtask
+
+  // drain everything and reconcile the counters
+  task automatic finish_run();
+    int quiet;
+    int missing;
+    logic [31:0] value;
+    wait_ports_idle();
+    up_duty = 100;
+    up_fixed = 1;
+    quiet = 0;
+    while (quiet < 300) begin
+      @(negedge clk_core);
+      quiet = (up_tvalid || up_in_frame) ? 0 : quiet + 1;
+      if (cycle >= WATCHDOG_CYCLES - 10) break;
+    end
+    missing = 0;
+    for (int p = 0; p < ports; p++) begin
+      for (int f = 0; f < frame_count[p]; f++) begin
+        if (f_state[p][f] == F_PENDING && f_outcome[p][f] == MUST) begin
+          missing++;
+          if (missing <= 8) error($sformatf("frame %0d/%0d (class %0d, %0d bytes) never left", p, f, f_class[p][f], f_length[p][f]));
+        end
+        if (f_state[p][f] == F_PENDING) f_state[p][f] = F_PASSED;
+      end
+    end
+    if (missing > 0) error($sformatf("%0d frames missing", missing));
+    $display("[%0d] draining done, reading the counters", cycle);
+    for (int p = 0; p < ports; p++) begin
+      reg_read('h108 + 16 * p, 3);
+      if (read_status != ST_OK) error("statistics read failed");
+      if (int'(read_data[0]) != received[p] || int'(read_data[1]) != heads[p] - received[p] ||
+          int'(read_data[2]) != received_error[p]) begin
+        error($sformatf("port %0d admitted %0d dropped %0d errored %0d, expected %0d %0d %0d", p,
+                        read_data[0], read_data[1], read_data[2], received[p], heads[p] - received[p], received_error[p]));
+      end
+      get_reg('h106 + 16 * p, value);
+      if (value != 0) error($sformatf("COMMITTED(%0d) is %0d when empty", p, value));
+    end
+    for (int c = 0; c < classes; c++) begin
+      get_reg('h202 + 16 * c, value);
+      if (value != 0) error($sformatf("QUEUED(%0d) is %0d when empty", c, value));
+    end
+    reg_read('h0001, 3);
+    m_uncommitted = CELLS;
+    for (int p = 0; p < ports; p++) m_q[p] = 0;
+    if (read_data[0] != CELLS || read_data[1] != CELLS || int'(read_data[2]) != shared_pool()) begin
+      error($sformatf("free %0d uncommitted %0d shared %0d when empty", read_data[0], read_data[1], read_data[2]));
+    end
+    for (int p = 0; p < ports; p++) begin
+      if (tready_low[p] > 0) $display("port %0d saw port_tready low for %0d cycles", p, tready_low[p]);
+    end
+  endtask
+
+  // one short frame a port, which the post-reset discard takes
+  function automatic void add_flush();
+    for (int p = 0; p < ports; p++) add_frame(p, 64, 1, 0, 0, 0, NEVER);
+  endfunction
+
+  // full-rate workload and the throughput figure
+  task automatic run_workload();
+    int sizes [7];
+    int total;
+    int length;
+    int t0;
+    int t1;
+    int in0;
+    int in1;
+    int out0;
+    int out1;
+    int low0;
+    int low1;
+    real ingress;
+    real egress;
+    sizes = '{64, 128, 256, 320, 512, 1024, 2048};
+    add_flush();
+    for (int p = 0; p < ports; p++) begin
+      total = 0;
+      while (total < 4900) begin
+        length = sizes[stimulus_random(7)];
+        add_frame(p, length, length / 4, stimulus_random(4) != 0, stimulus_random(8), 0, MUST);
+        total += length / 4;
+      end
+    end
+
+    // Hold the uplink for the first 600 cycles. A frame leaves only once its last cell is stored, and
+    // sixteen ports can hold up to 512 cells in unfinished frames, so a smaller backlog lets the uplink
+    // idle while the ports are still at full rate.
+    up_fixed = 0;
+    wait_cycles(600);
+    up_fixed = 1;
+
+    // measure over a steady window
+    t0 = cycle + 300;
+    t1 = cycle + 3900;
+    wait_until(t0);
+    in0 = 0;
+    low0 = 0;
+    for (int p = 0; p < ports; p++) begin
+      in0 += beats_in[p];
+      low0 += tready_low[p];
+    end
+    out0 = up_beats;
+    $display("FIGURE window_start_ns %0d", int'($realtime));
+    wait_until(t1);
+    in1 = 0;
+    low1 = 0;
+    for (int p = 0; p < ports; p++) begin
+      in1 += beats_in[p];
+      low1 += tready_low[p];
+    end
+    out1 = up_beats;
+    $display("FIGURE window_end_ns %0d", int'($realtime));
+    ingress = 100.0 * (in1 - in0) / (16.0 * (t1 - t0));
+    egress = 100.0 * (out1 - out0) / (t1 - t0);
+    $display("[%0d] ingress %0.2f%%, egress %0.2f%% over %0d cycles", cycle, ingress, egress, t1 - t0);
+    $display("FIGURE throughput_pct %0.2f", ingress < egress ? ingress : egress);
+    if (low1 != low0) error($sformatf("port_tready low for %0d port-cycles of whole-cell traffic", low1 - low0));
+  endtask
+
+  // each reset alone in mid-traffic
+  task automatic run_resets();
+    logic [31:0] previous;
+    bit write_done;
+    bit read_done;
+    int length;
+    add_flush();
+    for (int p = 0; p < ports; p++) begin
+      for (int i = 0; i < 14; i++) begin
+        length = 64 + stimulus_random(1455);
+        add_frame(p, length, (length + 3) / 4, stimulus_random(2) == 1, stimulus_random(8), stimulus_random(3), MUST);
+      end
+    end
+    set_reg('h132, 1000);
+    set_reg('h221, 5);
+    set_reg('h210, 2);
+    previous = 1000;
+    wait_cycles(300);
+
+    // management reset at each phase of a write
+    for (int k = 0; k < 6; k++) begin
+      $display("[%0d] management reset %0d mgmt cycles into a write", cycle, k);
+      write_done = 0;
+      fork
+        begin
+          reg_write('h132, 500 + k);
+          write_done = 1;
+        end
+      join_none
+      repeat (k) @(negedge mgmt_clk);
+      assert_mgmt_reset();
+      repeat (4) @(negedge mgmt_clk);
+      release_mgmt_reset();
+      wait (write_done);
+      reg_read('h132, 1);
+      if (read_status != ST_OK) error($sformatf("first request after management reset got status %0d", read_status));
+      if (read_data[0] != previous && read_data[0] != 500 + k) error($sformatf("PAUSE(3) reads %0d after an interrupted write", read_data[0]));
+      previous = read_data[0];
+      sh_pause[3] = int'(previous);
+    end
+    repeat (40) @(negedge mgmt_clk);
+    if (resp_fifo.size() != 0) error("stray configuration response after management resets");
+    expect_reg('h132, previous);
+    expect_reg('h221, 5);
+    expect_reg('h210, 2);
+
+    // core reset in mid-frame, with a request while it is asserted
+    set_reg('h132, 777);
+    wait_cycles(200);
+    $display("[%0d] core reset", cycle);
+    assert_core_reset();
+    wait_cycles(12);
+    reg_read('h0000, 1);
+    if (read_status != ST_REFUSED) error($sformatf("request during core reset got status %0d", read_status));
+    wait_cycles(10);
+    release_core_reset();
+    reg_read('h0000, 1);
+    if (read_status == ST_OK && read_data[0] != 32'h53504231) error("ID wrong just after core reset");
+    if (read_status != ST_OK && read_status != ST_REFUSED) error($sformatf("request after core reset got status %0d", read_status));
+    expect_reg('h0000, 32'h53504231);
+    expect_reg('h132, 2048);
+    expect_reg('h221, 1);
+    expect_reg('h210, 0);
+
+    // core resets that meet a register access in flight
+    for (int k = 0; k < 8; k++) begin
+      read_done = 0;
+      fork
+        begin
+          reg_read('h0000, 1);
+          read_done = 1;
+        end
+      join_none
+      wait_cycles(4 + 2 * k);
+      assert_core_reset();
+      wait_cycles(12);
+      release_core_reset();
+      wait (read_done);
+      $display("[%0d] core reset %0d cycles after a request: status %0d", cycle, 4 + 2 * k, read_status);
+      if (read_status == ST_OK && read_data[0] != 32'h53504231) error("ID wrong across a core reset");
+      if (read_status != ST_OK && read_status != ST_REFUSED) error($sformatf("request across a core reset got status %0d", read_status));
+      wait_cycles(60);
+    end
+    expect_reg('h132, 2048);
+
+    // a lone management reset must not replay the last write
+    wait_cycles(300);
+    $display("[%0d] management reset after the core reset", cycle);
+    @(negedge mgmt_clk);
+    assert_mgmt_reset();
+    repeat (5) @(negedge mgmt_clk);
+    release_mgmt_reset();
+    expect_reg('h132, 2048);
+    for (int p = 0; p < ports; p++) begin
+      for (int i = 0; i < 3; i++) add_frame(p, 128 + 64 * i, 32 + 16 * i, 1, p % 8, 0, MUST);
+    end
+  endtask
+
+  // admission against reserves and thresholds
+  task automatic run_admission();
+    int class_exp [CLASSES];
+    int admitted [PORTS];
+    int dropped [PORTS];
+    int c;
+    int n;
+    int n15;
+    int unused_others;
+    int grant;
+    bit fits;
+    class_exp = '{-1, -2, 0, 1, -3, 2, -4, 3};
+    add_flush();
+    wait_ports_idle();
+    wait_cycles(50);
+    up_fixed = 0;
+
+    // fill the uplink lanes so the counters stand still
+    add_cells(14, 32, 0, 0, MUST);
+    add_cells(15, 32, 0, 0, MUST);
+    wait_ports_idle();
+    wait_cycles(200);
+    counters(1, 1);
+    wait_cycles(100);
+    counters(0, 0);
+
+    // port and class exponents from -4 to +3, reserves on four ports
+    for (int p = 0; p < 8; p++) set_reg('h101 + 16 * p, p - 4);
+    for (int k = 0; k < CLASSES; k++) set_reg('h200 + 16 * k, class_exp[k]);
+    for (int p = 8; p < 12; p++) set_reg('h100 + 16 * p, 40);
+    counters(0, 0);
+    for (int p = 0; p < ports; p++) begin
+      admitted[p] = 0;
+      dropped[p] = 0;
+    end
+
+    // six waves of staggered heads, judged one at a time
+    for (int wave = 0; wave < 6; wave++) begin
+      $display("[%0d] wave %0d, shared pool %0d", cycle, wave, shared_pool());
+      for (int p = 0; p < ports; p++) begin
+        c = stimulus_random(CLASSES);
+        n = 12 + stimulus_random(21);
+        fits = lone_fits(p, c, n);
+        if (fits) begin
+          charge(p, c, n);
+          admitted[p]++;
+        end else begin
+          dropped[p]++;
+        end
+        add_cells(p, n, c, 12 * p, fits ? MUST : NEVER);
+      end
+      wait_ports_idle();
+      wait_cycles(60);
+      counters(0, wave == 5);
+    end
+    for (int p = 0; p < ports; p++) begin
+      $display("port %0d exponent %0d reserve %0d: %0d admitted, %0d dropped", p, sh_port_exp[p], sh_reserve[p], admitted[p], dropped[p]);
+    end
+
+    // sixteen aligned heads, fifteen over their class threshold
+    for (int p = 8; p < 12; p++) set_reg('h100 + 16 * p, 0);
+    set_reg('h210, -4);
+    set_reg('h1F1, 3);
+    set_reg('h270, 3);
+    counters(0, 0);
+    n15 = 0;
+    for (int k = 32; k > 0 && n15 == 0; k--) begin
+      if (lone_fits(15, 7, k)) n15 = k;
+    end
+    fits = n15 > 0;
+    for (int p = 0; p < 15; p++) fits = fits && !lone_fits(p, 1, 32);
+    $display("[%0d] aligned heads, shared pool %0d, last head %0d cells", cycle, shared_pool(), n15);
+    if (!fits) begin
+      error("aligned-head case could not be set up");
+    end else begin
+      for (int p = 0; p < 15; p++) add_cells(p, 32, 1, 0, NEVER);
+      add_cells(15, n15, 7, 0, MUST);
+      charge(15, 7, n15);
+      wait_ports_idle();
+      wait_cycles(60);
+      counters(0, 1);
+    end
+
+    // a reserve raised near full is refused and commits nothing
+    set_reg('h151, -4);
+    unused_others = 0;
+    for (int p = 0; p < ports; p++) begin
+      if (p != 5 && sh_reserve[p] > m_q[p]) unused_others += sh_reserve[p] - m_q[p];
+    end
+    $display("[%0d] reserve raise near full, uncommitted %0d", cycle, m_uncommitted);
+    reg_write('h150, m_q[5] + m_uncommitted - unused_others + 1);
+    if (read_status != ST_REFUSED) error($sformatf("over-committing reserve write got status %0d", read_status));
+    expect_reg('h150, 0);
+    grant = m_uncommitted - unused_others;
+    if (grant > 24) grant = 24;
+    if (grant < 2) begin
+      error("no room left for the reserve case");
+    end else begin
+      set_reg('h150, m_q[5] + grant);
+      counters(0, 0);
+      fits = lone_fits(5, 0, grant);
+      if (!fits) error("reserve branch predicts a drop");
+      charge(5, 0, grant);
+      add_cells(5, grant, 0, 0, MUST);
+      wait_ports_idle();
+      wait_cycles(40);
+      fits = lone_fits(5, 0, 2);
+      if (fits) charge(5, 0, 2);
+      add_cells(5, 2, 0, 0, fits ? MUST : NEVER);
+      wait_ports_idle();
+      wait_cycles(40);
+      counters(0, 1);
+    end
+    set_reg('h150, 0);
+  endtask
+
+  // XOFF against pause and resume
+  task automatic check_xoff(int p, ref bit on);
+    logic [31:0] value;
+    get_reg('h106 + 16 * p, value);
+    if (int'(value) > sh_pause[p]) on = 1;
+    else if (int'(value) < sh_resume[p]) on = 0;
+    if (port_xoff[p] !== on) error($sformatf("port_xoff[%0d] is %b at %0d cells, pause %0d resume %0d", p, port_xoff[p], value, sh_pause[p], sh_resume[p]));
+  endtask
+
+  task automatic run_xoff();
+    bit on;
+    logic [31:0] value;
+    bit fits;
+    int sizes [6];
+    sizes = '{8, 8, 8, 8, 8, 1};
+    add_flush();
+    wait_ports_idle();
+    wait_cycles(50);
+    up_fixed = 0;
+    add_cells(14, 32, 0, 0, MUST);
+    add_cells(15, 32, 0, 0, MUST);
+    wait_ports_idle();
+    wait_cycles(200);
+    counters(1, 0);
+
+    // rise through the pause level
+    set_reg('h102, 40);
+    set_reg('h103, 20);
+    on = 0;
+    for (int i = 0; i < 6; i++) begin
+      add_cells(0, sizes[i], 1, 0, MUST);
+      charge(0, 1, sizes[i]);
+      wait_ports_idle();
+      wait_cycles(40);
+      check_xoff(0, on);
+    end
+    if (!on) error("XOFF never asserted above the pause level");
+
+    // fall through the resume level in small steps
+    value = 1;
+    while (value != 0) begin
+      up_fixed = 1;
+      wait_cycles(3);
+      up_fixed = 0;
+      wait_cycles(40);
+      check_xoff(0, on);
+      get_reg('h106, value);
+      if (cycle > WATCHDOG_CYCLES / 2) break;
+    end
+    up_fixed = 1;
+    wait_cycles(300);
+    check_xoff(0, on);
+
+    // a dropped frame just above the pause level leaves XOFF low
+    $display("[%0d] dropped frame above the pause level", cycle);
+    up_fixed = 0;
+    add_cells(14, 32, 0, 0, MUST);
+    add_cells(15, 32, 0, 0, MUST);
+    wait_ports_idle();
+    wait_cycles(200);
+    set_reg('h103, 30);
+    counters(1, 0);
+    add_cells(0, 32, 1, 0, MUST);
+    charge(0, 1, 32);
+    wait_ports_idle();
+    add_cells(0, 4, 1, 0, MUST);
+    charge(0, 1, 4);
+    for (int p = 2; p < 5; p++) begin
+      add_cells(p, 32, 1, 12 * (p - 1), MUST);
+      charge(p, 1, 32);
+    end
+    wait_ports_idle();
+    wait_cycles(60);
+    counters(0, 1);
+    on = 0;
+    check_xoff(0, on);
+    set_reg('h210, -4);
+    fits = lone_fits(0, 1, 8);
+    if (fits || m_q[0] + 8 <= sh_pause[0]) error("dropped-frame case could not be set up");
+    add_cells(0, 8, 1, 0, NEVER);
+    repeat (300) begin
+      @(negedge clk_core);
+      if (port_xoff[0] !== 1'b0) begin
+        error("port_xoff[0] rose for a dropped frame");
+        break;
+      end
+    end
+    check_xoff(0, on);
+
+    // an admitted frame above the pause level raises it
+    fits = lone_fits(0, 0, 8);
+    if (!fits) error("admitted-frame case could not be set up");
+    charge(0, 0, 8);
+    add_cells(0, 8, 0, 0, MUST);
+    wait_ports_idle();
+    wait_cycles(40);
+    check_xoff(0, on);
+    if (!on) error("XOFF did not assert for an admitted frame above the pause level");
+    up_fixed = 1;
+    wait_cycles(400);
+    check_xoff(0, on);
+  endtask
+
+  // malformed and legal configuration packets from the case files
+  task automatic replay_config(bit pipelined);
+    logic [32:0] packet [$];
+    logic [32:0] reply [$];
+    logic [32:0] sent [$];
+    logic [32:0] header [$];
+    int request_index;
+    int response_index;
+    int packets;
+    bit aborted;
+    bit sender_done;
+    request_index = 0;
+    response_index = 0;
+    packets = 0;
+    sender_done = 0;
+
+    // the second pass is answered from the second list of responses
+    if (pipelined) begin
+      while (!cfg_response_case[response_index][33]) response_index++;
+      response_index++;
+    end
+    if (!pipelined) begin
+      while (!cfg_request_case[request_index][33]) begin
+        packet.delete();
+        while (packet.size() == 0 || !packet[packet.size() - 1][32]) begin
+          packet.push_back(cfg_request_case[request_index][32:0]);
+          request_index++;
+        end
+        cfg_send(packet, aborted);
+        cfg_receive(reply, aborted);
+        compare_reply(packet, reply, response_index);
+        packets++;
+      end
+    end else begin
+      fork
+        begin
+          while (!cfg_request_case[request_index][33]) begin
+            packet.delete();
+            while (packet.size() == 0 || !packet[packet.size() - 1][32]) begin
+              packet.push_back(cfg_request_case[request_index][32:0]);
+              request_index++;
+            end
+            cfg_send(packet, aborted);
+            sent.push_back(packet[0]);
+          end
+          sender_done = 1;
+        end
+      join_none
+      while (!sender_done || packets < sent.size()) begin
+        cfg_receive(reply, aborted);
+        if (aborted) break;
+        header.delete();
+        header.push_back(sent[packets]);
+        compare_reply(header, reply, response_index);
+        packets++;
+      end
+    end
+    if (!cfg_response_case[response_index][33]) error("fewer responses than the case expects");
+    $display("[%0d] %0d configuration packets %s", cycle, packets, pipelined ? "back to back" : "one at a time");
+  endtask
+
+  function automatic void compare_reply(logic [32:0] packet [$], logic [32:0] reply [$], ref int response_index);
+    for (int i = 0; i < reply.size(); i++) begin
+      if (cfg_response_case[response_index][33] || reply[i] !== cfg_response_case[response_index][32:0]) begin
+        error($sformatf("request %h: response word %0d is %h, expected %h", packet[0][31:0], i, reply[i], cfg_response_case[response_index][32:0]));
+        while (!cfg_response_case[response_index][33] && !cfg_response_case[response_index][32]) response_index++;
+        response_index++;
+        return;
+      end
+      response_index++;
+    end
+    if (reply[0][29:28] == 2'b00 && reply[0][31:30] == 2'b01) begin
+      for (int i = 0; i < int'(packet[0][23:16]) && i + 1 < packet.size(); i++) begin
+        shadow_write(int'(packet[0][15:0]) + i, packet[i + 1][31:0]);
+      end
+    end
+  endfunction
+
+  task automatic run_config();
+    int pcp;
+    $readmemh("tests/cases/cfg_requests.hex", cfg_request_case);
+    $readmemh("tests/cases/cfg_responses.hex", cfg_response_case);
+    cfg_ready_duty = 70;
+    replay_config(0);
+    replay_config(1);
+    cfg_ready_duty = 100;
+
+    // class maps and default classes reach the partitions
+    for (int p = 0; p < ports; p++) begin
+      set_reg('h105 + 16 * p, {8'd0, 3'(p + 7), 3'(p + 6), 3'(p + 5), 3'(p + 4), 3'(p + 3), 3'(p + 2), 3'(p + 1), 3'(p)});
+      set_reg('h104 + 16 * p, 7 - p % 8);
+    end
+    wait_cycles(40);
+    add_flush();
+    for (int p = 0; p < ports; p++) begin
+      for (int i = 0; i < 12; i++) begin
+        pcp = stimulus_random(8);
+        add_frame(p, 64 * (1 + i % 3), 16 * (1 + i % 3), i % 4 != 3, pcp, 0, MUST);
+      end
+    end
+  endtask
+
+  // frames whose tlast and stated length disagree
+  task automatic run_frames();
+    int stated [18];
+    int beats [18];
+    int k;
+    stated = '{256, 98, 98, 64, 64, 64, 256, 40, 63, 2049, 3000, 0, 2048, 64, 64, 65, 1518, 100};
+    beats = '{25, 30, 25, 1, 2, 3, 4, 10, 16, 513, 3, 1, 512, 16, 600, 17, 380, 25};
+    add_flush();
+    source_bubble_pct = 10;
+    for (int p = 0; p < ports; p++) begin
+      for (int i = 0; i < 18; i++) begin
+        k = (i + p) % 18;
+        add_frame(p, stated[k], beats[k], stimulus_random(2) == 1, stimulus_random(8), stimulus_random(2), MUST);
+      end
+    end
+    wait_ports_idle();
+    wait_cycles(300);
+
+    // core reset in mid-frame, two ports idle
+    for (int p = 0; p < 14; p++) add_frame(p, 2048, 512, 1, p % 8, 0, MUST);
+    wait_cycles(120);
+    $display("[%0d] core reset in mid-frame", cycle);
+    assert_core_reset();
+    wait_cycles(20);
+    release_core_reset();
+    for (int p = 0; p < ports; p++) begin
+      add_frame(p, 192, 48, 1, p % 8, 0, MUST);
+      add_frame(p, 130, 33, 0, 0, 0, MUST);
+      add_frame(p, 64, 3, 0, 0, 0, MUST);
+    end
+  endtask
+
+  // long uplink stalls
+  task automatic run_stalls();
+    int sizes [5];
+    int length;
+    int total;
+    int out0;
+    int t0;
+    sizes = '{64, 128, 256, 512, 2048};
+    add_flush();
+    for (int p = 0; p < ports; p++) begin
+      total = 0;
+      while (total < 2900) begin
+        length = sizes[stimulus_random(5)];
+        add_frame(p, length, length / 4, 1, stimulus_random(8), 0, MUST);
+        total += length / 4;
+      end
+    end
+    wait_cycles(300);
+    up_fixed = 0;
+    wait_cycles(400);
+    up_fixed = 1;
+    wait_cycles(150);
+    up_fixed = 0;
+    wait_cycles(600);
+    up_fixed = 1;
+
+    // recovery with a backlog
+    wait_cycles(20);
+    t0 = cycle;
+    out0 = up_beats;
+    wait_cycles(500);
+    $display("[%0d] uplink after the stall: %0d beats in %0d cycles", cycle, up_beats - out0, cycle - t0);
+    if (up_beats - out0 < cycle - t0 - 5) error("uplink did not recover full rate after a stall");
+    up_duty = 60;
+    wait_cycles(500);
+    up_duty = 100;
+  endtask
+
+  // uplink backlog sweep in one class, and four-cell frames
+  task automatic run_backlog();
+    add_flush();
+    for (int p = 0; p < ports; p++) begin
+      for (int i = 0; i < 100; i++) add_frame(p, 64, 16, 0, 0, 0, MUST);
+    end
+    wait_cycles(100);
+    for (int k = 0; k < 24; k++) begin
+      wait_cycles(58);
+      up_fixed = 0;
+      wait_cycles(1);
+      up_fixed = 1;
+    end
+    wait_ports_idle();
+    wait_cycles(200);
+
+    // half rate, backlog of at most one frame
+    $display("[%0d] half rate, one class", cycle);
+    for (int p = 0; p < ports; p += 2) begin
+      for (int i = 0; i < 50; i++) add_frame(p, 64, 16, 0, 0, 0, MUST);
+    end
+    wait_ports_idle();
+    wait_cycles(200);
+
+    // four-cell frames of one class
+    $display("[%0d] four-cell frames, one class", cycle);
+    for (int p = 0; p < ports; p++) begin
+      for (int i = 0; i < 20; i++) add_frame(p, 256, 64, 0, 0, 0, MUST);
+    end
+    for (int k = 0; k < 24; k++) begin
+      wait_cycles(49);
+      up_fixed = 0;
+      wait_cycles(1 + k % 3);
+      up_fixed = 1;
+    end
+  endtask
+
+  // phase sweep of the two ports of each partition
+  task automatic run_phase();
+    int low0 [PORTS];
+    int in0 [PORTS];
+    int t0;
+    int offset;
+    add_flush();
+    wait_ports_idle();
+    wait_cycles(50);
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int s = 0; s < 8; s++) begin
+        offset = 8 * pass + s;
+        for (int i = 0; i < 40; i++) begin
+          add_frame(2 * s, 64, 16, 1, i % 8, 0, MUST);
+          add_frame(2 * s + 1, 64, 16, 1, (i + 3) % 8, i == 0 ? offset : 0, MUST);
+        end
+      end
+      wait_cycles(60);
+      t0 = cycle;
+      for (int p = 0; p < ports; p++) begin
+        low0[p] = tready_low[p];
+        in0[p] = beats_in[p];
+      end
+      wait_cycles(500);
+      for (int s = 0; s < 8; s++) begin
+        offset = 8 * pass + s;
+        $display("offset %0d: port %0d %0d beats, port %0d %0d beats in %0d cycles", offset, 2 * s,
+                 beats_in[2 * s] - in0[2 * s], 2 * s + 1, beats_in[2 * s + 1] - in0[2 * s + 1], cycle - t0);
+        for (int p = 2 * s; p < 2 * s + 2; p++) begin
+          if (tready_low[p] != low0[p] || beats_in[p] - in0[p] != cycle - t0) error($sformatf("port %0d below full rate at offset %0d", p, offset));
+        end
+      end
+      wait_ports_idle();
+      wait_cycles(150);
+    end
+  endtask
+
+  // port rate for frames that end part-way through a cell
+  task automatic run_rate();
+    int lengths [2];
+    int counts [2];
+    int first [2];
+    int last [2];
+    int base [PORTS];
+    int c0 [PORTS];
+    int c1 [PORTS];
+    int beats;
+    real expected;
+    real measured;
+    lengths = '{65, 1518};
+    counts = '{56, 18};
+    first = '{10, 11};
+    last = '{50, 17};
+    add_flush();
+    wait_ports_idle();
+    wait_cycles(50);
+    for (int run = 0; run < 2; run++) begin
+      beats = (lengths[run] + 3) / 4;
+      expected = 1.0 * beats / (16.0 * ((lengths[run] + 63) / 64));
+      for (int p = 0; p < ports; p++) begin
+        base[p] = tlast_count[p];
+        c0[p] = -1;
+        c1[p] = -1;
+        for (int i = 0; i < counts[run]; i++) add_frame(p, lengths[run], beats, 1, (p + i) % 8, 0, MUST);
+      end
+      while (!ports_idle()) begin
+        @(negedge clk_core);
+        for (int p = 0; p < ports; p++) begin
+          if (c0[p] < 0 && tlast_count[p] == base[p] + first[run]) c0[p] = tlast_cycle[p];
+          if (c1[p] < 0 && tlast_count[p] == base[p] + last[run]) c1[p] = tlast_cycle[p];
+        end
+      end
+      for (int p = 0; p < ports; p++) begin
+        measured = 1.0 * (last[run] - first[run]) * beats / (c1[p] - c0[p]);
+        if (p % 4 == 0) $display("%0d-byte frames: port %0d at %0.4f of line rate, formula %0.4f", lengths[run], p, measured, expected);
+        if (c0[p] < 0 || c1[p] <= c0[p] || measured < 0.99 * expected || measured > 1.01 * expected) begin
+          error($sformatf("port %0d rate %0.4f at %0d bytes, formula %0.4f", p, measured, lengths[run], expected));
+        end
+      end
+      wait_cycles(200);
+    end
+  endtask
+
+  // strict priority and weighted round robin
+  task automatic run_sched();
+    int frames;
+    int row;
+    int entry;
+    int t0;
+    int cells0 [CLASSES];
+    int total;
+    real share;
+    int weights [4];
+    $readmemh("tests/cases/sched_case.hex", sched_case);
+    for (int c = 0; c < classes; c++) set_reg('h201 + 16 * c, {16'd0, sched_case[c]});
+    frames = int'(sched_case[8]);
+    add_flush();
+    wait_ports_idle();
+    wait_cycles(50);
+
+    // a strict frame held on the uplink while the case is queued
+    up_fixed = 0;
+    add_cells(15, 32, 7, 0, MUST);
+    wait_ports_idle();
+    wait_cycles(150);
+    for (int i = 0; i < frames; i++) begin
+      entry = int'(sched_case[9 + i]);
+      add_cells(entry >> 12, entry & 'hFF, (entry >> 8) & 7, 0, MUST);
+    end
+    wait_ports_idle();
+    wait_cycles(200);
+    log_on = 1;
+    up_fixed = 1;
+    t0 = cycle;
+    while (log_class.size() < frames + 1 && cycle - t0 < 3000) @(negedge clk_core);
+    log_on = 0;
+    if (log_class.size() < frames + 1) begin
+      error($sformatf("only %0d of %0d frames left the uplink", log_class.size(), frames + 1));
+    end else begin
+      if (log_port[0] != 15 || log_class[0] != 7) error("the held frame did not leave first");
+      // class 0 holds the turn after a core reset
+      row = 9 + frames;
+      $write("uplink classes:");
+      for (int i = 1; i <= frames; i++) $write(" %0d", log_class[i]);
+      $write("\n");
+      for (int i = 0; i < frames; i++) begin
+        if (log_class[i + 1] != int'(sched_case[row + i])) begin
+          error($sformatf("frame %0d of the order is class %0d, expected %0d", i, log_class[i + 1], sched_case[row + i]));
+          break;
+        end
+      end
+    end
+    log_port.delete();
+    log_class.delete();
+    wait_cycles(100);
+
+    // weighted shares with every class backlogged
+    weights = '{8, 4, 2, 1};
+    for (int c = 0; c < classes; c++) set_reg('h201 + 16 * c, c < 4 ? weights[c] : 1);
+    up_duty = 25;
+    for (int p = 0; p < ports; p++) begin
+      for (int i = 0; i < 100; i++) add_cells(p, 1, p % 4, 0, MAY);
+    end
+    wait_cycles(400);
+    for (int c = 0; c < classes; c++) cells0[c] = class_cells[c];
+    wait_cycles(1100);
+    total = 0;
+    for (int c = 0; c < 4; c++) total += class_cells[c] - cells0[c];
+    for (int c = 0; c < 4; c++) begin
+      share = 1.0 * (class_cells[c] - cells0[c]) / total;
+      $display("class %0d weight %0d: %0.3f of %0d cells, expected %0.3f", c, weights[c], share, total, weights[c] / 15.0);
+      if (share < weights[c] / 15.0 - 0.03 || share > weights[c] / 15.0 + 0.03) error($sformatf("class %0d share %0.3f", c, share));
+    end
+    up_duty = 100;
+  endtask
+
+  // time zero
+  initial begin
+    ports = PORTS;
+    classes = CLASSES;
+    errors = 0;
+    cycle = 0;
+    mgmt_cycle = 0;
+    checks_on = 0;
+    core_in_reset = 1;
+    core_reset_cycle = 0;
+    mgmt_reset_cycle = 0;
+    rst_core_n = 0;
+    rst_mgmt_n = 0;
+    port_tvalid = '0;
+    port_tlast = '0;
+    port_tdata = '0;
+    port_tuser = '0;
+    up_tready = 0;
+    cfg_in_tvalid = 0;
+    cfg_in_tdata = '0;
+    cfg_in_tlast = 0;
+    cfg_out_tready = 0;
+    scan_en = 0;
+    test_mode = 0;
+    scan_in = '0;
+    stimulus_seed = 32'h1234_5678;
+    uplink_seed = 32'h0BAD_F00D;
+    mgmt_seed = 32'h2545_F491;
+    source_bubble_pct = 0;
+    up_fixed = 1;
+    up_duty = 100;
+    up_in_frame = 0;
+    up_bad = 0;
+    up_port = 0;
+    up_seq = 0;
+    up_beat = 0;
+    up_cells = 0;
+    up_user_first = '0;
+    up_was_stalled = 0;
+    up_data_held = '0;
+    up_keep_held = '0;
+    up_user_held = '0;
+    up_last_held = 0;
+    up_beats = 0;
+    log_on = 0;
+    cfg_ready_duty = 100;
+    cfg_out_stalled = 0;
+    cfg_out_held = '0;
+    read_status = 0;
+    request_pending = 0;
+    m_uncommitted = CELLS;
+    for (int i = 0; i < 16; i++) read_data[i] = '0;
+    for (int c = 0; c < CLASSES; c++) begin
+      class_cells[c] = 0;
+      m_queued[c] = 0;
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      frame_count[p] = 0;
+      next_frame[p] = 0;
+      cur_frame[p] = -1;
+      cur_beat[p] = 0;
+      gap_left[p] = 0;
+      oldest[p] = 0;
+      port_xfer[p] = 0;
+      discard_pending[p] = 0;
+      beats_in[p] = 0;
+      tlast_count[p] = 0;
+      tlast_cycle[p] = 0;
+      tready_low[p] = 0;
+      heads[p] = 0;
+      received[p] = 0;
+      received_error[p] = 0;
+      m_q[p] = 0;
+      for (int f = 0; f < MAX_FRAMES; f++) begin
+        f_stated[p][f] = 0;
+        f_beats[p][f] = 1;
+        f_gap[p][f] = 0;
+        f_tagged[p][f] = 0;
+        f_pcp[p][f] = 0;
+        f_outcome[p][f] = NEVER;
+        f_class[p][f] = 0;
+        f_length[p][f] = 0;
+        f_error[p][f] = 0;
+        f_state[p][f] = F_WAITING;
+        f_done[p][f] = 0;
+      end
+    end
+    shadow_reset();
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if ($value$plusargs("seed=%d", stimulus_seed)) stimulus_seed = stimulus_seed * 32'h9E3779B1 + 1;
+
+    // release both resets
+    repeat (16) @(negedge clk_core);
+    checks_on = 1;
+    release_core_reset();
+    repeat (3) @(negedge mgmt_clk);
+    release_mgmt_reset();
+    cfg_ready_duty = 100;
+    $display("[%0d] run %s", cycle, test_name);
+
+    case (test_name)
+      "workload": run_workload();
+      "resets": run_resets();
+      "admission": run_admission();
+      "xoff": run_xoff();
+      "config": run_config();
+      "frames": run_frames();
+      "stalls": run_stalls();
+      "backlog": run_backlog();
+      "phase": run_phase();
+      "rate": run_rate();
+      "sched": run_sched();
+      default: error($sformatf("unknown run %s", test_name));
+    endcase
+
+    finish_run();
+    $display("FIGURE cycles %0d", cycle);
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d errors", errors);
+    end
+    $finish;
+  end
+
+endmodule
