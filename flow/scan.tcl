@@ -44,5 +44,42 @@ foreach entry $skipped {
   puts "scan: kept off the chains: $entry"
 }
 
+# Give every clock gate scan_en on its test enable. Synthesis ties the test
+# enable of the gates it infers low, and those registers would then stop
+# while the chains shift.
+set opened 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set test_enable [$inst findITerm SE]
+  set old_net [$test_enable getNet]
+  if {$old_net eq $scan_enable} {
+    continue
+  }
+  $test_enable disconnect
+  $test_enable connect $scan_enable
+  incr opened
+  if {$old_net eq "NULL"} {
+    continue
+  }
+  set loads 0
+  set ties {}
+  foreach iterm [$old_net getITerms] {
+    if {[$iterm isOutputSignal] && [string match TIE* [[[$iterm getInst] getMaster] getName]]} {
+      lappend ties [$iterm getInst]
+    } else {
+      incr loads
+    }
+  }
+  if {$loads == 0 && [llength [$old_net getBTerms]] == 0} {
+    foreach tie $ties {
+      odb::dbInst_destroy $tie
+    }
+    odb::dbNet_destroy $old_net
+  }
+}
+puts "scan: $opened clock gates given scan_en on their test enable"
+
 write_db $out.odb
 write_def $out.def

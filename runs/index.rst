@@ -1,0 +1,54 @@
+Runs
+====
+
+One row per run that decided something. Timing is setup at SS (0.63 V, 100 C) with 5% OCV and 30 ps of setup
+uncertainty, from placement parasitics unless the stage says otherwise. Hold is at FF. Area is the
+standard-cell area of the level (partitions and macros left out at the top).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - Netlist
+     - WNS (ps)
+     - TNS (ns)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Area
+     - Record
+   * - 1
+     - spb_slice a0
+     - detailed placement
+     - 10,991 cells
+     - +47.4
+     - 0
+     - -15.6 (before hold repair)
+     - none at global route
+     - not routed
+     - 50.2% utilization
+     - :doc:`001_first_placement`
+   * - 2
+     - spb_slice b0
+     - detailed placement
+     - 10,991 cells
+     - +68.4
+     - 0
+     - not run
+     - none at global route
+     - not routed
+     - 56.1% utilization
+     - :doc:`001_first_placement`
+   * - 3
+     - spb_top a0
+     - detailed placement
+     - 98,040 cells
+     - -722.9
+     - -33.0
+     - not run
+     - 16% of the die at a 34.56 um spine, none at 43.2 um
+     - not routed
+     - 15,049 um2
+     - :doc:`001_first_placement`
