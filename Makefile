@@ -8,6 +8,7 @@ SIGNOFF_CORES ?= 8
 include tools/tools.mk
 include mk/synth.mk
 include mk/layout.mk
+include mk/checks.mk
 
 .PHONY: ci model-test bench-check early-check floorplan-check-ci equiv-placed model signoff
 
