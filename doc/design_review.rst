@@ -68,7 +68,7 @@ test has run yet.
      - Both halves of the crossing are reset from rst_mgmt_n only, the core half through a synchronized copy.
        Held data has no reset. cfg_in_tready stays low until the core half has left reset. A request during
        a core reset is refused.
-     - Testbench runs ``reset_core`` and ``reset_mgmt`` (each reset alone, mid-traffic, with a request in
+     - Testbench run ``resets`` (each reset alone, mid-traffic, with a request in
        the first cycle after release).
    * - DR-8
      - serious
@@ -88,14 +88,14 @@ test has run yet.
      - moderate
      - Both ports of a partition sending 65-byte frames run at 53% of line rate, not "now and then" slower.
      - The specification states the rate ceil(L/4) / (16 x ceil(L/64)).
-     - Testbench run ``partial`` (65 and 1,518 bytes against the formula).
+     - Testbench run ``rate`` (65 and 1,518 bytes against the formula).
    * - DR-11
      - moderate
      - After a core reset in mid-frame the MAC continues its frame, whose next beat is taken as a head. A
        runt of under four beats never sends a head request.
      - After a core reset each port discards beats up to its first tlast. The head request leaves at the
        fourth beat or at tlast. Stated lengths under 64 or over 2,048 bytes are dropped at the head.
-     - Testbench runs ``reset_core`` and ``malformed_frames``.
+     - Testbench runs ``resets`` and ``frames``.
    * - DR-12
      - moderate
      - The spine's storage is 11,000 to 13,000 flops, so the top cannot be 18,000 cells.

@@ -1,0 +1,369 @@
+Upstream shared packet buffer
+=============================
+
+The upstream shared packet buffer takes Ethernet frames from the sixteen MAC ports of a PON OLT
+switch-on-chip, stores them as 64-byte cells in one memory shared by every port, queues each frame in one of
+eight classes, and sends the frames to the switch core over one 512-bit AXI4-Stream uplink. It is built in
+ASAP7 for clk_core at 1.0 GHz at the SS corner (0.63 V, 100 C), with hold also closed at FF. The cell memory
+is bit-sliced over eight hardened partitions (spb_slice), one for each pair of ports, and the control logic
+sits in a spine along the south edge of the block (spb_top). Both levels come in revisions a0 and b0 from one
+netlist.
+
+What you see at the ports and registers, with every collision rule, is in the interface description
+(doc/interface.rst). This document gives the structure, the budgets and how they were derived, the floorplan
+and the clocking.
+
+Data flow
+---------
+
+A frame enters on its port's 32-bit AXI4-Stream with its stated length in bytes in tuser. Frames of 64 to
+2,048 bytes are accepted. The partition's staging FIFO takes the beats. At the fourth beat, or at tlast if
+that comes first, a head request leaves the partition with the port, the class and the number of cells (the
+stated length rounded up to 64 bytes). The class comes from the frame's 802.1Q priority through a per-port
+table, or from the port's default class for an untagged frame. The spine admits or drops the frame, and the
+answer is back in the partition six cycles after the request leaves. A dropped frame is emptied from the
+staging FIFO without being sent, so a drop never stalls the port.
+
+An admitted frame is cut into cells. Every partition sends at most one cell in each eight-cycle transpose
+frame, from a 512-bit send buffer that takes a complete cell of either port when the frame starts. In cycle
+t of the transpose frame, partition p sends byte 8k+t of its cell to partition k for every k. Seven of the
+eight bytes cross the spine on seven 8-bit lanes out of each partition and seven in (448 wires in all), each
+held in one spine register. The local byte is delayed by the same three registers. Every partition so
+collects bytes 8k to 8k+7 of all eight cells of a transpose frame, and writes the eight 64-bit words at a
+fixed lag, one a cycle, each at the address {bank, row} that the spine gave its cell. All eight slices of a
+cell are written at one address in one cycle.
+
+The dequeue reads one cell a cycle. The read command goes to every partition, and each returns its 64-bit
+word to its uplink lane in the spine, so up_tdata[64k+63:64k] is slice k's word and byte b of up_tdata is
+byte b of the cell.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory
+     - Macro
+     - Count
+     - Contents
+   * - Cell data
+     - fakeram_256x64
+     - 8 per partition, 64 in all
+     - slice k of every cell, bank b in macro b of each partition
+   * - Links
+     - fakeram7_256x32
+     - 1 per partition, 8 in all
+     - the link word of every cell of bank k, in partition k
+
+Both macros are single-port. The free-cell pool is kept per bank, and a cell is never allocated in the bank
+that the read of the same cycle uses. If only the read's bank has a free cell, the read waits a cycle and the
+write takes that cell. Admission never commits more than 2,048 cells, so a write always finds a cell. The
+macros' Liberty views are typical only, so every figure that rests on them is an estimate, and each macro
+instance carries a 10% derate. Each macro's clock is gated by its own accesses.
+
+Queues
+------
+
+A class queue is one sequence of cells, frame after frame, striped over four chains. The link word of a cell
+holds the address of the cell four places later in its queue, that cell's first-of-frame flag and, where it
+starts a frame, the frame's length, source port and error flag. The spine keeps the next four cells of
+every class in registers, so a chain is read at most once every four cycles, which covers the four-cycle link
+loop. A frame is linked into its port's own chain as its cells are written and is spliced onto its class
+queue when its last cell is written, so a class never interleaves the cells of two frames.
+
+Every link write goes through the pending-link store, which issues at most one write to a link macro a cycle
+and never in a cycle that macro is read. A link read of a word that is still pending takes it from the
+store. A read issued in the splice's own cycle counts as already read, and the splice then writes the new
+address straight into the class's head registers. A link read of one of a class's last four cells is tagged
+at issue and its returning word is discarded. A cell returns to the free pool only after its read has been
+issued and every write to its link word has reached the macro.
+
+The queue manager is a memory-ordering protocol. It was model-checked (``make model``) before its RTL was
+written, with one model of the messages and one of the spine pipeline cycle by cycle. Their scope and
+findings are in `Model check`_.
+
+Admission and XOFF
+------------------
+
+The spine keeps the committed cells of each port q(p) and of each class Q(c), the uncommitted cells U of the
+whole buffer, and the shared pool S as a register of its own. S is U less the reserved minimums that ports
+have not used. A frame of n cells from port p in class c is admitted from its reserve if q(p) + n is at most
+R(p) and n is at most U. Otherwise it is admitted if n is at most S and both q(p) + n and Q(c) + n are at
+most 2^a times S, with a programmable exponent a from -4 to +3 for each port and each class.
+
+Up to sixteen heads arrive in one cycle, and they are judged in two steps. In the first cycle each head is
+checked alone, and a head that fails is dropped at once and never charged. The heads that pass become
+candidates, and their cells are summed in port order, from a start port that rotates every cycle, into
+registered prefix sums for the shared pool and for each class. In the second cycle each candidate is judged
+against the counters as they then stand, less the cells of the candidates ahead of it. The counters are
+charged with every candidate's cells in that cycle and credited in the next for the candidates that were
+dropped. A port's XOFF follows its committed cells after that credit, so a dropped frame never raises it.
+
+Budgets
+-------
+
+Staging depth
+~~~~~~~~~~~~~
+
+A port at full rate delivers one beat a cycle, so a 16-beat cell slot fills in 16 cycles. With both ports of
+a partition loaded, each port gets every other send slot, one cell in 16 cycles, which matches its arrival
+rate. A complete cell can therefore wait up to 8 cycles for the next transpose frame and 8 more while the
+other port's cell goes first (the port that did not send last goes first), so its slot is free again at
+most 16 cycles after it completed. In those 16 cycles the port fills its next slot. The floor is one slot
+being filled plus one slot waiting, 31 beats of data rounded up to whole slots, which is 32 beats. The
+admission answer is back by the tenth beat of a frame, well before its first cell is complete, so it adds
+nothing. STAGING_DEPTH is a multiple of 16 and may be 32 or 48. The value in use and the reason are in
+`Size`_.
+
+Rate of frames that end part-way through a cell
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every frame starts a new cell, so an L-byte frame takes ceil(L/64) cells and ceil(L/4) beats. With both ports
+of a partition loaded, each port sends one cell in 16 cycles, so a port of L-byte frames runs at
+
+   rate(L) = min(1, ceil(L/4) / (16 x ceil(L/64)))
+
+of its line rate. This is 53.1% at 65 bytes, 99.0% at 1,518 bytes, and 100% for every multiple of 64 bytes.
+
+Admission latency
+~~~~~~~~~~~~~~~~~
+
+The answer must be in the partition within six cycles of the request. Cycle numbers count from the cycle in
+which the request is on the partition's pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Stage
+   * - H
+     - request on the partition pin, captured by the spine's input register at the end of the cycle
+   * - H+1
+     - lone check of each head, prefix sums over the candidates
+   * - H+2
+     - decision against the counters, counters charged
+   * - H+3
+     - answer register at the centre of the spine, drop credit
+   * - H+4
+     - answer repeat register under the partition
+   * - H+5
+     - answer on the partition pin, captured at the end of the cycle
+   * - H+6
+     - answer used by the partition
+
+Link loop
+~~~~~~~~~
+
+A chain of a class is read at most once every four cycles, and the loop takes four:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Stage
+   * - L
+     - link command from a spine register, straight into the link macro (not registered in the partition)
+   * - L+1
+     - macro output, captured by the partition's output register
+   * - L+2
+     - link word on the partition pin, captured by a spine register
+   * - L+3
+     - next address chosen and registered as the next link command
+
+Write and read pipeline
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The transpose frame strobe sets every partition's phase counter, so all partitions see a frame start in the
+same cycle F. The byte picked in cycle F+t is in the partition's lane register in F+t+1, in the spine's lane
+register in F+t+2 and in the receiving partition's pin register in F+t+3, so the last byte of a frame lands
+in F+10. The collection is copied into a write holding register at the end of F+10. The write command for
+the cell of source partition i is on the pins in F+10+i, and the macro is written in F+11+i. The next
+frame's collection ends at F+18 and is copied at the end of F+18, after the last write of this frame has
+read the holding register.
+
+A read command on the pins in cycle R reaches the macro in R+1, and its word is on the rd_data pins in R+3.
+Write and read commands leave the spine through the same number of register stages to every partition, so
+the bank check made at issue holds at the macros.
+
+Queue manager rules
+~~~~~~~~~~~~~~~~~~~
+
+The plan leaves some details open. The RTL and the models decide them as follows, counting from the cycle I
+in which the dequeue issues a read (its read and link commands are on the partition pins in I+1).
+
+* The write's bank is chosen in the same cycle as the read for the same pin cycle: the rotating preferred
+  bank, or the next one if the read names it. The read waits only if a write is due and the read's bank is
+  the only one with a free row.
+* A frame is spliced in the cycle its last cell's write command is on the pins. A read issued in that cycle
+  counts as already read.
+* A read is tagged when its class holds four or fewer unread cells, counted before that cycle's splice,
+  which is the same as the cell being its chain's tail. A tagged link read is never sent to the macro.
+* A pending link word counts as written when the store writes it to the macro, or when a link read takes
+  it from the store. The lookup is in I+1, and the stored word replaces the macro's word in I+3.
+* A cell returns to the free pool at the end of I+1, once its read has been issued and no write to its link
+  word is pending. This is safe because reads and store writes to one link macro go down one in-order
+  command path.
+* A link return writes the class's head register at the end of I+3, so the next read of that chain is no
+  earlier than I+4.
+* When a splice word's predecessor is the cell read in the splice cycle, the word is stored and the head
+  register is written a cycle later. If the read issued, the stored word is then dropped. No read of that
+  chain can fall in between.
+* The store holds 72 words and writes at most two a cycle, one to banks 0 to 3 and one to banks 4 to 7.
+  Every link word is written once per allocation. At most four splice words are owed per open frame, 64 for
+  sixteen ports, and pending plus owed words grow by at most one a cycle, so the peak is about 70 words.
+  The worst case is every class tail in one bank while only that bank has free cells. This is an argument,
+  not a proof. The highest occupancy seen in simulation is 46, and an assertion checks that the store never
+  fills.
+* Frames leave each class in the order of their last-cell write commands. Between classes, strict classes
+  go first, highest class first, at frame boundaries. The weighted round robin turn holder keeps the turn
+  until it has sent at least its weight in cells (a weight of 0 counts as 1), and the turn then passes to
+  the next class up that has a frame. A frame spliced in the current cycle counts for the choice.
+* A read issues only when the uplink lane's occupancy plus the reads in flight is below six, the lane depth
+  that covers the read round trip.
+
+Partition port budgets
+~~~~~~~~~~~~~~~~~~~~~~
+
+Every south-edge port of the partition is registered beside its pin except the link command, so most of
+each spine-to-partition cycle belongs to the spine's wire. Budgets count from the mean clock arrival.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Outside
+     - Inside
+     - Reason
+   * - port_* (north)
+     - 450 ps
+     - 550 ps
+     - the block's 400 ps, plus 50 ps for its port buffer and the short wire to the partition
+   * - rst_core_n
+     - 450 ps
+     - 550 ps
+     - the reset also forces the MAC-side outputs low ahead of its pin register
+   * - other south-edge ports
+     - 750 ps
+     - 250 ps
+     - a pin register needs about 150 ps, and the spine gets up to half the block width of buffered wire
+   * - lk_*
+     - 550 ps
+     - 450 ps
+     - hold buffers, the macro's clock gate and its derated setup inside the partition
+   * - every port in shift
+     - 2.0 ns
+     - 8.0 ns
+     - as at the top
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Domain
+   * - clk_core
+     - 1.0 ns
+     - partitions and the spine
+   * - mgmt_clk
+     - 3.2 ns, asynchronous to clk_core
+     - configuration decoder at the west end of the spine
+
+The modes are ``func`` and ``shift``. In shift both clock ports carry the 100 MHz scan clock, scan_en and
+test_mode are 1, and every flop but the reset synchronizers is on a chain. Chains never mix clocks. Clock
+gates are integrated clock-gate cells behind one wrapper, with scan_en on their test enable. Flops use
+synchronous resets. Only the two reset synchronizers have an asynchronous reset, and in test_mode they pass
+the pin reset through.
+
+Each domain has its own reset. What each reset does at the ports is in the interface description. The
+configuration crossing carries one register access at a time as a held request with a toggle through a
+two-flop synchronizer, and the response returns the same way. Both halves are reset from rst_mgmt_n, the
+core half through a copy synchronized to clk_core, so a core reset alone never replays a request.
+
+Levels and floorplan
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Top module
+     - Instances
+     - Routing layers
+     - Static IR share
+   * - Partition
+     - spb_slice
+     - u_slice0 to u_slice7
+     - M1 to M6, power pins on M6
+     - 1.0% of the supply
+   * - Top
+     - spb_top
+     - one
+     - M1 to M7, power on M8 and M9
+     - 2.0% of the supply
+
+The block is a rectangle of about 1,020 x 146 um (7:1). The eight partitions stand in a row against the
+north edge, each right under the pins of its two ports, with channels of at most 10 um. The spine fills the
+south 35 um. Its height is set by its horizontal wires (the 448 lane wires, the commands and the read data),
+because over the partitions the top routes only on M7, which runs north and south. The configuration decoder
+sits at the west end of the spine, admission, queue manager, free pool and scheduler at its centre, and each
+uplink lane under its partition next to its up_tdata pins.
+
+Inside a partition the staging FIFOs, class map and segmenter fill the north band. The eight data macros
+stand in two rows of four, as mirrored pairs whose pin edges face a shared channel that holds their input and
+output registers. The link macro stands at the south edge near the spine. Macros are placed from the south
+edge, so the b0 strip (about 5% of the partition's height, taken for the MAC cluster) comes out of the north
+band alone. Utilization is the standard-cell area over the core area outside the macros, 50% in a0 and 56%
+in b0.
+
+clk_core enters at the south centre and runs along the spine on a balanced trunk to the clock pin at the
+middle of each partition's south edge. Each partition builds its own tree, and the top balances its own
+flops against the partitions' insertion delay as their timing views give it. mgmt_clk has a small tree at
+the west end. VDD and VSS come from the chip's bumps every 50 um. The top grid is an M8 and M9 mesh, joined
+through M7 to each partition's M6 straps and to the spine's own M5 and M6 straps. The 3% static drop is
+shared as 1.0% inside a partition and 2.0% at the top, because the drops of the two levels add.
+
+Model check
+-----------
+
+To be completed with the model results.
+
+Size
+----
+
+The first synthesis, at the slow corner with every Vt flavour allowed and registers kept by name, gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Cells
+     - Flops
+     - Clock gates
+     - SLVT
+     - Estimate in the requirements
+   * - spb_slice (STAGING_DEPTH 48)
+     - 10,991
+     - 5,321
+     - 876
+     - 2.2%
+     - about 25,000
+   * - spb_top, spine logic only
+     - 97,750
+     - 21,594
+     - 2,361
+     - 6.4%
+     - about 18,000 (the plan: about 30,000)
+
+The partition is far below its estimate because its logic is mostly flops (staging slots, send buffer,
+collection and holding registers) with little logic between them. STAGING_DEPTH is therefore 48, the largest
+accepted value, which brings the partition nearest to 25,000 cells. Nothing was added to reach a size.
+
+The spine is over three times the estimate. The queue manager takes about 46,000 cells and 13,300 flops (the
+free-cell bitmaps, the 72-entry pending-link store with its lookup, the port chains, the class head and tail
+registers and eight uplink lanes six cells deep), and admission about 44,000 cells, most of them in the
+sixteen prefix sums and the per-port and per-class comparisons of the two-step judgement. The figure is
+reported as it is, and it stands as an open item against the specification's cell limit.
