@@ -21,6 +21,8 @@ module spb_class_queues
   output logic [4*WORD_BITS_USED-1:0] store_word,
   output logic [3:0]                  store_taken,
 
+  input  logic [2:0]                  clash_bank,
+  output logic                        read_clash,
   input  logic [2:0]                  read_class,
   input  logic                        read_first,
   input  logic                        read_issue,
@@ -46,6 +48,10 @@ module spb_class_queues
   logic [1:0]                read_next [NUM_CLASSES];
   logic [1:0]                write_next [NUM_CLASSES];
 
+  logic [4:0]                count_small [NUM_CLASSES];
+  logic [NUM_CLASSES-1:0]    splice_hot;
+  logic [NUM_CLASSES-1:0]    read_hot;
+  logic [4:0]                splice_count_small;
   logic                      same_class;
   logic [3:0]                behind_read;
   logic                      late_valid;
@@ -53,19 +59,39 @@ module spb_class_queues
   logic [2:0]                late_class;
   logic [1:0]                late_chain;
   logic [WORD_BITS_USED-1:0] late_word;
-  logic [COUNT_BITS-1:0]     splice_queued;
   logic [3:0]                active;
   logic [3:0]                to_head;
   logic [1:0]                chain [4];
   logic [WORD_BITS_USED-1:0] word [4];
-  logic [3:0]                tail_write;
-  logic [ADDR_BITS-1:0]      tail_value [4];
-  logic [1:0]                offset [4];
+
+  // Compare every count with the small values once, ahead of the class
+  // multiplexers, to keep the splice and the tag shallow.
+  always_comb begin
+    for (int c = 0; c < NUM_CLASSES; c++) begin
+      for (int k = 0; k <= 4; k++) begin
+        count_small[c][k] = queued[c] <= COUNT_BITS'(k);
+      end
+      splice_hot[c] = splice_valid && splice_class == 3'(c);
+      read_hot[c] = read_issue && read_class == 3'(c);
+    end
+  end
+
+  // Compare the next cell of every class with the write bank ahead of
+  // the class multiplexer, since the bank rule sits on the issue path.
+  logic [NUM_CLASSES-1:0] clash;
+
+  always_comb begin
+    for (int c = 0; c < NUM_CLASSES; c++) begin
+      clash[c] = head[c][read_next[c]][10:8] == clash_bank;
+    end
+  end
+
+  assign read_clash = clash[read_class];
 
   // read the head of the chosen class
   assign read_chain = read_next[read_class];
   assign read_word = head[read_class][read_chain];
-  assign read_tag = queued[read_class] <= COUNT_BITS'(4);
+  assign read_tag = count_small[read_class][4];
 
   always_comb begin
     for (int c = 0; c < NUM_CLASSES; c++) begin
@@ -82,13 +108,13 @@ module spb_class_queues
   // it is taken out of the store and written to the head register. The
   // next read of that chain is at least four cycles away.
   assign same_class = read_class == splice_class;
-  assign splice_queued = queued[splice_class];
+  assign splice_count_small = count_small[splice_class];
 
   always_comb begin
     for (int i = 0; i < 4; i++) begin
       active[i] = splice_cells > 6'(i);
-      to_head[i] = active[i] && splice_queued <= COUNT_BITS'(3 - i);
-      behind_read[i] = active[i] && same_class && splice_queued == COUNT_BITS'(4 - i);
+      to_head[i] = active[i] && splice_count_small[3 - i];
+      behind_read[i] = active[i] && same_class && splice_count_small[4 - i] && !splice_count_small[3 - i];
       chain[i] = write_next[splice_class] + 2'(i);
       word[i] = '0;
       word[i][10:0] = splice_head[ADDR_BITS*i +: ADDR_BITS];
@@ -126,14 +152,21 @@ module spb_class_queues
     end
   end
 
-  // The newest frame cell on each chain becomes its tail.
-  always_comb begin
-    for (int q = 0; q < 4; q++) begin
-      offset[q] = 2'(q) - write_next[splice_class];
-      tail_write[q] = splice_cells > 6'(offset[q]);
-      tail_value[q] = splice_tail[ADDR_BITS*offset[q] +: ADDR_BITS];
-    end
-  end
+  // Form the sums for the splice class and the read class beside the late
+  // read, which only picks among them.
+  logic [COUNT_BITS-1:0] cells_less;
+  logic [COUNT_BITS-1:0] queued_plus;
+  logic [COUNT_BITS-1:0] queued_both;
+  logic [COUNT_BITS-1:0] queued_less;
+  logic [COUNT_BITS-1:0] frames_plus;
+  logic [COUNT_BITS-1:0] frames_less;
+
+  assign cells_less = COUNT_BITS'(splice_cells) - COUNT_BITS'(1);
+  assign queued_plus = queued[splice_class] + COUNT_BITS'(splice_cells);
+  assign queued_both = queued[splice_class] + cells_less;
+  assign queued_less = queued[read_class] - COUNT_BITS'(1);
+  assign frames_plus = frames[splice_class] + COUNT_BITS'(1);
+  assign frames_less = frames[read_class] - COUNT_BITS'(1);
 
   // update counts and chain pointers
   always_ff @(posedge clk) begin
@@ -146,51 +179,57 @@ module spb_class_queues
       end
     end else begin
       for (int c = 0; c < NUM_CLASSES; c++) begin
-        if (splice_valid && splice_class == 3'(c)) begin
-          if (read_issue && read_class == 3'(c)) begin
-            queued[c] <= queued[c] + COUNT_BITS'(splice_cells) - COUNT_BITS'(1);
-            frames[c] <= frames[c] + COUNT_BITS'(1) - COUNT_BITS'(read_first);
-          end else begin
-            queued[c] <= queued[c] + COUNT_BITS'(splice_cells);
-            frames[c] <= frames[c] + COUNT_BITS'(1);
-          end
-          write_next[c] <= write_next[c] + splice_cells[1:0];
-        end else if (read_issue && read_class == 3'(c)) begin
-          queued[c] <= queued[c] - COUNT_BITS'(1);
-          frames[c] <= frames[c] - COUNT_BITS'(read_first);
+        if (splice_hot[c]) begin
+          queued[c] <= read_hot[c] ? queued_both : queued_plus;
+          frames[c] <= (read_hot[c] && read_first) ? frames[c] : frames_plus;
+        end else if (read_hot[c]) begin
+          queued[c] <= queued_less;
+          frames[c] <= read_first ? frames_less : frames[c];
         end
-        if (read_issue && read_class == 3'(c)) begin
+        if (splice_hot[c]) begin
+          write_next[c] <= write_next[c] + splice_cells[1:0];
+        end
+        if (read_hot[c]) begin
           read_next[c] <= read_next[c] + 2'd1;
         end
       end
     end
   end
 
-  // write heads from splices and link returns
+  // Write heads from splices and link returns. Each class finds its own
+  // splice word by the chain offset, without the class multiplexer.
+  logic [1:0] head_offset [NUM_CLASSES][4];
+  logic       head_splice [NUM_CLASSES][4];
+
+  always_comb begin
+    for (int c = 0; c < NUM_CLASSES; c++) begin
+      for (int j = 0; j < 4; j++) begin
+        head_offset[c][j] = 2'(j) - write_next[c];
+        head_splice[c][j] = splice_hot[c] && active[head_offset[c][j]] && count_small[c][3 - head_offset[c][j]];
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int c = 0; c < NUM_CLASSES; c++) begin
       for (int j = 0; j < 4; j++) begin
-        if (return_valid && return_class == 3'(c) && return_chain == 2'(j)) begin
-          head[c][j] <= return_word;
-        end
-        if (late_valid && late_issue && late_class == 3'(c) && late_chain == 2'(j)) begin
+        if (head_splice[c][j]) begin
+          head[c][j] <= word[head_offset[c][j]];
+        end else if (late_valid && late_issue && late_class == 3'(c) && late_chain == 2'(j)) begin
           head[c][j] <= late_word;
-        end
-        for (int i = 0; i < 4; i++) begin
-          if (splice_valid && splice_class == 3'(c) && to_head[i] && chain[i] == 2'(j)) begin
-            head[c][j] <= word[i];
-          end
+        end else if (return_valid && return_class == 3'(c) && return_chain == 2'(j)) begin
+          head[c][j] <= return_word;
         end
       end
     end
   end
 
-  // write tails
+  // The newest frame cell on each chain becomes its tail.
   always_ff @(posedge clk) begin
-    if (splice_valid) begin
+    for (int c = 0; c < NUM_CLASSES; c++) begin
       for (int q = 0; q < 4; q++) begin
-        if (tail_write[q]) begin
-          tail[splice_class][q] <= tail_value[q];
+        if (splice_hot[c] && splice_cells > 6'(head_offset[c][q])) begin
+          tail[c][q] <= splice_tail[ADDR_BITS*head_offset[c][q] +: ADDR_BITS];
         end
       end
     end
@@ -198,28 +237,28 @@ module spb_class_queues
 
   // checks
   property read_has_cell;
-    @(posedge clk) disable iff (!rst_n) read_issue |-> queued[read_class] != '0;
+    @(posedge clk) disable iff (rst_n !== 1'b1) read_issue |-> queued[read_class] != '0;
   endproperty
   assert property (read_has_cell);
 
   property frame_start_has_frame;
-    @(posedge clk) disable iff (!rst_n) (read_issue && read_first) |-> frames[read_class] != '0;
+    @(posedge clk) disable iff (rst_n !== 1'b1) (read_issue && read_first) |-> frames[read_class] != '0;
   endproperty
   assert property (frame_start_has_frame);
 
   property frame_length_matches_cells;
-    @(posedge clk) disable iff (!rst_n) splice_valid |-> (13'(splice_len) + 13'd63) >> 6 == 13'(splice_cells);
+    @(posedge clk) disable iff (rst_n !== 1'b1) splice_valid |-> (13'(splice_len) + 13'd63) >> 6 == 13'(splice_cells);
   endproperty
   assert property (frame_length_matches_cells);
 
   property head_written_once;
-    @(posedge clk) disable iff (!rst_n) (return_valid && splice_valid && splice_class == return_class)
+    @(posedge clk) disable iff (rst_n !== 1'b1) (return_valid && splice_valid && splice_class == return_class)
       |-> !((to_head[0] && chain[0] == return_chain) || (to_head[1] && chain[1] == return_chain)
          || (to_head[2] && chain[2] == return_chain) || (to_head[3] && chain[3] == return_chain));
   endproperty
 
   property late_head_written_once;
-    @(posedge clk) disable iff (!rst_n) (late_valid && late_issue && return_valid && return_class == late_class)
+    @(posedge clk) disable iff (rst_n !== 1'b1) (late_valid && late_issue && return_valid && return_class == late_class)
       |-> return_chain != late_chain;
   endproperty
   assert property (late_head_written_once);

@@ -148,7 +148,7 @@ module spb_dequeue
 
   // checks
   property first_flag_matches;
-    @(posedge clk) disable iff (!rst_n) issue |-> cand_word[11] == cand_first;
+    @(posedge clk) disable iff (rst_n !== 1'b1) issue |-> cand_word[11] == cand_first;
   endproperty
   assert property (first_flag_matches);
 

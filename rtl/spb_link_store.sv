@@ -32,37 +32,34 @@ module spb_link_store
   // Entry e sits in column e mod COLUMNS. Each column takes at most one
   // word a cycle, so an entry has a single write source.
   localparam int DEPTH = COLUMNS * ROWS;
-  localparam int COLUMN_BITS = $clog2(COLUMNS);
-  localparam int INDEX_BITS = $clog2(DEPTH);
   localparam int LEVEL_BITS = $clog2(ROWS);
 
   logic [DEPTH-1:0]          entry_valid;
   logic [ADDR_BITS-1:0]      entry_addr [DEPTH];
   logic [WORD_BITS_USED-1:0] entry_word [DEPTH];
 
-  logic [COLUMN_BITS-1:0]    next_column;
+  logic [COLUMNS-1:0]        start_hot;
+  logic [2:0]                start_rank [COLUMNS][COLUMNS];
   logic [COLUMNS-1:0]        column_open;
   logic [2:0]                word_rank [5];
   logic [2:0]                word_count;
-  logic [ADDR_BITS-1:0]      packed_addr [5];
-  logic [WORD_BITS_USED-1:0] packed_word [5];
   logic [2:0]                column_rank [COLUMNS];
   logic [COLUMNS-1:0]        column_take;
   logic [2:0]                open_count;
-  logic [COLUMN_BITS-1:0]    last_column;
   logic [DEPTH-1:0]          insert_hot;
   logic [ADDR_BITS-1:0]      column_addr [COLUMNS];
   logic [WORD_BITS_USED-1:0] column_word [COLUMNS];
   logic [LEVEL_BITS-1:0]     free_row [COLUMNS];
-  logic [INDEX_BITS-1:0]     word_index [4];
-  logic [INDEX_BITS-1:0]     inserted_index [4];
+  logic [4:0]                stage_valid;
+  logic [ADDR_BITS-1:0]      stage_addr [5];
+  logic [WORD_BITS_USED-1:0] stage_word [5];
+  logic [4:0]                stage_keep;
 
   logic [DEPTH-1:0]          hit_hot;
 
   logic                      plan_valid [2];
   logic [DEPTH-1:0]          plan_hot [2];
   logic [2:0]                plan_bank [2];
-  logic [2:0]                next_bank [2];
   logic [ROW_BITS-1:0]       plan_row [2];
   logic [WORD_BITS_USED-1:0] plan_word [2];
   logic [DEPTH-1:0]          eligible [2];
@@ -78,27 +75,40 @@ module spb_link_store
     return bits & ~(below << 1);
   endfunction
 
-  // pack the words of this cycle in order
+  // Hold the new words for a cycle, so that the splice decision and the
+  // entry choice sit in different cycles. A cancelled word never enters
+  // the store. The lookup cannot want a word held here: a splice word
+  // names a chain tail, and a read of a tail is tagged, while a cell link
+  // names a cell of a frame not yet spliced.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stage_valid <= '0;
+    end else begin
+      stage_valid <= insert_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int w = 0; w < 5; w++) begin
+      stage_addr[w] <= insert_addr[ADDR_BITS*w +: ADDR_BITS];
+      stage_word[w] <= insert_word[WORD_BITS_USED*w +: WORD_BITS_USED];
+    end
+  end
+
+  assign stage_keep = stage_valid & ~{1'b0, cancel};
+
+  // rank the kept words in order
   always_comb begin
     word_count = '0;
     for (int w = 0; w < 5; w++) begin
       word_rank[w] = word_count;
-      word_count = word_count + 3'(insert_valid[w]);
-    end
-    for (int r = 0; r < 5; r++) begin
-      packed_addr[r] = '0;
-      packed_word[r] = '0;
-      for (int w = 0; w < 5; w++) begin
-        if (insert_valid[w] && word_rank[w] == 3'(r)) begin
-          packed_addr[r] = insert_addr[ADDR_BITS*w +: ADDR_BITS];
-          packed_word[r] = insert_word[WORD_BITS_USED*w +: WORD_BITS_USED];
-        end
-      end
+      word_count = word_count + 3'(stage_keep[w]);
     end
   end
 
-  // Deal the words to open columns in turn, starting after the column
-  // that took the last word.
+  // Deal the words to open columns in turn, from a start column that
+  // moves on every cycle. Word and column ranks are found side by side,
+  // and each column takes the word of its own rank.
   always_comb begin
     for (int c = 0; c < COLUMNS; c++) begin
       column_open[c] = 1'b0;
@@ -106,28 +116,29 @@ module spb_link_store
         column_open[c] = column_open[c] || !entry_valid[COLUMNS*r + c];
       end
     end
-    open_count = '0;
-    last_column = next_column;
-    for (int c = 0; c < COLUMNS; c++) begin
-      column_rank[c] = 3'd7;
+    for (int start = 0; start < COLUMNS; start++) begin
+      open_count = '0;
+      for (int offset = 0; offset < COLUMNS; offset++) begin
+        start_rank[start][(start + offset) % COLUMNS] = column_open[(start + offset) % COLUMNS] ? open_count : 3'd7;
+        open_count = open_count + 3'(column_open[(start + offset) % COLUMNS]);
+      end
     end
-    for (int offset = 0; offset < COLUMNS; offset++) begin
-      if (column_open[(int'(next_column) + offset) % COLUMNS]) begin
-        column_rank[(int'(next_column) + offset) % COLUMNS] = open_count;
-        if (open_count < word_count) begin
-          last_column = COLUMN_BITS'((int'(next_column) + offset + 1) % COLUMNS);
+    for (int c = 0; c < COLUMNS; c++) begin
+      column_rank[c] = '0;
+      for (int start = 0; start < COLUMNS; start++) begin
+        if (start_hot[start]) begin
+          column_rank[c] = column_rank[c] | start_rank[start][c];
         end
-        open_count = open_count + 3'd1;
       end
     end
     for (int c = 0; c < COLUMNS; c++) begin
       column_take[c] = column_rank[c] < word_count;
       column_addr[c] = '0;
       column_word[c] = '0;
-      for (int r = 0; r < 5; r++) begin
-        if (column_rank[c] == 3'(r)) begin
-          column_addr[c] = packed_addr[r];
-          column_word[c] = packed_word[r];
+      for (int w = 0; w < 5; w++) begin
+        if (stage_keep[w] && word_rank[w] == column_rank[c]) begin
+          column_addr[c] = column_addr[c] | stage_addr[w];
+          column_word[c] = column_word[c] | stage_word[w];
         end
       end
     end
@@ -135,9 +146,9 @@ module spb_link_store
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      next_column <= '0;
+      start_hot <= COLUMNS'(1);
     end else begin
-      next_column <= last_column;
+      start_hot <= {start_hot[COLUMNS-2:0], start_hot[COLUMNS-1]};
     end
   end
 
@@ -155,14 +166,6 @@ module spb_link_store
         insert_hot[COLUMNS*r + c] = column_take[c] && free_row[c] == LEVEL_BITS'(r);
       end
     end
-    for (int w = 0; w < 4; w++) begin
-      word_index[w] = '0;
-      for (int c = 0; c < COLUMNS; c++) begin
-        if (column_rank[c] == word_rank[w]) begin
-          word_index[w] = INDEX_BITS'(COLUMNS * int'(free_row[c]) + c);
-        end
-      end
-    end
   end
 
   always_ff @(posedge clk) begin
@@ -173,13 +176,6 @@ module spb_link_store
           entry_word[COLUMNS*r + c] <= column_word[c];
         end
       end
-    end
-  end
-
-  // keep where the splice words went, for a cancel in the next cycle
-  always_ff @(posedge clk) begin
-    for (int w = 0; w < 4; w++) begin
-      inserted_index[w] <= word_index[w];
     end
   end
 
@@ -196,6 +192,7 @@ module spb_link_store
 
   assign lookup_hit = |hit_hot;
 
+
   // Plan next cycle's writes, one for banks 0 to 3 and one for banks 4 to
   // 7. Entries planned for this cycle are left out, so a write that the
   // read blocks now is tried again a cycle later.
@@ -205,12 +202,6 @@ module spb_link_store
         eligible[side][e] = entry_valid[e] && !plan_hot[0][e] && !plan_hot[1][e] && entry_addr[e][10] == 1'(side);
       end
       next_hot[side] = lowest(eligible[side]);
-      next_bank[side] = '0;
-      for (int e = 0; e < DEPTH; e++) begin
-        if (next_hot[side][e]) begin
-          next_bank[side] = next_bank[side] | entry_addr[e][10:8];
-        end
-      end
     end
   end
 
@@ -228,19 +219,16 @@ module spb_link_store
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int side = 0; side < 2; side++) begin
-      plan_bank[side] <= next_bank[side];
-    end
-  end
-
-  // read the planned entries, which cannot be written meanwhile
+  // Read the planned entries. An entry that went since it was planned
+  // cannot have been written again, so the words read are its own.
   always_comb begin
     for (int side = 0; side < 2; side++) begin
+      plan_bank[side] = '0;
       plan_row[side] = '0;
       plan_word[side] = '0;
       for (int e = 0; e < DEPTH; e++) begin
         if (plan_hot[side][e]) begin
+          plan_bank[side] = plan_bank[side] | entry_addr[e][10:8];
           plan_row[side] = plan_row[side] | entry_addr[e][7:0];
           plan_word[side] = plan_word[side] | entry_word[e];
         end
@@ -248,14 +236,13 @@ module spb_link_store
     end
   end
 
-  // Offer a planned write unless its entry went or the read being looked
-  // up takes it. The slice command drops the offer when the dequeue reads
-  // that macro, and the entry then stays.
+  // Offer a planned write unless its entry went. The slice command drops
+  // the offer when the dequeue reads that macro, and the entry then stays.
+  // A word taken by the lookup in the same cycle is written all the same,
+  // which is harmless because the read it serves is already at the macro.
   always_comb begin
     for (int side = 0; side < 2; side++) begin
-      drain_offer[side] = plan_valid[side]
-        && |(entry_valid & plan_hot[side])
-        && !(|(hit_hot & plan_hot[side]));
+      drain_offer[side] = plan_valid[side] && |(entry_valid & plan_hot[side]);
       drain_taken[side] = drain_offer[side] && !(read_valid && read_bank == plan_bank[side]);
       drain_bank[3*side +: 3] = plan_bank[side];
       drain_row[ROW_BITS*side +: ROW_BITS] = plan_row[side];
@@ -263,17 +250,12 @@ module spb_link_store
     end
   end
 
-  // retire written, bypassed and cancelled entries
+  // retire written and bypassed entries
   always_comb begin
     remove_hot = hit_hot;
     for (int side = 0; side < 2; side++) begin
       if (drain_taken[side]) begin
         remove_hot = remove_hot | plan_hot[side];
-      end
-    end
-    for (int w = 0; w < 4; w++) begin
-      if (cancel[w]) begin
-        remove_hot[inserted_index[w]] = 1'b1;
       end
     end
   end
@@ -287,13 +269,26 @@ module spb_link_store
   end
 
   // checks
+  logic [4:0] stage_hit;
+
+  always_comb begin
+    for (int w = 0; w < 5; w++) begin
+      stage_hit[w] = lookup_valid && stage_valid[w] && stage_addr[w] == lookup_addr;
+    end
+  end
+
+  property lookup_misses_stage;
+    @(posedge clk) disable iff (rst_n !== 1'b1) stage_hit == '0;
+  endproperty
+  assert property (lookup_misses_stage);
+
   property store_never_fills;
-    @(posedge clk) disable iff (!rst_n) word_count <= open_count && !(&(entry_valid | insert_hot));
+    @(posedge clk) disable iff (rst_n !== 1'b1) word_count <= open_count && !(&(entry_valid | insert_hot));
   endproperty
   assert property (store_never_fills);
 
   property one_pending_word_per_cell;
-    @(posedge clk) disable iff (!rst_n) $onehot0(hit_hot);
+    @(posedge clk) disable iff (rst_n !== 1'b1) $onehot0(hit_hot);
   endproperty
   assert property (one_pending_word_per_cell);
 

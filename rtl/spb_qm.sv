@@ -187,6 +187,21 @@ module spb_qm
     desc_err <= waiting_err[phase];
   end
 
+  // Retime the scheduler settings, which come from the configuration
+  // registers at the far end of the spine.
+  logic [NUM_CLASSES-1:0]   strict_q;
+  logic [8*NUM_CLASSES-1:0] weight_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      strict_q <= '0;
+      weight_q <= '0;
+    end else begin
+      strict_q <= sched_strict;
+      weight_q <= sched_weight;
+    end
+  end
+
   // dequeue
   logic                      lane_room;
   logic                      read_kill;
@@ -212,8 +227,8 @@ module spb_qm
   ) u_dequeue (
     .clk             (clk),
     .rst_n           (rst_n),
-    .strict          (sched_strict),
-    .weight          (sched_weight),
+    .strict          (strict_q),
+    .weight          (weight_q),
     .frames_one      (frames_one),
     .frames_two      (frames_two),
     .frames_arriving (frames_arriving),
@@ -234,6 +249,8 @@ module spb_qm
   );
 
   // free pool and write commands
+  logic                 read_clash;
+  logic [2:0]           write_bank;
   logic [ADDR_BITS-1:0] alloc_addr;
   logic                 look_valid;
   logic [ADDR_BITS-1:0] look_addr;
@@ -243,7 +260,8 @@ module spb_qm
     .rst_n         (rst_n),
     .write_due     (desc_valid),
     .read_want     (read_want),
-    .read_bank     (read_addr[10:8]),
+    .read_clash    (read_clash),
+    .write_bank    (write_bank),
     .read_kill     (read_kill),
     .alloc_addr    (alloc_addr),
     .release_valid (look_valid),
@@ -267,6 +285,24 @@ module spb_qm
     end
   end
 
+  // The port chains take the cell in its write command cycle, so the late
+  // bank choice ends at the command register.
+  logic        write_port_q;
+  logic [2:0]  write_class_q;
+  logic        write_first_q;
+  logic        write_last_q;
+  logic [11:0] write_len_q;
+  logic        write_err_q;
+
+  always_ff @(posedge clk) begin
+    write_port_q <= desc_port;
+    write_class_q <= desc_class;
+    write_first_q <= desc_first;
+    write_last_q <= desc_last;
+    write_len_q <= desc_len;
+    write_err_q <= desc_err;
+  end
+
   assign wr_valid = {NUM_SLICES{write_valid_q}};
   assign wr_addr = {NUM_SLICES{write_addr_q}};
   assign wr_src = {NUM_SLICES{write_src_q}};
@@ -288,14 +324,14 @@ module spb_qm
   spb_port_chains u_port_chains (
     .clk              (clk),
     .rst_n            (rst_n),
-    .cell_valid       (desc_valid),
-    .cell_port        ({desc_slice, desc_port}),
-    .cell_class       (desc_class),
-    .cell_first       (desc_first),
-    .cell_last        (desc_last),
-    .cell_len         (desc_len),
-    .cell_err         (desc_err),
-    .cell_addr        (alloc_addr),
+    .cell_valid       (write_valid_q),
+    .cell_port        ({write_src_q, write_port_q}),
+    .cell_class       (write_class_q),
+    .cell_first       (write_first_q),
+    .cell_last        (write_last_q),
+    .cell_len         (write_len_q),
+    .cell_err         (write_err_q),
+    .cell_addr        (write_addr_q),
     .event_valid      (event_valid),
     .event_last       (event_last),
     .event_port       (event_port),
@@ -338,6 +374,8 @@ module spb_qm
     .store_addr      (splice_store_addr),
     .store_word      (splice_store_word),
     .store_taken     (splice_store_taken),
+    .clash_bank      (write_bank),
+    .read_clash      (read_clash),
     .read_class      (read_class),
     .read_first      (read_first),
     .read_issue      (issue),
@@ -444,10 +482,10 @@ module spb_qm
         lk_we[k] <= !link_read_hot[k] && link_write_hot[k];
         if (link_read_hot[k]) begin
           lk_row[ROW_BITS*k +: ROW_BITS] <= read_addr[7:0];
-        end else if (link_write_hot[k]) begin
+        end else begin
           lk_row[ROW_BITS*k +: ROW_BITS] <= drain_row[ROW_BITS*(k / 4) +: ROW_BITS];
-          lk_wdata[LINK_BITS*k +: LINK_BITS] <= LINK_BITS'(drain_word[WORD_BITS_USED*(k / 4) +: WORD_BITS_USED]);
         end
+        lk_wdata[LINK_BITS*k +: LINK_BITS] <= LINK_BITS'(drain_word[WORD_BITS_USED*(k / 4) +: WORD_BITS_USED]);
       end
     end
   end
@@ -579,8 +617,9 @@ module spb_qm
   assign lane_room = 3'(meta_count + 3'(meta_valid[1]) + 3'(meta_valid[2]) + 3'(meta_valid[3]) + 3'(meta_valid[4])) < 3'(LANE_DEPTH);
 
   spb_uplink_lane #(
-    .WIDTH (UP_USER_BITS + 1),
-    .DEPTH (LANE_DEPTH)
+    .WIDTH      (UP_USER_BITS + 1),
+    .DEPTH      (LANE_DEPTH),
+    .CLEAR_BITS (UP_USER_BITS + 1)
   ) u_lane_user (
     .clk       (clk),
     .rst_n     (rst_n),
@@ -593,8 +632,8 @@ module spb_qm
   );
 
   assign up_tvalid = meta_out_valid;
-  assign up_tlast = meta_out_valid && meta_out[UP_USER_BITS];
-  assign up_tuser = meta_out_valid ? meta_out[UP_USER_BITS-1:0] : '0;
+  assign up_tlast = meta_out[UP_USER_BITS];
+  assign up_tuser = meta_out[UP_USER_BITS-1:0];
 
   // keep the bytes of the last cell below the frame length
   assign tail_bytes = meta_user[4][5:0];
@@ -609,8 +648,9 @@ module spb_qm
 
   for (genvar k = 0; k < NUM_SLICES; k++) begin : g_lane
     spb_uplink_lane #(
-      .WIDTH (WORD_BITS + 8),
-      .DEPTH (LANE_DEPTH)
+      .WIDTH      (WORD_BITS + 8),
+      .DEPTH      (LANE_DEPTH),
+      .CLEAR_BITS (8)
     ) u_lane (
       .clk       (clk),
       .rst_n     (rst_n),
@@ -623,12 +663,12 @@ module spb_qm
     );
 
     assign up_tdata[WORD_BITS*k +: WORD_BITS] = lane_out[k][WORD_BITS-1:0];
-    assign up_tkeep[8*k +: 8] = lane_valid[k] ? lane_out[k][WORD_BITS +: 8] : 8'h00;
+    assign up_tkeep[8*k +: 8] = lane_out[k][WORD_BITS +: 8];
   end
 
   // checks
   property write_and_read_banks_differ;
-    @(posedge clk) disable iff (!rst_n) (read_valid_q && write_valid_q) |-> read_addr_q[10:8] != write_addr_q[10:8];
+    @(posedge clk) disable iff (rst_n !== 1'b1) (read_valid_q && write_valid_q) |-> read_addr_q[10:8] != write_addr_q[10:8];
   endproperty
   assert property (write_and_read_banks_differ);
 
@@ -641,7 +681,7 @@ module spb_qm
   end
 
   property link_macro_read_or_written;
-    @(posedge clk) disable iff (!rst_n) (link_read_hot & link_retired_hot) == '0;
+    @(posedge clk) disable iff (rst_n !== 1'b1) (link_read_hot & link_retired_hot) == '0;
   endproperty
   assert property (link_macro_read_or_written);
 
@@ -657,17 +697,17 @@ module spb_qm
 
   always_comb begin
     for (int k = 0; k < NUM_SLICES; k++) begin
-      lane_apart[k] = lane_count[k] != meta_count;
+      lane_apart[k] = lane_count[k] != meta_count || lane_valid[k] != meta_out_valid;
     end
   end
 
   property lanes_in_step;
-    @(posedge clk) disable iff (!rst_n) lane_apart == '0;
+    @(posedge clk) disable iff (rst_n !== 1'b1) lane_apart == '0;
   endproperty
   assert property (lanes_in_step);
 
   property unused_cells_on_last_only;
-    @(posedge clk) disable iff (!rst_n) unused_misplaced == '0;
+    @(posedge clk) disable iff (rst_n !== 1'b1) unused_misplaced == '0;
   endproperty
   assert property (unused_cells_on_last_only);
 
