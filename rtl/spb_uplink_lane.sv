@@ -15,115 +15,93 @@ module spb_uplink_lane #(
   output logic [$clog2(DEPTH+1)-1:0] count
 );
 
-  // The output register is the oldest entry and the store holds the
-  // rest. The top CLEAR_BITS bits of the output read 0 while it is empty.
-  localparam int STORE_DEPTH = DEPTH - 1;
-  localparam int INDEX_BITS = $clog2(STORE_DEPTH);
+  localparam int COUNT_BITS = $clog2(DEPTH + 1);
 
-  logic [WIDTH-1:0]      store [STORE_DEPTH];
-  logic [INDEX_BITS-1:0] write_index;
-  logic [STORE_DEPTH-1:0] read_hot;
-  logic [$clog2(DEPTH+1)-1:0] stored;
+  logic [WIDTH-1:0]      store [DEPTH];
+  logic [DEPTH-1:0]      write_hot;
+  logic [DEPTH-1:0]      read_hot;
+  logic [COUNT_BITS-1:0] stored;
   logic                  pop;
-  logic                  store_empty;
-  logic                  to_output;
-  logic                  to_store;
-  logic [WIDTH-1:0]      store_head;
-  logic [WIDTH-1:0]      next_out;
+  logic [WIDTH-1:0]      head;
 
+  // Only the read pointer, the count and the valid flag see up_tready. The
+  // data leave through a multiplexer from the store, so the ready input
+  // never reaches the wide registers.
   assign pop = up_tready && out_valid;
-  assign store_empty = stored == '0;
 
-  // A push goes straight to the output when nothing is ahead of it.
-  assign to_output = push && store_empty && (!out_valid || pop);
-  assign to_store = push && !to_output;
-
-  always_comb begin
-    store_head = '0;
-    for (int e = 0; e < STORE_DEPTH; e++) begin
-      if (read_hot[e]) begin
-        store_head = store_head | store[e];
-      end
-    end
-  end
-
-  always_comb begin
-    next_out = store_empty ? push_data : store_head;
-    if (store_empty && !push) begin
-      next_out[WIDTH-1 -: CLEAR_BITS] = '0;
-    end
-  end
-
-  // load the output register
+  // write every push at the write pointer
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      out_valid <= 1'b0;
-      out_data[WIDTH-1 -: CLEAR_BITS] <= '0;
-    end else if (!out_valid || pop) begin
-      out_valid <= !store_empty || push;
-      out_data[WIDTH-1 -: CLEAR_BITS] <= next_out[WIDTH-1 -: CLEAR_BITS];
-    end
-  end
-
-  if (CLEAR_BITS < WIDTH) begin : g_plain
-    always_ff @(posedge clk) begin
-      if (!out_valid || pop) begin
-        out_data[WIDTH-CLEAR_BITS-1:0] <= next_out[WIDTH-CLEAR_BITS-1:0];
+    for (int e = 0; e < DEPTH; e++) begin
+      if (push && write_hot[e]) begin
+        store[e] <= push_data;
       end
-    end
-  end
-
-  // Write the store on every push, even one that goes to the output, so
-  // that up_tready reaches only the pointers and the output register.
-  always_ff @(posedge clk) begin
-    if (push) begin
-      store[write_index] <= push_data;
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      write_index <= '0;
-    end else if (to_store) begin
-      if (write_index == INDEX_BITS'(STORE_DEPTH - 1)) begin
-        write_index <= '0;
-      end else begin
-        write_index <= write_index + INDEX_BITS'(1);
-      end
+      write_hot <= DEPTH'(1);
+    end else if (push) begin
+      write_hot <= {write_hot[DEPTH-2:0], write_hot[DEPTH-1]};
     end
   end
 
-  // advance the store on a pop
+  // advance the read pointer on a pop
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      read_hot <= STORE_DEPTH'(1);
-    end else if (pop && !store_empty) begin
-      read_hot <= {read_hot[STORE_DEPTH-2:0], read_hot[STORE_DEPTH-1]};
+      read_hot <= DEPTH'(1);
+    end else if (pop) begin
+      read_hot <= {read_hot[DEPTH-2:0], read_hot[DEPTH-1]};
     end
   end
 
-  // Count the store with both sums ready, so that up_tready only selects.
-  logic [$bits(stored)-1:0] stored_plus;
-  logic [$bits(stored)-1:0] stored_less;
-
-  assign stored_plus = stored + $bits(stored)'(push);
-  assign stored_less = stored_plus - $bits(stored)'(1);
-
+  // count the entries and flag a valid head
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       stored <= '0;
-    end else if (store_empty) begin
-      stored <= $bits(stored)'(to_store);
+      out_valid <= 1'b0;
     end else begin
-      stored <= pop ? stored_less : stored_plus;
+      case ({push, pop})
+        2'b10: begin
+          stored <= stored + COUNT_BITS'(1);
+          out_valid <= 1'b1;
+        end
+        2'b01: begin
+          stored <= stored - COUNT_BITS'(1);
+          out_valid <= stored != COUNT_BITS'(1);
+        end
+        default: begin
+          stored <= stored;
+          out_valid <= out_valid;
+        end
+      endcase
     end
   end
 
-  assign count = stored + $bits(count)'(out_valid);
+  assign count = stored;
+
+  // select the head entry
+  always_comb begin
+    head = '0;
+    for (int e = 0; e < DEPTH; e++) begin
+      if (read_hot[e]) begin
+        head = head | store[e];
+      end
+    end
+  end
+
+  // Clear the sideband bits while the lane is empty, so that tkeep and tuser
+  // read 0 whenever up_tvalid is low.
+  always_comb begin
+    out_data = head;
+    if (!out_valid) begin
+      out_data[WIDTH-1 -: CLEAR_BITS] = '0;
+    end
+  end
 
   // checks
   property never_overrun;
-    @(posedge clk) disable iff (rst_n !== 1'b1) to_store |-> stored < $bits(stored)'(STORE_DEPTH);
+    @(posedge clk) disable iff (rst_n !== 1'b1) push |-> (stored < COUNT_BITS'(DEPTH)) || pop;
   endproperty
   assert property (never_overrun);
 
