@@ -14,7 +14,7 @@ repair_design -max_wire_length $max_wire_length
 global_connect
 detailed_placement
 estimate_parasitics -placement
-repair_timing -setup
+repair_timing -setup -setup_margin 40
 global_connect
 detailed_placement
 optimize_mirroring
