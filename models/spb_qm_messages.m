@@ -284,9 +284,6 @@ ruleset p: Port; c: Class; length: 1..MAX_FRAME; b: Bank do
     cell.bank := b;
     cell.row := lowest_free_row(b);
     owner[b][cell.row] := PORT_CHAIN;
-    if !read_queued(cell) then
-      undefine link_memory[b][cell.row];
-    end;
     data_memory[b][cell.row] := true;
     frame[p].cell[frame[p].index] := cell;
     if frame[p].index >= CHAINS then
@@ -326,7 +323,11 @@ ruleset c: Class do
   rule "dequeue"
     queue[c].head[queue[c].read_chain].state = HEAD_VALID
     & (sending -> sending_class = c)
-    & link_command[queue[c].head[queue[c].read_chain].word.next.bank].count < LINK_SLOTS
+    -- a word taken from the store needs no link command
+    & (link_command[queue[c].head[queue[c].read_chain].word.next.bank].count < LINK_SLOTS
+       | (queue[c].backlog > CHAINS
+          & store[queue[c].head[queue[c].read_chain].word.next.bank]
+                 [queue[c].head[queue[c].read_chain].word.next.row].valid))
   ==>
   var q: Chain;
       word: LinkWord;
@@ -368,8 +369,6 @@ ruleset c: Class do
     -- tag the link read of a chain tail, take a pending word from the store
     undefine message;
     message.row := cell.row;
-    message.class := c;
-    message.chain := q;
     undefine queue[c].head[q].word;
     if queue[c].backlog <= CHAINS then
       assert queue[c].tail[q].cell = cell & !queue[c].tail[q].read "tagged read is not the chain tail";
@@ -385,11 +384,24 @@ ruleset c: Class do
     else
       queue[c].head[q].state := HEAD_WAIT;
       message.kind := LINK_READ;
+      message.class := c;
+      message.chain := q;
       message.tagged := false;
       send_link(cell.bank, message);
     end;
     queue[c].read_chain := (q + 1) % CHAINS;
     queue[c].backlog := queue[c].backlog - 1;
+
+    -- Restart an empty queue at chain 0. Chains differ only in their distance
+    -- from the read chain, and pointers left where they stopped would double
+    -- the states of each class.
+    if queue[c].backlog = 0 then
+      for k: Chain do
+        assert queue[c].head[k].state = HEAD_EMPTY "empty queue with a head in use";
+      end;
+      queue[c].read_chain := 0;
+      queue[c].splice_chain := 0;
+    end;
   end;
 endruleset;
 
@@ -415,17 +427,20 @@ ruleset b: Bank do
         c := message.class;
         q := message.chain;
         assert queue[c].head[q].state = HEAD_WAIT "link word returned to a head that is not waiting";
+        assert !isundefined(link_memory[b][message.row].first) "link word read before it was written";
         next := link_memory[b][message.row].next;
         assert owner[next.bank][next.row] = CLASS_QUEUE "returned link names a cell outside the class queue";
         queue[c].head[q].state := HEAD_VALID;
         queue[c].head[q].word := link_memory[b][message.row];
       end;
-      if owner[b][message.row] = FREE_POOL then
-        cell.bank := b;
-        cell.row := message.row;
-        if !read_queued(cell) then
-          undefine link_memory[b][message.row];
-        end;
+
+      -- Drop the old word once no read wants it. A reused cell gets its new
+      -- word from a later write, and a stale word left here would split every
+      -- later state in two.
+      cell.bank := b;
+      cell.row := message.row;
+      if !read_queued(cell) then
+        undefine link_memory[b][message.row];
       end;
     else
       error "unknown link command";
@@ -492,8 +507,47 @@ begin
   return n;
 end;
 
+-- count the lists that hold a cell
+function listed(b: Bank; r: Row): Count;
+var n: Count;
+begin
+  n := 0;
+  for c: Class do
+    for i: 0..CELLS-1 do
+      if i < reference[c].count then
+        if reference[c].entry[i].cell.bank = b & reference[c].entry[i].cell.row = r then
+          n := n + 1;
+        end;
+      end;
+    end;
+  end;
+  for p: Port do
+    for j: FrameIndex do
+      if j < frame[p].index then
+        if frame[p].cell[j].bank = b & frame[p].cell[j].row = r then
+          n := n + 1;
+        end;
+      end;
+    end;
+  end;
+  return n;
+end;
+
 invariant "cells are counted once"
-  owned_by(CLASS_QUEUE) = queued_cells() & owned_by(PORT_CHAIN) = chained_cells();
+  owned_by(CLASS_QUEUE) = queued_cells() & owned_by(PORT_CHAIN) = chained_cells()
+  & forall b: Bank do
+      forall r: Row do
+        listed(b, r) <= 1
+      end
+    end;
+
+invariant "data is held by exactly the written cells"
+  forall b: Bank do
+    forall r: Row do
+      isundefined(data_memory[b][r])
+        = (owner[b][r] = FREE_POOL | owner[b][r] = READ_IN_FLIGHT)
+    end
+  end;
 
 invariant "no link write is pending for a free cell"
   forall b: Bank do
