@@ -329,7 +329,54 @@ shared as 1.0% inside a partition and 2.0% at the top, because the drops of the 
 Model check
 -----------
 
-To be completed with the model results.
+``make model`` runs two Murphi models of the queue manager with rumur (each cut at five minutes). Both check
+that every cell has exactly one owner (free pool, port chain, class queue or a read in flight), that a link
+word is written before it is read, that each class gives its frames whole and in order, and that nothing
+deadlocks. An unexpected message in a state is an error.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model
+     - Size
+     - States
+     - Time
+     - Result
+   * - Messages
+     - 2 classes, 2 ports, 2 banks of 2 rows, 2 chains, frames of 1 to 3 cells
+     - 415,082
+     - 36 s
+     - pass
+   * - Pipeline, cycle by cycle
+     - 1 class, 1 writer, 2 banks of 3 rows, 4 chains, frames of 1 to 5 cells
+     - 2,906,024
+     - 163 s
+     - pass
+
+The pipeline model is the smallest in which the requests collide: two banks are needed before a read and a
+write can share a cycle under the bank rule, four chain tails in two banks always put at least two splice
+writes on one link macro (DR-2), and six cells reach the backlog of four cells plus one being written at
+which DR-1 strikes. It holds the four chains, the four-cycle link loop, the pending-link store with its
+bypass, one read and one write a cycle and the waiting read. Removing the splice-cycle rule deadlocks it (one
+class, backlog of four, the fifth frame written in the cycle its first cell is read, so its chain stays empty
+for good), removing the tag gives a splice into a head that is not empty, and removing the bypass reads a
+link word before it is written. Each of these traces is a case of the testbench run ``backlog``.
+
+What the models leave out:
+
+* The pipeline model has one class and one port, no frame length, port or error fields and no scheduler, and
+  its store always issues its lowest pending entry. The worst splice cycle (four splice writes and one cell
+  write at once) needs nine cells and is not reached.
+* The message model has no timing. Each link macro's command channel holds one command, so a store write
+  waits until a read issued before it has been served. Data is a written flag, a frame is spliced in the step
+  of its last enqueue, and admission only checks that a frame fits the free cells. It has no thresholds,
+  reserves, XOFF, dropped heads, strict priority, weighted round robin, bank rule, errored or cut frames or
+  resets.
+
+The message model found one hazard that the plan leaves implicit: a cell can be freed once its read has
+issued only because reads and store writes to one link macro pass through one in-order command path, so the
+macro serves the read before any later write of the reused cell. Clearing the reused cell's old word at the
+enqueue that reuses it gives a counterexample within a second.
 
 Size
 ----
