@@ -13,7 +13,7 @@ include mk/checks.mk
 .PHONY: ci model-test bench-check early-check floorplan-check-ci equiv-placed model signoff
 
 # Test command of the README, and what continuous integration runs
-ci: model-test bench-check ci-place-slice floorplan-check-ci equiv-placed early-check
+ci: model-test bench-check place-slice floorplan-check-ci equiv-placed early-check
 	@echo "ci: every step passed"
 
 # reference model
@@ -28,16 +28,16 @@ bench-check:
 	@echo "ci: design and testbench, partition"
 	signoff run signoff/spb_slice.toml --only lock,design,bench --out build/signoff/ci-slice -j $(SIGNOFF_CORES)
 
-# floorplan and scan targets on the globally placed partition
-floorplan-check-ci: ci-place-slice
+# floorplan and scan targets on the placed partition
+floorplan-check-ci: place-slice
 	@echo "ci: floorplan check of the placed partition"
-	python3 scripts/check_floorplan.py --level spb_slice --rev $(REV) --def $(SLICE_DIR)/4_gplace.def \
+	python3 scripts/check_floorplan.py --level spb_slice --rev $(REV) --def $(SLICE_DIR)/5_place.def \
 	  --settings flow/settings/spb_slice.tcl --platform $(PLATFORM_DIR)
 
 # constraints and taps of every level before routing
-early-check: ci-place-slice synth-top
+early-check: place-slice synth-top
 	@echo "ci: early sign-off, partition"
-	signoff run signoff/spb_slice.toml --early $(SLICE_DIR)/4_gplace.def --out build/signoff/early-slice -j $(SIGNOFF_CORES)
+	signoff run signoff/spb_slice.toml --early $(SLICE_DIR)/5_place.def --out build/signoff/early-slice -j $(SIGNOFF_CORES)
 	@echo "ci: early sign-off, top"
 	signoff run signoff/spb_top.toml --early build/synth/spb_top.v --out build/signoff/early-top -j $(SIGNOFF_CORES)
 
@@ -46,6 +46,6 @@ model:
 	bash models/run_models.sh build/model
 
 # last netlist of the CI flow against the RTL
-equiv-placed: ci-place-slice
-	@echo "ci: equivalence of the globally placed partition with its RTL"
-	$(MAKE) --no-print-directory equiv-slice EQUIV_NETLIST_spb_slice=$(SLICE_DIR)/4_gplace.v
+equiv-placed: place-slice
+	@echo "ci: equivalence of the placed partition with its RTL"
+	$(MAKE) --no-print-directory equiv-slice EQUIV_NETLIST_spb_slice=$(SLICE_DIR)/5_place.v

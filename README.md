@@ -37,7 +37,7 @@ layout, simulation and equivalence tools, which `tools/README.rst` lists with th
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: reference model tests, design and testbench checks at both levels, the partition through global placement, its floorplan check, equivalence of that netlist with the RTL, and early sign-off of both levels |
+| `make ci` | the test command: reference model tests, design and testbench checks at both levels, the partition through detailed placement, its floorplan check, equivalence of that netlist with the RTL, and early sign-off of both levels |
 | `make synth-slice synth-top` | synthesis of each level |
 | `make place-slice place-top` | floorplan, scan, power grid and placement (`REV=a0` or `b0`) |
 | `make -k checks` | the project's own checks (scan shift, four-state reset, Vt share, floorplan) |
