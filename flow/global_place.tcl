@@ -3,6 +3,11 @@
 source $::env(FLOW_DIR)/load.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
+# Hold groups of cells to their regions where the level asks for it
+if {[file exists $flow_dir/${design}_regions.tcl]} {
+  source $flow_dir/${design}_regions.tcl
+}
+
 # Place once by wire length, then stitch the chains by location
 global_placement -density $place_density
 source $flow_dir/scan_stitch.tcl

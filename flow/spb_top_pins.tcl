@@ -29,8 +29,9 @@ foreach name [ports_matching $lane_patterns] {
   lset lanes $lane [concat [lindex $lanes $lane] [list $name]]
 }
 for {set lane 0} {$lane < $partition_count} {incr lane} {
-  set start [expr {$partition_x + $lane * $partition_pitch + $lane_pin_inset}]
-  set end [expr {$start + $partition_pitch - 2 * $lane_pin_inset}]
+  set middle [expr {$partition_x + $lane * $partition_pitch + $partition_pitch / 2.0}]
+  set start [expr {$middle - $lane_pin_span / 2.0}]
+  set end [expr {$middle + $lane_pin_span / 2.0}]
   place_pin_row [lindex $lanes $lane] $vertical_pin_layer south $start $end
 }
 

@@ -35,7 +35,13 @@ set row_min_width 3.000
 set vertical_pin_layer M5
 set horizontal_pin_layer M4
 set pin_margin 2.000
-set lane_pin_inset 10.000
+# Each lane's pins are packed under the middle of its partition, so that the
+# lane's output multiplexer sits within a few microns of every pin.
+set lane_pin_span 36.000
+# A lane's region sits on the south edge over its pins, large enough for its
+# 448 flops and output multiplexer at about 45% density.
+set lane_region_width 36.000
+set lane_region_height 14.040
 set clock_port clk_core
 set north_pattern {port_*}
 set lane_patterns {up_tdata* up_tkeep*}
