@@ -3,7 +3,7 @@
 SHELL := /bin/bash
 .DEFAULT_GOAL := ci
 REV ?= a0
-SIGNOFF_CORES ?= 8
+SIGNOFF_CORES ?= 12
 
 include tools/tools.mk
 include mk/synth.mk
@@ -21,12 +21,12 @@ model-test:
 	@echo "ci: reference model"
 	python3 -m pytest -q tests
 
-# design description and testbench at both levels
+# design description, testbench and mutants at both levels
 bench-check:
-	@echo "ci: design and testbench, top"
-	signoff run signoff/spb_top.toml --only lock,design,bench --out build/signoff/ci-top -j $(SIGNOFF_CORES)
-	@echo "ci: design and testbench, partition"
-	signoff run signoff/spb_slice.toml --only lock,design,bench --out build/signoff/ci-slice -j $(SIGNOFF_CORES)
+	@echo "ci: design, testbench and mutants, top"
+	signoff run signoff/spb_top.toml --only lock,design,bench,mutants --out build/signoff/ci-top -j $(SIGNOFF_CORES)
+	@echo "ci: design, testbench and mutants, partition"
+	signoff run signoff/spb_slice.toml --only lock,design,bench,mutants --out build/signoff/ci-slice -j $(SIGNOFF_CORES)
 
 # floorplan and scan targets on the placed partition
 floorplan-check-ci: place-slice

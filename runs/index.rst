@@ -29,7 +29,7 @@ standard-cell area of the level (partitions and macros left out at the top).
      - none at global route
      - not routed
      - 50.2% utilization
-     - :doc:`001_first_placement`
+     - 001_first_placement.rst
    * - 2
      - spb_slice b0
      - detailed placement
@@ -40,7 +40,7 @@ standard-cell area of the level (partitions and macros left out at the top).
      - none at global route
      - not routed
      - 56.1% utilization
-     - :doc:`001_first_placement`
+     - 001_first_placement.rst
    * - 3
      - spb_top a0
      - detailed placement
@@ -51,4 +51,70 @@ standard-cell area of the level (partitions and macros left out at the top).
      - 16% of the die at a 34.56 um spine, none at 43.2 um
      - not routed
      - 15,049 um2
-     - :doc:`001_first_placement`
+     - 001_first_placement.rst
+   * - 4
+     - spb_top a0
+     - detailed placement
+     - 98,312 cells
+     - -74.8
+     - -2.36
+     - not run
+     - not judged
+     - not routed
+     - 14,990 um2
+     - 002_top_placement.rst
+   * - 5
+     - spb_top a0
+     - detailed placement
+     - 98,312 cells
+     - -56.4
+     - -1.55
+     - not run
+     - not judged
+     - not routed
+     - 14,990 um2
+     - 002_top_placement.rst
+   * - 6
+     - spb_top a0
+     - detailed placement
+     - 95,592 cells
+     - -64.2
+     - -1.20
+     - not run
+     - not judged
+     - not routed
+     - 14,600 um2
+     - 002_top_placement.rst
+   * - 7
+     - spb_top a0
+     - detailed placement
+     - 95,592 cells
+     - -82.2
+     - -2.08
+     - not run
+     - not judged
+     - not routed
+     - 14,600 um2
+     - 002_top_placement.rst
+   * - 8
+     - spb_top a0
+     - detailed placement
+     - 95,592 cells
+     - +14.1
+     - 0
+     - not run
+     - not judged
+     - not routed
+     - 39.7% of the spine
+     - 002_top_placement.rst
+   * - 9
+     - spb_slice a0
+     - detailed placement
+     - 10,810 cells
+     - +93.6
+     - 0
+     - not run
+     - not judged
+     - not routed
+     - 49.4% utilization
+     - 002_top_placement.rst

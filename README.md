@@ -18,16 +18,18 @@ macros' typical-only views are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| clk_core setup at SS (0.63 V, 100 C) | 1.0 ns, 3% uncertainty, 5% OCV | partition +47.4 ps placed; top -722.9 ps placed | runs 1 and 3 |
-| Hold at FF, 8 ps uncertainty | no violation | not yet measured on a routed level | |
-| Throughput, whole-cell frames on every port | at least 99.9% | 100.0% (testbench run `workload`) | sign-off bench, commit 2f6fd22 |
-| Partition cells | at most 1.5 x 50,000 | 10,991 | first synthesis |
-| Top (spine) cells | at most 1.5 x 36,000 | 97,750 | first synthesis |
-| SLVT share of cells | at most 25% | partition 0.7%, top 10.5% (placed) | runs 1 and 3 |
-| Partition utilization | 50% a0, 56% b0 | 50.2%, 56.1% (placed) | runs 1 and 2 |
-| Channels between partitions | at most 10 um | 4.99 um | run 3 |
+| clk_core setup at SS (0.63 V, 100 C), placed | 1.0 ns, 30 ps uncertainty, 5% OCV | partition +93.6 ps, top +14.1 ps (placement parasitics, ideal clocks) | runs 9 and 8 |
+| Hold at FF, 8 ps uncertainty | no violation | not yet measured on a level with a clock tree | |
+| Throughput, whole-cell frames on every port | at least 99.9% | 100.0% (testbench run `workload`) | sign-off bench |
+| Partition cells | at most 1.5 x 50,000 | 10,810 | synthesis of run 9 |
+| Top (spine) cells | at most 1.5 x 36,000 | 95,477 (open item) | synthesis of run 8 |
+| SLVT share of cells | at most 25% | partition 1.2%, top 12.6% (placed) | runs 9 and 8 |
+| Partition utilization | 50% a0, 56% b0 | a0 49.4% (run 9), b0 56.1% (run 2, earlier netlist) | runs 9 and 2 |
+| Channels between partitions | at most 10 um | 4.99 um | run 8 |
 | Static IR drop | 3% in all: 1% partition, 2% top | not yet measured | |
-| Block outline | about 7:1 | 942.2 x 152.6 um (6.2:1) | run 3 |
+| Block outline | about 7:1 | 942.2 x 152.6 um (6.2:1) | run 8 |
+
+The runs of the table were made at commit 05c2b17.
 
 ## Building
 
