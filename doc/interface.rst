@@ -254,8 +254,9 @@ alone against the counters. A head that fails, or that has a stated length outsi
 dropped at once and never charged. The heads that pass are the candidates. They are taken in port order from
 a start port that advances by one every cycle, wrapping from 15 to 0. Then each candidate is judged against
 the counters as they stand at the decision, less the cells of every candidate ahead of it in that order,
-whether that candidate is admitted or not. The cells ahead reduce U and S, and those of the same class also
-add to Q(c). Every candidate is charged at the decision, and the cells of the candidates that were dropped
+whether that candidate is admitted or not. In the shared branch the cells ahead reduce S, and those of the
+same class also add to Q(c). The reserve branch compares n with U alone, without the cells ahead, which can
+never over-commit because a reserve is only granted while the unused reservations fit in U. Every candidate is charged at the decision, and the cells of the candidates that were dropped
 are credited back in the next cycle.
 
 The lone check is made in the third cycle after the request beat is taken, and the decision in the sixth.

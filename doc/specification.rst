@@ -195,8 +195,8 @@ in which the dequeue issues a read (its read and link commands are on the partit
 * The write's bank is chosen in the same cycle as the read for the same pin cycle: the rotating preferred
   bank, or the next one if the read names it. The read waits only if a write is due and the read's bank is
   the only one with a free row.
-* A frame is spliced in the cycle its last cell's write command is on the pins. A read issued in that cycle
-  counts as already read.
+* A frame is spliced in the cycle after its last cell's write command is on the pins. A read issued in the
+  splice cycle counts as already read.
 * A read is tagged when its class holds four or fewer unread cells, counted before that cycle's splice,
   which is the same as the cell being its chain's tail. A tagged link read is never sent to the macro.
 * A pending link word counts as written when the store writes it to the macro, or when a link read takes
@@ -218,9 +218,11 @@ in which the dequeue issues a read (its read and link commands are on the partit
 * Frames leave each class in the order of their last-cell write commands. Between classes, strict classes
   go first, highest class first, at frame boundaries. The weighted round robin turn holder keeps the turn
   until it has sent at least its weight in cells (a weight of 0 counts as 1), and the turn then passes to
-  the next class up that has a frame. A frame spliced in the current cycle counts for the choice.
+  the next class up that has a frame. A frame spliced in the current cycle counts for the choice. A new
+  strict flag or weight takes effect one cycle after the register is written.
 * A read issues only when the uplink lane's occupancy plus the reads in flight is below six, the lane depth
-  that covers the read round trip.
+  that covers the read round trip. Each lane keeps its cells in a six-entry store and sends the oldest
+  through a multiplexer, so up_tready moves only each lane's read pointer, count and valid flag.
 
 Partition port budgets
 ~~~~~~~~~~~~~~~~~~~~~~
