@@ -119,3 +119,14 @@ test has run yet.
      - Each macro's clock is gated by its accesses. Macro inputs get hold delay, and the channels are sized
        for it.
      - Power, IR and FF hold figures of the first full sign-off run.
+
+Status
+------
+
+At commit 01e0869 every testbench run named above passes on the RTL, and the store assertion never fires.
+Both Murphi models pass (see the specification's model check). After placement of the top at SS (run 8 in
+runs/), the admission decision into adm_accept has 43.2 ps of setup slack (DR-4) and up_tready into the far
+lane's pointers 33.8 ps (DR-13), with placement parasitics and ideal clocks. The partition's abstract has 112
+lane pins (56 out, 56 in) and the top holds 448 lane registers (DR-14). The first synthesis is recorded in
+runs/ (DR-12). Routed timing of DR-4 and DR-13, and the power, IR and FF hold figures of DR-15, wait for the
+first whole sign-off run of both levels.
