@@ -684,33 +684,43 @@ module spb_admit
     end
   end
 
-  committed_within_buffer: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  // Hold the checks off until a reset has been seen, because gate-level
+  // runs start every register at a random value.
+  logic checks_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  committed_within_buffer: assert property (@(posedge clk) disable iff (!checks_on || rst_n !== 1'b1)
     committed_total <= 16'(NUM_CELLS));
 
-  shared_pool_not_negative: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  shared_pool_not_negative: assert property (@(posedge clk) disable iff (!checks_on || rst_n !== 1'b1)
     true_pool >= 0);
 
-  shared_pool_conservative: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  shared_pool_conservative: assert property (@(posedge clk) disable iff (!checks_on || rst_n !== 1'b1)
     (!freeze && (reserve == reserve_q)) |-> (widen(pool) <= copied_pool));
 
   // A request is answered only if reset stayed released through the whole latency.
   generate
     for (genvar p = 0; p < NUM_PORTS; p++) begin : g_port_checks
-      answer_after_latency: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+      answer_after_latency: assert property (@(posedge clk) disable iff (!checks_on || rst_n !== 1'b1)
         ($past(rst_n, 1) && $past(rst_n, 2) && $past(rst_n, 3) && $past(rst_n, 4) && $past(rst_n, 5)
          && $past(hd_valid[p], ADMIT_LATENCY)) |-> adm_valid[p]);
 
-      answer_only_to_request: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+      answer_only_to_request: assert property (@(posedge clk) disable iff (!checks_on || rst_n !== 1'b1)
         adm_valid[p] |-> $past(hd_valid[p], ADMIT_LATENCY));
 
-      bad_head_dropped: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+      bad_head_dropped: assert property (@(posedge clk) disable iff (!checks_on || rst_n !== 1'b1)
         ($past(rst_n, 1) && $past(rst_n, 2) && $past(rst_n, 3) && $past(rst_n, 4) && $past(rst_n, 5)
          && $past(hd_valid[p] && hd_bad[p], ADMIT_LATENCY)) |-> !adm_accept[p]);
 
-      one_request_per_port: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+      one_request_per_port: assert property (@(posedge clk) disable iff (!checks_on || rst_n !== 1'b1)
         hd_valid[p] |-> !(head_valid[p] || cand_valid[p] || sum_valid[p] || judge_valid[p] || adm_valid[p]));
 
-      port_count_no_underflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+      port_count_no_underflow: assert property (@(posedge clk) disable iff (!checks_on || rst_n !== 1'b1)
         (13'(port_count[p]) + 13'(port_charge[p])) >= (13'(drop_credit[p]) + 13'(port_credit[p])));
     end
   endgenerate

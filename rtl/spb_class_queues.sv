@@ -235,30 +235,40 @@ module spb_class_queues
     end
   end
 
+  // Hold the checks off until a reset has been seen, because gate-level
+  // runs start every register at a random value.
+  logic checks_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   // checks
   property read_has_cell;
-    @(posedge clk) disable iff (rst_n !== 1'b1) read_issue |-> queued[read_class] != '0;
+    @(posedge clk) disable iff (!checks_on || rst_n !== 1'b1) read_issue |-> queued[read_class] != '0;
   endproperty
   assert property (read_has_cell);
 
   property frame_start_has_frame;
-    @(posedge clk) disable iff (rst_n !== 1'b1) (read_issue && read_first) |-> frames[read_class] != '0;
+    @(posedge clk) disable iff (!checks_on || rst_n !== 1'b1) (read_issue && read_first) |-> frames[read_class] != '0;
   endproperty
   assert property (frame_start_has_frame);
 
   property frame_length_matches_cells;
-    @(posedge clk) disable iff (rst_n !== 1'b1) splice_valid |-> (13'(splice_len) + 13'd63) >> 6 == 13'(splice_cells);
+    @(posedge clk) disable iff (!checks_on || rst_n !== 1'b1) splice_valid |-> (13'(splice_len) + 13'd63) >> 6 == 13'(splice_cells);
   endproperty
   assert property (frame_length_matches_cells);
 
   property head_written_once;
-    @(posedge clk) disable iff (rst_n !== 1'b1) (return_valid && splice_valid && splice_class == return_class)
+    @(posedge clk) disable iff (!checks_on || rst_n !== 1'b1) (return_valid && splice_valid && splice_class == return_class)
       |-> !((to_head[0] && chain[0] == return_chain) || (to_head[1] && chain[1] == return_chain)
          || (to_head[2] && chain[2] == return_chain) || (to_head[3] && chain[3] == return_chain));
   endproperty
 
   property late_head_written_once;
-    @(posedge clk) disable iff (rst_n !== 1'b1) (late_valid && late_issue && return_valid && return_class == late_class)
+    @(posedge clk) disable iff (!checks_on || rst_n !== 1'b1) (late_valid && late_issue && return_valid && return_class == late_class)
       |-> return_chain != late_chain;
   endproperty
   assert property (late_head_written_once);

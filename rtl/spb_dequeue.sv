@@ -146,9 +146,19 @@ module spb_dequeue
     end
   end
 
+  // Hold the checks off until a reset has been seen, because gate-level
+  // runs start every register at a random value.
+  logic checks_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   // checks
   property first_flag_matches;
-    @(posedge clk) disable iff (rst_n !== 1'b1) issue |-> cand_word[11] == cand_first;
+    @(posedge clk) disable iff (!checks_on || rst_n !== 1'b1) issue |-> cand_word[11] == cand_first;
   endproperty
   assert property (first_flag_matches);
 

@@ -275,24 +275,34 @@ module spb_free_pool
     end
   end
 
+  // Hold the checks off until a reset has been seen, because gate-level
+  // runs start every register at a random value.
+  logic checks_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   // checks
   property banks_chosen_ahead;
-    @(posedge clk) disable iff (rst_n !== 1'b1) {pick_valid, pick_bank, other_valid, other_bank} == choose(first_valid, rotate)[11:4];
+    @(posedge clk) disable iff (!checks_on || rst_n !== 1'b1) {pick_valid, pick_bank, other_valid, other_bank} == choose(first_valid, rotate)[11:4];
   endproperty
   assert property (banks_chosen_ahead);
 
   property write_finds_cell;
-    @(posedge clk) disable iff (rst_n !== 1'b1) write_due |-> pick_valid;
+    @(posedge clk) disable iff (!checks_on || rst_n !== 1'b1) write_due |-> pick_valid;
   endproperty
   assert property (write_finds_cell);
 
   property reserved_rows_differ;
-    @(posedge clk) disable iff (rst_n !== 1'b1) (first_valid[alloc_bank] && second_valid[alloc_bank]) |-> first_row[alloc_bank] != second_row[alloc_bank];
+    @(posedge clk) disable iff (!checks_on || rst_n !== 1'b1) (first_valid[alloc_bank] && second_valid[alloc_bank]) |-> first_row[alloc_bank] != second_row[alloc_bank];
   endproperty
   assert property (reserved_rows_differ);
 
   property released_cell_was_busy;
-    @(posedge clk) disable iff (rst_n !== 1'b1) release_valid |-> !free_map[release_addr[10:8]][release_addr[7:0]]
+    @(posedge clk) disable iff (!checks_on || rst_n !== 1'b1) release_valid |-> !free_map[release_addr[10:8]][release_addr[7:0]]
       && !(first_valid[release_addr[10:8]] && first_row[release_addr[10:8]] == release_addr[7:0])
       && !(second_valid[release_addr[10:8]] && second_row[release_addr[10:8]] == release_addr[7:0])
       && !(spare_valid[release_addr[10:8]] && spare_row[release_addr[10:8]] == release_addr[7:0]);
@@ -300,7 +310,7 @@ module spb_free_pool
   assert property (released_cell_was_busy);
 
   property allocated_cell_is_reserved;
-    @(posedge clk) disable iff (rst_n !== 1'b1) write_due |-> first_valid[alloc_bank] && !free_map[alloc_bank][first_row[alloc_bank]];
+    @(posedge clk) disable iff (!checks_on || rst_n !== 1'b1) write_due |-> first_valid[alloc_bank] && !free_map[alloc_bank][first_row[alloc_bank]];
   endproperty
   assert property (allocated_cell_is_reserved);
 

@@ -268,6 +268,16 @@ module spb_link_store
     end
   end
 
+  // Hold the checks off until a reset has been seen, because gate-level
+  // runs start every register at a random value.
+  logic checks_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   // checks
   logic [4:0] stage_hit;
 
@@ -278,17 +288,17 @@ module spb_link_store
   end
 
   property lookup_misses_stage;
-    @(posedge clk) disable iff (rst_n !== 1'b1) stage_hit == '0;
+    @(posedge clk) disable iff (!checks_on || rst_n !== 1'b1) stage_hit == '0;
   endproperty
   assert property (lookup_misses_stage);
 
   property store_never_fills;
-    @(posedge clk) disable iff (rst_n !== 1'b1) word_count <= open_count && !(&(entry_valid | insert_hot));
+    @(posedge clk) disable iff (!checks_on || rst_n !== 1'b1) word_count <= open_count && !(&(entry_valid | insert_hot));
   endproperty
   assert property (store_never_fills);
 
   property one_pending_word_per_cell;
-    @(posedge clk) disable iff (rst_n !== 1'b1) $onehot0(hit_hot);
+    @(posedge clk) disable iff (!checks_on || rst_n !== 1'b1) $onehot0(hit_hot);
   endproperty
   assert property (one_pending_word_per_cell);
 

@@ -666,9 +666,19 @@ module spb_qm
     assign up_tkeep[8*k +: 8] = lane_out[k][WORD_BITS +: 8];
   end
 
+  // Hold the checks off until a reset has been seen, because gate-level
+  // runs start every register at a random value.
+  logic checks_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   // checks
   property write_and_read_banks_differ;
-    @(posedge clk) disable iff (rst_n !== 1'b1) (read_valid_q && write_valid_q) |-> read_addr_q[10:8] != write_addr_q[10:8];
+    @(posedge clk) disable iff (!checks_on || rst_n !== 1'b1) (read_valid_q && write_valid_q) |-> read_addr_q[10:8] != write_addr_q[10:8];
   endproperty
   assert property (write_and_read_banks_differ);
 
@@ -681,7 +691,7 @@ module spb_qm
   end
 
   property link_macro_read_or_written;
-    @(posedge clk) disable iff (rst_n !== 1'b1) (link_read_hot & link_retired_hot) == '0;
+    @(posedge clk) disable iff (!checks_on || rst_n !== 1'b1) (link_read_hot & link_retired_hot) == '0;
   endproperty
   assert property (link_macro_read_or_written);
 
@@ -702,12 +712,12 @@ module spb_qm
   end
 
   property lanes_in_step;
-    @(posedge clk) disable iff (rst_n !== 1'b1) lane_apart == '0;
+    @(posedge clk) disable iff (!checks_on || rst_n !== 1'b1) lane_apart == '0;
   endproperty
   assert property (lanes_in_step);
 
   property unused_cells_on_last_only;
-    @(posedge clk) disable iff (rst_n !== 1'b1) unused_misplaced == '0;
+    @(posedge clk) disable iff (!checks_on || rst_n !== 1'b1) unused_misplaced == '0;
   endproperty
   assert property (unused_cells_on_last_only);
 

@@ -387,10 +387,20 @@ module spb_slice #(
   assign scan_out = 4'b0000;
 
   // bank and link port checks
-  assert_bank_conflict : assert property (@(posedge clk_core) disable iff (rst_n !== 1'b1)
+  // Hold the checks off until a reset has been seen, because gate-level
+  // runs start every register at a random value.
+  logic checks_on = 1'b0;
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  assert_bank_conflict : assert property (@(posedge clk_core) disable iff (!checks_on || rst_n !== 1'b1)
     !(wr_valid_q && rd_valid_q && (wr_addr_q[10:8] == rd_addr_q[10:8])));
 
-  assert_link_one_access : assert property (@(posedge clk_core) disable iff (rst_n !== 1'b1)
+  assert_link_one_access : assert property (@(posedge clk_core) disable iff (!checks_on || rst_n !== 1'b1)
     lk_valid |-> !$isunknown(lk_we));
 
 endmodule

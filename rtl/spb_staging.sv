@@ -418,6 +418,16 @@ module spb_staging #(
   assign head_unused = meta_unused[rd_slot];
 
   // An answer only ever follows a request of this port.
-  assert_answer_requested : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) adm_valid |-> req_pending);
+  // Hold the checks off until a reset has been seen, because gate-level
+  // runs start every register at a random value.
+  logic checks_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  assert_answer_requested : assert property (@(posedge clk) disable iff (!checks_on || rst_n !== 1'b1) adm_valid |-> req_pending);
 
 endmodule

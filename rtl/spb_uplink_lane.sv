@@ -99,9 +99,19 @@ module spb_uplink_lane #(
     end
   end
 
+  // Hold the checks off until a reset has been seen, because gate-level
+  // runs start every register at a random value.
+  logic checks_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   // checks
   property never_overrun;
-    @(posedge clk) disable iff (rst_n !== 1'b1) push |-> (stored < COUNT_BITS'(DEPTH)) || pop;
+    @(posedge clk) disable iff (!checks_on || rst_n !== 1'b1) push |-> (stored < COUNT_BITS'(DEPTH)) || pop;
   endproperty
   assert property (never_overrun);
 
