@@ -37,7 +37,7 @@ foreach name $data_macros {
   set pair [expr {$column / 2}]
   set side [expr {$column % 2}]
   set x [expr {$core_x + $west_band + $pair * $pair_step + $side * ($data_width + $data_channel)}]
-  set y [expr {$core_y + $south_band + $row * $data_height}]
+  set y [expr {$core_y + $south_band + $row * ($data_height + $macro_row_gap)}]
   set orientation [expr {$side == 0 ? "MY" : "R0"}]
   place_macro -macro_name $name -location [list $x $y] -orientation $orientation
   puts [format "bank %d %-32s %s at %.3f %.3f" $bank $name $orientation $x $y]

@@ -11,8 +11,11 @@ SLICE_NETLIST ?= build/synth/spb_slice.v
 TOP_NETLIST ?= build/synth/spb_top.v
 SLICE_SDC ?= constraints/spb_slice.func.sdc
 TOP_SDC ?= constraints/spb_top.func.sdc
-SLICE_LEF := $(SLICE_DIR)/6_abstract.lef
-SLICE_LIB := $(SLICE_DIR)/6_abstract_CORNER.lib
+# The top reads the routed partition's views. SLICE_VIEWS=placed gives the
+# abstract and timing views of the placed partition, for an early top.
+SLICE_VIEWS ?= final
+SLICE_LEF := $(SLICE_DIR)/$(if $(filter placed,$(SLICE_VIEWS)),6_abstract,final).lef
+SLICE_LIB := $(SLICE_DIR)/$(if $(filter placed,$(SLICE_VIEWS)),6_abstract,final)_CORNER.lib
 
 LAYOUT_COMMON := flow/load.tcl flow/libraries.tcl
 
@@ -55,7 +58,7 @@ $(2)/3_grid.inputs: $(LAYOUT_COMMON) flow/settings/$(1).tcl flow/grid.tcl flow/$
 $(2)/3_grid.odb: $(2)/3_grid.inputs
 	$$(call layout_stage,$(1),power grid,grid,IN_DB=$(2)/2_scan.odb SDC=$(4) $(6))
 
-$(2)/4_gplace.inputs: $(LAYOUT_COMMON) flow/settings/$(1).tcl flow/global_place.tcl flow/scan_stitch.tcl flow/checks.tcl $(4) $(5) $(2)/3_grid.odb layout-force
+$(2)/4_gplace.inputs: $(LAYOUT_COMMON) flow/settings/$(1).tcl flow/global_place.tcl flow/scan_stitch.tcl flow/checks.tcl $(wildcard flow/$(1)_regions.tcl) $(4) $(5) $(2)/3_grid.odb layout-force
 	$$(layout_stamp)
 $(2)/4_gplace.odb: $(2)/4_gplace.inputs
 	$$(call layout_stage,$(1),global placement,global_place,IN_DB=$(2)/3_grid.odb SDC=$(4) $(6))
@@ -77,6 +80,36 @@ $(SLICE_DIR)/6_abstract.lef: $(SLICE_DIR)/6_abstract.inputs
 $(SLICE_DIR)/6_abstract_%.lib: $(SLICE_DIR)/6_abstract.inputs
 	$(call layout_stage,spb_slice,timing view $*,timing_view,IN_DB=$(SLICE_DIR)/5_place.odb SDC=$(SLICE_SDC) CORNER=$*)
 
+# Clock tree, routing and final views of the partition
+$(SLICE_DIR)/6_cts.inputs: $(LAYOUT_COMMON) flow/corners.tcl flow/report_corners.tcl flow/settings/spb_slice.tcl flow/cts.tcl $(SLICE_SDC) $(SLICE_DIR)/5_place.odb layout-force
+	$(layout_stamp)
+$(SLICE_DIR)/6_cts.odb: $(SLICE_DIR)/6_cts.inputs
+	$(call layout_stage,spb_slice,clock tree,cts,IN_DB=$(SLICE_DIR)/5_place.odb SDC=$(SLICE_SDC))
+
+$(SLICE_DIR)/7_route.inputs: $(LAYOUT_COMMON) flow/corners.tcl flow/report_corners.tcl flow/settings/spb_slice.tcl flow/route.tcl $(SLICE_SDC) $(SLICE_DIR)/6_cts.odb layout-force
+	$(layout_stamp)
+$(SLICE_DIR)/7_route.odb: $(SLICE_DIR)/7_route.inputs
+	$(call layout_stage,spb_slice,routing,route,IN_DB=$(SLICE_DIR)/6_cts.odb SDC=$(SLICE_SDC))
+
+$(SLICE_DIR)/final.inputs: $(LAYOUT_COMMON) flow/settings/spb_slice.tcl flow/final.tcl flow/merge_gds.py $(SLICE_SDC) $(SLICE_DIR)/7_route.odb layout-force
+	$(layout_stamp)
+$(SLICE_DIR)/final.def: $(SLICE_DIR)/final.inputs
+	$(call layout_stage,spb_slice,final database,final,IN_DB=$(SLICE_DIR)/7_route.odb SDC=$(SLICE_SDC))
+$(SLICE_DIR)/final.v $(SLICE_DIR)/final.lef: $(SLICE_DIR)/final.def
+	@test -f $@
+
+# Stream the routed partition with the cells' layouts
+$(SLICE_DIR)/final.gds: $(SLICE_DIR)/final.def flow/merge_gds.py
+	@echo "layout: spb_slice GDS ($(REV))"
+	@klayout -zz -r flow/merge_gds.py -rd design=spb_slice -rd def_file=$< -rd out=$@ \
+	  -rd platform=$(PLATFORM_DIR) -rd layouts=$(SLICE_DIR)/final.layouts > $(SLICE_DIR)/final.gds.log 2>&1 \
+	  || { tail -20 $(SLICE_DIR)/final.gds.log; exit 1; }
+	@tail -1 $(SLICE_DIR)/final.gds.log
+
+# One routed timing view a corner, each in its own session
+$(SLICE_DIR)/final_%.lib: $(SLICE_DIR)/final.def flow/final_view.tcl
+	$(call layout_stage,spb_slice,final timing view $*,final_view,IN_DB=$(SLICE_DIR)/7_route.odb SDC=$(SLICE_SDC) CORNER=$*)
+
 # Picture of a placed level
 doc/images/spb_top_$(REV)_placed.png: LAYOUT_PICTURE_SIZE = 960
 doc/images/%_$(REV)_placed.png: $(LAYOUT_DIR)/%/5_place.odb flow/picture.tcl
@@ -86,11 +119,24 @@ doc/images/%_$(REV)_placed.png: $(LAYOUT_DIR)/%/5_place.odb flow/picture.tcl
 	  openroad -no_splash -exit flow/picture.tcl > $(LAYOUT_DIR)/$*/picture.log 2>&1 \
 	  || { tail -20 $(LAYOUT_DIR)/$*/picture.log; exit 1; }
 
-.PHONY: floorplan-slice place-slice abstract-slice place-top ci-place-slice layout-images \
+# Picture of the routed partition
+doc/images/spb_slice_$(REV)_routed.png: LAYOUT_PICTURE_SIZE = 320
+doc/images/spb_slice_$(REV)_routed.png: $(SLICE_DIR)/final.def flow/routed_picture.tcl
+	@echo "layout: picture of routed spb_slice"
+	@DESIGN=spb_slice REV=$(REV) PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=flow DEF=$< \
+	  IMAGE=$@ IMAGE_WIDTH=$(LAYOUT_PICTURE_SIZE) QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -exit flow/routed_picture.tcl > $(SLICE_DIR)/routed_picture.log 2>&1 \
+	  || { tail -20 $(SLICE_DIR)/routed_picture.log; exit 1; }
+
+.PHONY: floorplan-slice place-slice cts-slice route-slice final-slice abstract-slice place-top ci-place-slice layout-images \
   check-floorplan check-floorplan-slice check-floorplan-top
 floorplan-slice: $(SLICE_DIR)/3_grid.odb
 place-slice: $(SLICE_DIR)/5_place.odb
-abstract-slice: $(SLICE_LEF) $(subst CORNER,SS,$(SLICE_LIB)) $(subst CORNER,FF,$(SLICE_LIB))
+cts-slice: $(SLICE_DIR)/6_cts.odb
+route-slice: $(SLICE_DIR)/7_route.odb
+final-slice: $(SLICE_DIR)/final.def $(SLICE_DIR)/final.gds $(SLICE_DIR)/final.lef \
+  $(foreach corner,SS TT FF,$(SLICE_DIR)/final_$(corner).lib) doc/images/spb_slice_$(REV)_routed.png
+abstract-slice: $(SLICE_LEF) $(foreach corner,SS TT FF,$(subst CORNER,$(corner),$(SLICE_LIB)))
 place-top: abstract-slice $(TOP_DIR)/5_place.odb
 ci-place-slice: $(SLICE_DIR)/4_gplace.odb
 layout-images: doc/images/spb_slice_$(REV)_placed.png doc/images/spb_top_$(REV)_placed.png

@@ -31,6 +31,10 @@ set south_band 3.240
 set west_band 5.400
 set data_channel 8.640
 set pair_gap 0.000
+# Leave a gap between the two macro rows: the lowest pin of a north macro sits
+# 48 nm above its edge, and wide M4 beside the obstruction of the macro below
+# needs 72 nm.
+set macro_row_gap 0.096
 set link_channel 6.480
 set macro_halo_x 1.080
 set macro_halo_y 0.540
@@ -75,3 +79,38 @@ set place_density 0.65
 set macro_orientations {R0 MY}
 set max_wire_length 0
 set setup_goal_ps -50
+
+# Port buffers
+set port_buffer BUFx2_ASAP7_75t_R
+
+# Clock tree
+# The tree is estimated on M5, which has a third of the platform's average
+# clock wire resistance. The skew bound keeps port registers within the
+# specification's 30 ps of the mean, and the slew aim leaves room under
+# 60 ps at the typical corner.
+set clock_wire_layer M5
+set clock_root_buffer BUFx12f_ASAP7_75t_R
+set clock_buffers {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+set clock_max_skew 25
+set clock_max_slew 45
+
+# Timing repair
+# The macros need 50 ps of hold at every corner, and sign-off derates the
+# clock and the data by 5% each way, so hold is repaired with a margin.
+# Sign-off reads up to 6 ps less setup than the routed extraction here on
+# the spine input pins, where hold buffers and setup share 250 ps, so setup
+# keeps 20 ps.
+set repair_corners {SS FF}
+set setup_margin 20
+set hold_margin 15
+
+# Routing
+set route_adjustment 0.15
+set fill_cells {}
+foreach vt $vt_flavours {
+  lappend fill_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
+set tap_master TAPCELL_ASAP7_75t_R
+
+# Extraction for the routed reports and timing views
+set extraction_rules rcx_patterns.rules
