@@ -118,3 +118,14 @@ standard-cell area of the level (partitions and macros left out at the top).
      - not routed
      - 49.4% utilization
      - 002_top_placement.rst
+   * - 10
+     - spb_slice a0
+     - routed, whole sign-off
+     - 10,810 cells
+     - +10.9 (sign-off)
+     - 0
+     - +3.7 (sign-off)
+     - none
+     - 4 router markers (M4 spacing)
+     - 77.4% with macros
+     - 003_partition_signoff.rst
