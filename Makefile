@@ -49,3 +49,23 @@ model:
 equiv-placed: place-slice
 	@echo "ci: equivalence of the placed partition with its RTL"
 	$(MAKE) --no-print-directory equiv-slice EQUIV_NETLIST_spb_slice=$(SLICE_DIR)/5_place.v
+
+# Hand-off views of both levels for chip integration
+HANDOFF_DIR := build/handoff/$(REV)
+
+$(LAYOUT_DIR)/%/final.spef: $(LAYOUT_DIR)/%/7_route.odb flow/spef.tcl
+	@echo "handoff: parasitics of $*"
+	@DESIGN=$* REV=$(REV) PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=flow OUT=$(basename $@) \
+	  IN_DB=$< SDC=constraints/$*.func.sdc $(ROUTER) flow/spef.tcl > $(basename $@).spef.log 2>&1 \
+	  || { tail -20 $(basename $@).spef.log; exit 1; }
+
+.PHONY: handoff
+handoff: final-slice final-top $(LAYOUT_DIR)/spb_slice/final.spef $(LAYOUT_DIR)/spb_top/final.spef
+	@mkdir -p $(HANDOFF_DIR)
+	@for level in spb_slice spb_top; do \
+	  for view in final.gds final.lef final.v final.spef final_SS.lib final_TT.lib final_FF.lib; do \
+	    if [ -f $(LAYOUT_DIR)/$$level/$$view ]; then cp $(LAYOUT_DIR)/$$level/$$view $(HANDOFF_DIR)/$$level.$${view#final.}; fi; \
+	  done; \
+	  cp constraints/$$level.func.sdc constraints/$$level.shift.sdc $(HANDOFF_DIR)/; \
+	done
+	@ls $(HANDOFF_DIR)

@@ -220,7 +220,9 @@ all. The clock of every memory is gated by its own accesses.
 Hand-off views
 --------------
 
-``make handoff`` builds the views of both levels in both revisions from a clean checkout.
+``make handoff REV=a0`` (or ``REV=b0``) builds the views of both levels of one revision from a clean checkout
+and collects them in build/handoff/REV/, named after the level (spb_slice.gds, spb_top.lef and so on). Note
+that the top's views follow once the top is routed; until then only the partition's are complete.
 
 .. list-table::
    :header-rows: 1
@@ -233,7 +235,7 @@ Hand-off views
    * - LEF
      - the abstract of the top and of the partition
    * - Liberty
-     - the timing view of the top and of the partition at SS and at FF
+     - the timing view of the partition at SS, TT and FF (SS_lib, TT_lib and FF_lib)
    * - netlist
      - the routed Verilog netlist of each level, with its scan chains
    * - SPEF
