@@ -64,7 +64,7 @@ handoff: final-slice final-top $(LAYOUT_DIR)/spb_slice/final.spef $(LAYOUT_DIR)/
 	@mkdir -p $(HANDOFF_DIR)
 	@for level in spb_slice spb_top; do \
 	  for view in final.gds final.lef final.v final.spef final_SS.lib final_TT.lib final_FF.lib; do \
-	    if [ -f $(LAYOUT_DIR)/$$level/$$view ]; then cp $(LAYOUT_DIR)/$$level/$$view $(HANDOFF_DIR)/$$level.$${view#final.}; fi; \
+	    if [ -f $(LAYOUT_DIR)/$$level/$$view ]; then name=$${view#final}; cp $(LAYOUT_DIR)/$$level/$$view $(HANDOFF_DIR)/$$level.$${name#[._]}; fi; \
 	  done; \
 	  cp constraints/$$level.func.sdc constraints/$$level.shift.sdc $(HANDOFF_DIR)/; \
 	done

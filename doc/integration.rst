@@ -235,7 +235,7 @@ that the top's views follow once the top is routed; until then only the partitio
    * - LEF
      - the abstract of the top and of the partition
    * - Liberty
-     - the timing view of the partition at SS, TT and FF (SS_lib, TT_lib and FF_lib)
+     - the timing view of the partition at SS, TT and FF (spb_slice.SS.lib and so on)
    * - netlist
      - the routed Verilog netlist of each level, with its scan chains
    * - SPEF
