@@ -11,21 +11,24 @@ export FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
 cd "$root"
 mkdir -p "$build"
 echo "building in $build"
-verilator --binary --timing -j 2 -Wno-fatal --timescale 1ns/1ps \
+verilator --binary --timing -j ${BUILD_JOBS:-2} -Wno-fatal --timescale 1ns/1ps \
   -f "$root/tb/spb_tb.f" --top-module spb_tb -Mdir "$build/obj" > "$build/build.log" 2>&1 \
   || { tail -20 "$build/build.log"; exit 1; }
 
 # run each test
 failed=0
+total=0
 for test in $tests; do
   start=$(date +%s.%N)
   "$build/obj/Vspb_tb" +test="$test" +period_ns=1 > "$build/$test.log" 2>&1 || true
   seconds=$(echo "$(date +%s.%N) - $start" | bc)
   last=$(grep -v '^- \|^$' "$build/$test.log" | tail -1)
+  total=$(echo "$total + $seconds" | bc)
   printf '%-10s %6.1f s  %s\n' "$test" "$seconds" "$last"
   if [ "$last" != "BENCH PASS" ] || grep -q 'BENCH FAIL\|%Error\|Assertion failed' "$build/$test.log"; then
     failed=$((failed + 1))
   fi
 done
+printf 'all runs %.1f s\n' "$total"
 echo "$failed of $(echo $tests | wc -w) tests failed"
 [ "$failed" -eq 0 ]

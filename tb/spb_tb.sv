@@ -110,6 +110,7 @@ module spb_tb;
   bit core_in_reset;
   int core_reset_cycle;
   int mgmt_reset_cycle;
+  int ready_cycle;
 
   // frame records, one row a port
   int f_stated [PORTS][MAX_FRAMES];
@@ -806,12 +807,34 @@ module spb_tb;
     rst_core_n = 1;
     core_in_reset = 0;
     for (int p = 0; p < PORTS; p++) discard_pending[p] = 1;
+    fork
+      watch_ready_rise();
+    join_none
   endtask
 
+  // port_tready rises on the fourth edge at which rst_core_n is sampled high
+  task automatic watch_ready_rise();
+    for (int edge_count = 1; edge_count <= 4 && rst_core_n; edge_count++) begin
+      @(negedge clk_core);
+      if (rst_core_n && edge_count < 4 && port_tready !== 16'h0) begin
+        error($sformatf("port_tready %h after %0d edges out of core reset", port_tready, edge_count));
+      end
+      if (rst_core_n && edge_count == 4 && port_tready !== 16'hFFFF) begin
+        error($sformatf("port_tready %h after 4 edges out of core reset", port_tready));
+      end
+    end
+    ready_cycle = cycle;
+  endtask
+
+  // The configuration port must let go without a clock edge, so look well before the next one.
   task automatic assert_mgmt_reset();
     #(0.77);
     rst_mgmt_n = 0;
     mgmt_reset_cycle = mgmt_cycle;
+    #(0.05);
+    if (cfg_in_tready !== 1'b0 || cfg_out_tvalid !== 1'b0) begin
+      error($sformatf("cfg_in_tready %b cfg_out_tvalid %b just after rst_mgmt_n fell", cfg_in_tready, cfg_out_tvalid));
+    end
   endtask
 
   task automatic release_mgmt_reset();
@@ -1083,6 +1106,7 @@ module spb_tb;
     wait_cycles(300);
     $display("[%0d] management reset after the core reset", cycle);
     @(negedge mgmt_clk);
+    if (cfg_in_tready !== 1'b1) error("cfg_in_tready low with the decoder idle");
     assert_mgmt_reset();
     repeat (5) @(negedge mgmt_clk);
     release_mgmt_reset();
@@ -1206,6 +1230,115 @@ module spb_tb;
       counters(0, 1);
     end
     set_reg('h150, 0);
+    class_limit_heads();
+    fill_buffer();
+  endtask
+
+  // Search the classes, exponents and a first head of the same class for a second head of port p that
+  // lands exactly on its class threshold. The cost favours few cells and no exponent write.
+  function automatic void class_limit(int p, output int best_class, output int best_exp, output int best_filler,
+                                      output int best_cells);
+    int pool;
+    int room;
+    int cost;
+    int best_cost;
+    int filler_pool;
+    pool = shared_pool();
+    best_cells = 0;
+    best_filler = 0;
+    best_cost = 1 << 20;
+    for (int c = 0; c < CLASSES; c++) begin
+      for (int a = -4; a <= 3; a++) begin
+        for (int filler = 0; filler <= 32; filler++) begin
+          filler_pool = pool - filler;
+          room = scale(filler_pool, a) - m_queued[c] - filler;
+          if (filler > 0 && (filler > pool || m_q[p] + filler > scale(pool, sh_port_exp[p]) ||
+                             m_queued[c] + filler > scale(pool, a))) continue;
+          if (room < 1 || room > 32 || room > filler_pool ||
+              m_q[p] + filler + room > scale(filler_pool, sh_port_exp[p])) continue;
+          cost = filler + room + (a == sh_class_exp[c] ? 0 : 100);
+          if (cost < best_cost) begin
+            best_cost = cost;
+            best_class = c;
+            best_exp = a;
+            best_filler = filler;
+            best_cells = room;
+          end
+        end
+      end
+    end
+  endfunction
+
+  // A lone head on every port fills its class to exactly the threshold. Four cells more must not fit,
+  // so a class prefix sum that is not zero for a lone candidate shows up as a drop.
+  task automatic class_limit_heads();
+    int c;
+    int a;
+    int filler;
+    int n;
+    for (int p = 0; p < ports; p++) set_reg('h101 + 16 * p, 3);
+    counters(0, 0);
+    for (int p = 0; p < ports; p++) begin
+      class_limit(p, c, a, filler, n);
+      if (n == 0) error($sformatf("no class threshold within reach of port %0d", p));
+      if (n > 0 && a != sh_class_exp[c]) set_reg('h200 + 16 * c, a);
+      if (filler > 0) begin
+        if (!lone_fits(p, c, filler)) error("first head of the class threshold case does not fit");
+        charge(p, c, filler);
+        add_cells(p, filler, c, 0, MUST);
+        wait_ports_idle();
+        wait_cycles(40);
+      end
+      if (n > 0 && (!lone_fits(p, c, n) || m_queued[c] + n + 4 <= scale(shared_pool(), a))) error("class threshold case is not exact");
+      if (n > 0) begin
+        $display("[%0d] port %0d head of %0d cells after %0d, class %0d at exponent %0d, shared pool %0d", cycle, p, n,
+                 filler, c, a, shared_pool());
+        charge(p, c, n);
+        add_cells(p, n, c, 0, MUST);
+        wait_ports_idle();
+        wait_cycles(40);
+        counters(0, 0);
+      end
+    end
+    counters(0, 1);
+  endtask
+
+  // Commit every cell through the reserve branch, then keep the buffer full with a slow uplink while a
+  // strict class refills it, so writes meet reads when only one bank or none has a free row.
+  task automatic fill_buffer();
+    int p;
+    int n;
+    int t0;
+    $display("[%0d] filling the buffer, uncommitted %0d", cycle, m_uncommitted);
+    while (m_uncommitted > 0 && cycle < WATCHDOG_CYCLES / 2) begin
+      p = 0;
+      for (int k = 1; k < 14; k++) if (m_q[k] < m_q[p]) p = k;
+      n = m_uncommitted > 32 ? 32 : m_uncommitted;
+      set_reg('h100 + 16 * p, m_q[p] + n);
+      if (!lone_fits(p, 0, n)) error("reserve branch predicts a drop while filling");
+      charge(p, 0, n);
+      add_cells(p, n, 0, 0, MUST);
+      wait_ports_idle();
+      wait_cycles(40);
+      set_reg('h100 + 16 * p, 0);
+    end
+    wait_cycles(40);
+    counters(0, 1);
+    expect_reg('h0001, 0);
+
+    // strict single-cell frames from two ports against a ten percent uplink
+    set_reg('h271, 'h100);
+    set_reg('h270, 3);
+    for (int i = 0; i < 120; i++) begin
+      add_cells(14, 1, 7, 0, MAY);
+      add_cells(15, 1, 7, 0, MAY);
+    end
+    up_fixed = 1;
+    up_duty = 10;
+    t0 = cycle;
+    wait_ports_idle();
+    $display("[%0d] full buffer held for %0d cycles", cycle, cycle - t0);
+    up_duty = 100;
   endtask
 
   // XOFF against pause and resume
@@ -1309,6 +1442,56 @@ module spb_tb;
     up_fixed = 1;
     wait_cycles(400);
     check_xoff(0, on);
+    pause_every_port();
+  endtask
+
+  // Every port is filled to exactly its pause level and then one cell above. Levels differ from port
+  // to port, so each bit of the comparison is seen at 0 and at 1.
+  task automatic pause_every_port();
+    int level [PORTS];
+    int n;
+    $display("[%0d] pause level on every port", cycle);
+    set_reg('h210, 0);
+    up_fixed = 0;
+    add_cells(14, 32, 0, 0, MUST);
+    add_cells(15, 32, 0, 0, MUST);
+    wait_ports_idle();
+    wait_cycles(200);
+    counters(1, 1);
+    for (int p = 0; p < ports; p++) begin
+      level[p] = m_q[p] + 16 + (11 * p) % 32 + (p % 4 == 1 ? 64 : 0);
+      set_reg('h102 + 16 * p, level[p]);
+      set_reg('h103 + 16 * p, level[p] + 1);
+    end
+
+    // up to the pause level
+    for (int p = 0; p < ports; p++) begin
+      n = level[p] - m_q[p];
+      while (n > 0) begin
+        add_cells(p, n > 32 ? 32 : n, p % 8, 0, MUST);
+        charge(p, p % 8, n > 32 ? 32 : n);
+        n -= 32;
+      end
+    end
+    wait_ports_idle();
+    wait_cycles(60);
+    counters(0, 1);
+    for (int p = 0; p < ports; p++) begin
+      if (port_xoff[p] !== 1'b0) error($sformatf("port_xoff[%0d] high at its pause level of %0d cells", p, level[p]));
+    end
+
+    // one cell above it
+    for (int p = 0; p < ports; p++) begin
+      add_cells(p, 1, p % 8, 0, MUST);
+      charge(p, p % 8, 1);
+    end
+    wait_ports_idle();
+    wait_cycles(60);
+    counters(0, 1);
+    for (int p = 0; p < ports; p++) begin
+      if (port_xoff[p] !== 1'b1) error($sformatf("port_xoff[%0d] low one cell above its pause level of %0d cells", p, level[p]));
+    end
+    up_fixed = 1;
   endtask
 
   // malformed and legal configuration packets from the case files
@@ -1391,8 +1574,14 @@ module spb_tb;
 
   task automatic run_config();
     int pcp;
+    // mark every entry as an end, so a missing file cannot run the replay off the table
+    for (int i = 0; i < 1024; i++) begin
+      cfg_request_case[i] = 36'h2_0000_0000;
+      cfg_response_case[i] = 36'h2_0000_0000;
+    end
     $readmemh("tests/cases/cfg_requests.hex", cfg_request_case);
     $readmemh("tests/cases/cfg_responses.hex", cfg_response_case);
+    if (cfg_request_case[0][33] || cfg_response_case[0][33]) error("configuration case files missing");
     cfg_ready_duty = 70;
     replay_config(0);
     replay_config(1);
@@ -1410,6 +1599,24 @@ module spb_tb;
         pcp = stimulus_random(8);
         add_frame(p, 64 * (1 + i % 3), 16 * (1 + i % 3), i % 4 != 3, pcp, 0, MUST);
       end
+    end
+    class_sweep();
+
+    // Complement every map entry and default class, so each bit of each port's table is seen at 0 and at 1.
+    wait_ports_idle();
+    $display("[%0d] complemented class maps", cycle);
+    for (int p = 0; p < ports; p++) begin
+      set_reg('h105 + 16 * p, {8'd0, ~sh_map[p]});
+      set_reg('h104 + 16 * p, 3'(~sh_default[p]));
+    end
+    class_sweep();
+  endtask
+
+  // one frame of every PCP and one untagged frame on every port
+  task automatic class_sweep();
+    for (int p = 0; p < ports; p++) begin
+      for (int pcp = 0; pcp < 8; pcp++) add_frame(p, 64, 16, 1, pcp, 0, MUST);
+      add_frame(p, 64, 16, 0, 0, 0, MUST);
     end
   endtask
 
@@ -1687,6 +1894,7 @@ module spb_tb;
     core_in_reset = 1;
     core_reset_cycle = 0;
     mgmt_reset_cycle = 0;
+    ready_cycle = 0;
     rst_core_n = 0;
     rst_mgmt_n = 0;
     port_tvalid = '0;
