@@ -45,6 +45,12 @@ early-check: place-slice synth-top
 model:
 	bash models/run_models.sh build/model
 
+# Every level from a clean checkout to GDS, the sign-off of each, and the project's own checks
+signoff: final-slice final-top
+	signoff run signoff/spb_slice.toml -D rev=$(REV) --out build/signoff/spb_slice-$(REV) -j $(SIGNOFF_CORES)
+	signoff run signoff/spb_top.toml -D rev=$(REV) --out build/signoff/spb_top-$(REV) -j $(SIGNOFF_CORES)
+	$(MAKE) -k checks
+
 # last netlist of the CI flow against the RTL
 equiv-placed: place-slice
 	@echo "ci: equivalence of the placed partition with its RTL"
