@@ -65,3 +65,25 @@ an allowed unread input. The record row is written by the next run.
 After the run the setup margin of the repairs was raised from 10 to 20 ps, because sign-off read about 6 ps
 less setup than the flow's own extraction on the spine input pins. The layout checks alone then gave setup
 +16.9 ps and hold +10.6 ps.
+
+Second run
+----------
+
+With the rows 0.096 um apart, the reset-gated assertions and the allowed test_mode, the partition was rebuilt
+from synthesis and signed off again with ``--record`` (build/signoff/spb_slice-a0, figures in
+runs/signoff.csv). 25 checks pass, routing now among them with no marker, setup +6.5 ps and hold +11.4 ps.
+Two fail::
+
+    FAIL  electrical   slew/func/SS: 16 pins over; worst rebuffer9/A 0.4853 ns (at most 0.32)
+    FAIL  gatesim      6 of 12 items passed
+            fail final/test=workload: fails from seed3: %Error: spb_qm.sv:722: Assertion failed
+
+The slew misses are all on the scan_en tree, which now also feeds the test enables of the 867 inferred clock
+gates. The functional SDC holds scan_en at 0, and that case analysis hides the net's fanout from the design
+repair, so one timing-repair buffer drives 27 others. The fix is to repair scan_en and test_mode as live nets
+in the placement stage.
+
+The gate-level miss is in the spine's RTL assertions again: from random start 3 the reset pipeline read low
+at the first edge and released at the second, so the first fix (checks enabled by any reset) let them fire
+on random state at 2 ns. The checks now wait until the reset has been low for four cycles in a row. Both fixes
+are written and neither has been rerun.

@@ -129,3 +129,14 @@ standard-cell area of the level (partitions and macros left out at the top).
      - 4 router markers (M4 spacing)
      - 77.4% with macros
      - 003_partition_signoff.rst
+   * - 11
+     - spb_slice a0
+     - routed, whole sign-off
+     - 10,810 cells
+     - +6.5 (sign-off)
+     - 0
+     - +11.4 (sign-off)
+     - none
+     - 0 router markers
+     - 77.4% with macros
+     - 003_partition_signoff.rst
