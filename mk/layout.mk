@@ -128,7 +128,48 @@ doc/images/spb_slice_$(REV)_routed.png: $(SLICE_DIR)/final.def flow/routed_pictu
 	  openroad -no_splash -exit flow/routed_picture.tcl > $(SLICE_DIR)/routed_picture.log 2>&1 \
 	  || { tail -20 $(SLICE_DIR)/routed_picture.log; exit 1; }
 
-.PHONY: floorplan-slice place-slice cts-slice route-slice final-slice abstract-slice place-top ci-place-slice layout-images \
+# Clock tree, routing and final views of the top, on the partition's routed views
+TOP_BLOCK := BLOCK_LEF=$(SLICE_LEF) BLOCK_LIB=$(SLICE_LIB)
+TOP_BLOCK_VIEWS := $(SLICE_LEF) $(foreach corner,SS FF,$(subst CORNER,$(corner),$(SLICE_LIB)))
+
+$(TOP_DIR)/6_cts.inputs: $(LAYOUT_COMMON) flow/spb_top_corners.tcl flow/report_corners.tcl flow/settings/spb_top.tcl flow/spb_top_cts.tcl $(TOP_SDC) $(TOP_BLOCK_VIEWS) $(TOP_DIR)/5_place.odb layout-force
+	$(layout_stamp)
+$(TOP_DIR)/6_cts.odb: $(TOP_DIR)/6_cts.inputs
+	$(call layout_stage,spb_top,clock tree,spb_top_cts,IN_DB=$(TOP_DIR)/5_place.odb SDC=$(TOP_SDC) $(TOP_BLOCK))
+
+$(TOP_DIR)/7_route.inputs: $(LAYOUT_COMMON) flow/spb_top_corners.tcl flow/report_corners.tcl flow/settings/spb_top.tcl flow/spb_top_route.tcl $(TOP_SDC) $(TOP_BLOCK_VIEWS) $(TOP_DIR)/6_cts.odb layout-force
+	$(layout_stamp)
+$(TOP_DIR)/7_route.odb: $(TOP_DIR)/7_route.inputs
+	$(call layout_stage,spb_top,routing,spb_top_route,IN_DB=$(TOP_DIR)/6_cts.odb SDC=$(TOP_SDC) $(TOP_BLOCK))
+
+$(TOP_DIR)/final.inputs: $(LAYOUT_COMMON) flow/settings/spb_top.tcl flow/final.tcl $(TOP_SDC) $(TOP_BLOCK_VIEWS) $(TOP_DIR)/7_route.odb layout-force
+	$(layout_stamp)
+$(TOP_DIR)/final.def: $(TOP_DIR)/final.inputs
+	$(call layout_stage,spb_top,final database,final,IN_DB=$(TOP_DIR)/7_route.odb SDC=$(TOP_SDC) $(TOP_BLOCK))
+$(TOP_DIR)/final.v: $(TOP_DIR)/final.def
+	@test -f $@
+
+# Stream the routed top with the cells' layouts and eight copies of the routed partition
+$(TOP_DIR)/final.gds: $(TOP_DIR)/final.def $(SLICE_DIR)/final.gds flow/spb_top_merge_gds.py
+	@echo "layout: spb_top GDS ($(REV))"
+	@klayout -zz -r flow/spb_top_merge_gds.py -rd design=spb_top -rd def_file=$< -rd out=$@ \
+	  -rd platform=$(PLATFORM_DIR) -rd layouts=$(TOP_DIR)/final.layouts -rd block=spb_slice \
+	  -rd block_lef=$(SLICE_DIR)/final.lef -rd block_gds=$(SLICE_DIR)/final.gds \
+	  -rd block_layouts=$(SLICE_DIR)/final.layouts > $(TOP_DIR)/final.gds.log 2>&1 \
+	  || { tail -20 $(TOP_DIR)/final.gds.log; exit 1; }
+	@tail -1 $(TOP_DIR)/final.gds.log
+
+# Picture of the routed top
+doc/images/spb_top_$(REV)_routed.png: LAYOUT_PICTURE_SIZE = 640
+doc/images/spb_top_$(REV)_routed.png: $(TOP_DIR)/final.def flow/spb_top_routed_picture.tcl
+	@echo "layout: picture of routed spb_top"
+	@DESIGN=spb_top REV=$(REV) PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=flow DEF=$< BLOCK_LEF=$(SLICE_DIR)/final.lef \
+	  IMAGE=$@ IMAGE_WIDTH=$(LAYOUT_PICTURE_SIZE) QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -exit flow/spb_top_routed_picture.tcl > $(TOP_DIR)/routed_picture.log 2>&1 \
+	  || { tail -20 $(TOP_DIR)/routed_picture.log; exit 1; }
+
+.PHONY: floorplan-slice place-slice cts-slice route-slice final-slice abstract-slice place-top cts-top route-top final-top \
+  ci-place-slice layout-images \
   check-floorplan check-floorplan-slice check-floorplan-top
 floorplan-slice: $(SLICE_DIR)/3_grid.odb
 place-slice: $(SLICE_DIR)/5_place.odb
@@ -138,6 +179,9 @@ final-slice: $(SLICE_DIR)/final.def $(SLICE_DIR)/final.gds $(SLICE_DIR)/final.le
   $(foreach corner,SS TT FF,$(SLICE_DIR)/final_$(corner).lib) doc/images/spb_slice_$(REV)_routed.png
 abstract-slice: $(SLICE_LEF) $(foreach corner,SS TT FF,$(subst CORNER,$(corner),$(SLICE_LIB)))
 place-top: abstract-slice $(TOP_DIR)/5_place.odb
+cts-top: $(TOP_DIR)/6_cts.odb
+route-top: $(TOP_DIR)/7_route.odb
+final-top: $(TOP_DIR)/final.def $(TOP_DIR)/final.v $(TOP_DIR)/final.gds doc/images/spb_top_$(REV)_routed.png
 ci-place-slice: $(SLICE_DIR)/4_gplace.odb
 layout-images: doc/images/spb_slice_$(REV)_placed.png doc/images/spb_top_$(REV)_placed.png
 

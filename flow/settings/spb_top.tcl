@@ -87,3 +87,36 @@ set macro_orientations {R0}
 set lane_register_tolerance 0.10
 set max_wire_length 100
 set setup_goal_ps -50
+
+# Port buffers
+set port_buffer BUFx2_ASAP7_75t_R
+
+# Clock tree
+# clk_core runs east and west along the spine, so the tree is estimated on
+# M6. The partitions' clock pins count as sinks with the insertion delay of
+# their timing views, so the top's flops are balanced against the
+# partitions' own trees. The skew bound keeps port registers within the
+# specification's 30 ps of the mean.
+set clock_wire_layer M6
+set clock_root_buffer BUFx12f_ASAP7_75t_R
+set clock_buffers {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+set clock_max_skew 25
+set clock_max_slew 45
+
+# Timing repair
+# Flat timing reads hold inside a partition a few ps worse than the views
+# do, so the top keeps some hold margin at the partition pins as well.
+set repair_corners {SS FF}
+set setup_margin 20
+set hold_margin 10
+
+# Routing
+set route_adjustment 0.15
+set fill_cells {}
+foreach vt $vt_flavours {
+  lappend fill_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
+set tap_master TAPCELL_ASAP7_75t_R
+
+# Extraction for the routed reports
+set extraction_rules rcx_patterns.rules

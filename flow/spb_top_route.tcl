@@ -1,0 +1,58 @@
+# Top routing
+
+set ::clock_tree_built 1
+source $::env(FLOW_DIR)/spb_top_corners.tcl
+source $flow_dir/report_corners.tcl
+file delete $out.summary
+set_propagated_clock [all_clocks]
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment $signal_layers $route_adjustment
+
+# Estimate global routes by the extraction rules. By the wire values alone
+# the top's flops were clocked 200 ps later than extraction shows, and hold
+# repair added 10,400 buffers against skew that the routed tree lacks.
+set_extraction_rules_file $platform_dir/$extraction_rules
+
+# Route globally, which stops on any overflow
+global_route -congestion_report_file $out.congestion.rpt
+estimate_parasitics -global_routing
+report_corners "global route" $repair_corners
+
+# Repair timing on the global routes and update the routes that moved.
+# Leave repair_design out here, because in the crowded spine it buffered
+# 45,000 nets against the detours and took setup from -0.49 to -2.27 ns.
+global_route -start_incremental
+repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+report_corners "global route repaired" $repair_corners
+
+# Route in detail, then check antennas
+detailed_route -output_drc $out.drc.rpt -droute_end_iter 64 -verbose 1
+set antenna_violations [check_antennas -report_file $out.antenna.rpt]
+puts "route: $antenna_violations antenna violations"
+
+# Fill every gap in the rows, keeping the taps
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+set taps [llength [lsearch -all [lmap inst [[ord::get_db_block] getInsts] {[$inst getMaster] getName}] $tap_master]]
+puts "route: $taps taps kept"
+
+# Save before extraction, which drops the router's patches
+write_db $out.odb
+write_def $out.def
+
+# Report slack on extracted wires
+extract_parasitics -for_timing -ext_model_file $platform_dir/$extraction_rules
+set report $out.timing.rpt
+report_checks -path_delay max -group_path_count 10 -sort_by_slack -fields {slew cap} -digits 1 > $report
+foreach corner $repair_corners {
+  report_checks -path_delay min -corner $corner -group_path_count 10 -sort_by_slack -digits 1 >> $report
+}
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+report_clock_skew >> $report
+report_clock_latency >> $report
+report_design_area >> $report
+report_corners "route" $repair_corners
