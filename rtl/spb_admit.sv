@@ -684,12 +684,22 @@ module spb_admit
     end
   end
 
-  // Hold the checks off until a reset has been seen, because gate-level
-  // runs start every register at a random value.
-  logic checks_on = 1'b0;
+  // Hold the checks off until the reset has been seen for four cycles in a
+  // row. Gate-level runs start every register at a random value, and the
+  // reset pipeline can read released for its first few cycles.
+  logic [2:0] reset_cycles = 3'd0;
+  logic       checks_on = 1'b0;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (rst_n) begin
+      reset_cycles <= 3'd0;
+    end else if (reset_cycles != 3'd4) begin
+      reset_cycles <= reset_cycles + 3'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n && reset_cycles == 3'd4) begin
       checks_on <= 1'b1;
     end
   end
