@@ -9,8 +9,12 @@ if {[file exists $flow_dir/${design}_registers.tcl]} {
   source $flow_dir/${design}_registers.tcl
 }
 
-# Repair slew, load and fanout, legalize, then repair setup
+# Repair slew, load and fanout, legalize, then repair setup. The functional
+# case analysis holds scan_en and test_mode at 0, which hides their fanout
+# from the design repair, so they are repaired as live nets.
+unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -max_wire_length $max_wire_length
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 global_connect
 detailed_placement
 estimate_parasitics -placement
