@@ -140,3 +140,14 @@ standard-cell area of the level (partitions and macros left out at the top).
      - 0 router markers
      - 77.4% with macros
      - 003_partition_signoff.rst
+   * - 12
+     - spb_top a0
+     - routed, sign-off stopped
+     - 95,592 cells
+     - -41.4
+     - -0.43
+     - +2.9 (FF)
+     - none against real capacity
+     - 0 router markers
+     - 81% with partitions
+     - 004_top_route.rst
