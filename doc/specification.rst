@@ -307,9 +307,11 @@ Levels and floorplan
      - M1 to M7, power on M8 and M9
      - 2.0% of the supply
 
-The block is a rectangle of about 1,020 x 146 um (7:1). The eight partitions stand in a row against the
-north edge, each right under the pins of its two ports, with channels of at most 10 um. The spine fills the
-south 35 um. Its height is set by its horizontal wires (the 448 lane wires, the commands and the read data),
+The block is 942.2 x 152.6 um in a0 (6.2:1, against the requirement's about 7:1). The eight partitions, each
+112.32 x 107.19 um in a0 and 112.32 x 101.52 um in b0, stand in a row against the north edge on a pitch of
+117.312 um, each right under the pins of its two ports, with channels of 4.99 um. The spine fills the south
+43.2 um. The plan's 35 um overflowed in global routing with the spine's measured 95,000 cells, and the
+narrower partitions follow from their measured area at 50% utilization. Its height is set by its horizontal wires (the 448 lane wires, the commands and the read data),
 because over the partitions the top routes only on M7, which runs north and south. The configuration decoder
 sits at the west end of the spine, admission, queue manager, free pool and scheduler at its centre, and each
 uplink lane under its partition next to its up_tdata pins.
