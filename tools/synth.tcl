@@ -63,7 +63,20 @@ set_keep_registers
 set_design_rules -same_polarity
 
 # clock gating
-set_clock_gating -cells ICGx1_ASAP7_75t_R
+# The uplink lanes' pointers, counts and valid flags follow up_tready, which
+# arrives late from the middle of the south edge, so they keep their
+# multiplexers instead of a gate whose enable is due before the clock.
+set ungated {}
+if {$top eq "spb_top"} {
+    foreach lane {u_qm.u_lane_user u_qm.g_lane*.u_lane} {
+        lappend ungated $lane.read_hot* $lane.stored* $lane.out_valid*
+    }
+}
+if {[llength $ungated] > 0} {
+    set_clock_gating -cells ICGx1_ASAP7_75t_R -except $ungated
+} else {
+    set_clock_gating -cells ICGx1_ASAP7_75t_R
+}
 
 # constraints
 read_sdc -read_dir /opt/signoff $constraints
