@@ -302,7 +302,9 @@ a frame is byte b of its beat i. The sideband is the same on every beat of a fra
      - the error flag (tlast early, or the frame was cut)
 
 While up_tvalid is low, up_tkeep and up_tuser are 0 and up_tdata is undefined. up_tvalid can fall between two
-beats of a frame, but no beat of another frame ever comes between them.
+beats of a frame, but no beat of another frame ever comes between them. After every core reset the first beat
+is a marker with up_tkeep 0, up_tlast 1 and up_tuser 0x200000, which closes a frame that the reset cut (see
+`Resets`_). A frame's length is never 0, so the marker is never taken for a frame.
 
 Frames leave in this order:
 
@@ -385,7 +387,8 @@ words in address order. Every other response is the header alone. tlast is on th
    * - 10
      - format error
      - the opcode is 00 or 11, the count is 0 or above 16, or the packet's length does not match its
-       opcode and count. The packet is taken up to its tlast, and nothing is accessed.
+       opcode and count. The packet is taken up to its tlast, and nothing is accessed. The first packet
+       after a management reset gets this status too, with opcode, count and address 0 (see `Resets`_).
    * - 11
      - refused
      - the core was in reset when a register was accessed, or a RESERVE write would leave the unused
@@ -534,7 +537,7 @@ rising edges of clk_core:
    * - rst_core_n falls
      - Beats taken on the first and second edges after the fall are lost with the rest of the buffer.
        port_tready and port_xoff are low from the second edge, and up_tvalid from the third. A frame in
-       progress on the uplink ends there without up_tlast, and the receiver must discard it.
+       progress on the uplink ends there without up_tlast.
    * - while rst_core_n is low
      - port_tready, port_xoff and up_tvalid stay low. cfg_in still takes packets, and every register access
        that reaches the core is refused.
@@ -548,6 +551,11 @@ rising edges of clk_core:
        whole frame is discarded in this way, even one whose first beat is taken in cycle 0, and it is
        counted nowhere. The frame after that tlast is received as usual. A register access that reaches the
        core from cycle 0 on is served.
+   * - uplink after the release
+     - The first beat on the uplink after every core reset, power-on included, is a marker: up_tkeep 0,
+       up_tlast 1 and up_tuser 0x200000 (error flag set, length, port and class 0). It is offered from
+       cycle 0 on, held until taken, and comes before any frame. The receiver closes and discards a frame
+       that the marker ends, and otherwise ignores the marker.
 
 rst_mgmt_n resets the configuration decoder and both halves of the crossing into the core. It leaves the
 traffic, the counters and the registers as they are.
@@ -559,20 +567,27 @@ traffic, the counters and the registers as they are.
    * - When
      - What you see
    * - rst_mgmt_n falls
-     - cfg_in_tready and cfg_out_tvalid fall at once, without waiting for an edge. A packet being received
-       is discarded and gets no response. A response in progress ends without cfg_out_tlast. A register
-       access that has already passed into the core completes there, so a write can take effect, but its
-       answer is discarded.
+     - cfg_in_tready and cfg_out_tvalid fall after the first edge of mgmt_clk, and a beat taken on that
+       edge is lost with its packet. A packet being received is discarded and gets no response. A response
+       in progress ends without cfg_out_tlast. The core half
+       of the crossing is reset two clk_core edges after its synchronizer, on an edge, so an access that is
+       being handed to the core passes whole or not at all. An access that has passed into the core
+       completes there, so a write can take effect, but its answer is discarded.
    * - while rst_mgmt_n is low
      - cfg_in_tready and cfg_out_tvalid stay low. clk_core must run, because the core half of the crossing
        is reset on it.
    * - rst_mgmt_n rises
-     - cfg_in_tready rises once the core half of the crossing reports that it has left reset, at the latest
-       on the sixth edge of mgmt_clk at which rst_mgmt_n is sampled high.
-   * - first cycle after the release
-     - A header offered in the first cycle in which cfg_in_tready is high is taken, and its packet is
-       answered as usual. The decoder takes the first word after a reset as a header, so the sender must not
-       resume a packet that the reset cut.
+     - The decoder leaves reset on the third or fourth edge of mgmt_clk at which rst_mgmt_n is sampled
+       high, and cfg_in_tready rises with it.
+   * - first packet after the release
+     - The sender may have been in mid-packet, so the decoder takes and discards every beat up to and
+       including the first tlast. It answers with a header alone: opcode 00, status 10, count 0 and
+       address 0. If the sender was idle, its first whole packet is discarded this way, so send one packet
+       after every management reset (a read of one register serves) and repeat it when this answer comes.
+   * - following packets
+     - They are answered as usual. cfg_in_tready rises for the next packet once the core half of the
+       crossing reports that it has left reset, at the latest on the eighth edge of mgmt_clk at which
+       rst_mgmt_n is sampled high.
 
 Collisions
 ----------

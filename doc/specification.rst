@@ -89,7 +89,8 @@ Admission and XOFF
 The spine keeps the committed cells of each port q(p) and of each class Q(c), the uncommitted cells U of the
 whole buffer, and the shared pool S as a register of its own. S is U less the reserved minimums that ports
 have not used. A frame of n cells from port p in class c is admitted from its reserve if q(p) + n is at most
-R(p) and n is at most U. Otherwise it is admitted if n is at most S and both q(p) + n and Q(c) + n are at
+R(p). The reserve write check keeps the unused reservations within U, so such a frame always has its cells
+and U is not looked at. Otherwise it is admitted if n is at most S and both q(p) + n and Q(c) + n are at
 most 2^a times S, with a programmable exponent a from -4 to +3 for each port and each class.
 
 Up to sixteen heads arrive in one cycle, and they are judged in two steps. In the first cycle each head is
@@ -99,6 +100,11 @@ registered prefix sums for the shared pool and for each class. In the second cyc
 against the counters as they then stand, less the cells of the candidates ahead of it. The counters are
 charged with every candidate's cells in that cycle and credited in the next for the candidates that were
 dropped. A port's XOFF follows its committed cells after that credit, so a dropped frame never raises it.
+
+A candidate that is dropped in the second step counts against the shared heads behind it in the same cycle
+and against the shared heads of the next cycle, until its credit lands. This errs towards dropping and never
+over-commits the pool. A reserve head is judged by its own reserve alone, so a charged candidate of another
+port never takes a port's reserved minimum from it.
 
 Budgets
 -------
@@ -195,6 +201,9 @@ in which the dequeue issues a read (its read and link commands are on the partit
 * The write's bank is chosen in the same cycle as the read for the same pin cycle: the rotating preferred
   bank, or the next one if the read names it. The read waits only if a write is due and the read's bank is
   the only one with a free row.
+* The preferred bank steps by one each cycle and by two once in every eight. A partition writes in a fixed
+  cycle of each transpose frame, so its next cell goes to the next bank, and the cells of a port and of a
+  class spread over all eight banks. A class is then never read from one bank alone after a stall.
 * A frame is spliced in the cycle after its last cell's write command is on the pins. A read issued in the
   splice cycle counts as already read.
 * A read is tagged when its class holds four or fewer unread cells, counted before that cycle's splice,
@@ -283,7 +292,17 @@ the pin reset through.
 Each domain has its own reset. What each reset does at the ports is in the interface description. The
 configuration crossing carries one register access at a time as a held request with a toggle through a
 two-flop synchronizer, and the response returns the same way. Both halves are reset from rst_mgmt_n, the
-core half through a copy synchronized to clk_core, so a core reset alone never replays a request.
+core half through a copy synchronized to clk_core, so a core reset alone never replays a request. That copy
+is asserted asynchronously, so it passes two plain clk_core flops before it resets the core half, and it
+reaches the core half's flops only on a clock edge. In the same way each synchronized pin reset passes a
+plain flop of its own clock before it resets any logic, so an asynchronous assertion stops at the
+synchronizers.
+
+The configuration decoder cannot tell whether the sender was in mid-packet when rst_mgmt_n fell. After every
+management reset it discards the beats up to the first tlast and answers with a format error whose opcode,
+count and address are 0, so the sender repeats that packet. In the same way the uplink receiver cannot see
+that a core reset cut a frame, so after every core reset the queue manager sends a marker beat (no bytes
+kept, tlast and the error flag set, length 0) before any frame.
 
 Levels and floorplan
 --------------------

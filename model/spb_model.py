@@ -84,7 +84,7 @@ class Admission:
 
     def fits(self, port, cls, n):
         """Lone check of one head against the counters as they stand."""
-        if self.q[port] + n <= self.reserve[port] and n <= self.uncommitted:
+        if self.q[port] + n <= self.reserve[port]:
             return True
         pool = self.shared_pool
         return (n <= pool
@@ -112,7 +112,7 @@ class Admission:
         for port in order:
             _, cls, n = heads[port]
             q_port = self.q[port]
-            reserve_ok = q_port + n <= self.reserve[port] and ahead_cells + n <= self.uncommitted
+            reserve_ok = q_port + n <= self.reserve[port]
             pool = self.shared_pool - ahead_pool
             shared_ok = (n <= pool
                          and q_port + n <= scaled(pool, self.port_exp[port])

@@ -120,9 +120,11 @@ module spb_admit
   logic [NUM_PORTS*COUNT_BITS-1:0] reserve_q;
   logic [COUNT_BITS-1:0]   settled [NUM_PORTS];
 
-  // copy the exponents
+  // Copy the exponents. The fold stage looks its class exponent up a stage early, so the class rooms read a
+  // copy one cycle older, which keeps both sides of each compare on the same exponent.
   logic [2:0] port_exp_q [NUM_PORTS];
   logic [2:0] class_exp_q [NUM_CLASSES];
+  logic [2:0] class_exp_d [NUM_CLASSES];
 
   always_ff @(posedge clk) begin
     for (int p = 0; p < NUM_PORTS; p++) begin
@@ -130,6 +132,7 @@ module spb_admit
     end
     for (int c = 0; c < NUM_CLASSES; c++) begin
       class_exp_q[c] <= class_exp[3*c +: 3];
+      class_exp_d[c] <= class_exp_q[c];
     end
   end
 
@@ -138,7 +141,6 @@ module spb_admit
 
   // Every room is the headroom left for the next decision. It is taken from the counters of this cycle
   // less the cells charged at the end of it, so it is never larger than the headroom a cycle later.
-  logic [FREE_ROOM_W-1:0]    room_free;
   logic [FREE_ROOM_W-1:0]    room_pool;
   logic [RESERVE_ROOM_W-1:0] room_reserve [NUM_PORTS];
   logic [PORT_ROOM_W-1:0]    room_port [NUM_PORTS];
@@ -160,7 +162,6 @@ module spb_admit
 
   // The rooms need no reset, because no head reaches them in the first cycle after reset.
   always_ff @(posedge clk) begin
-    room_free <= FREE_ROOM_W'(clip(CALC_W'(free_count) - $signed(CALC_W'(judge_total)), FREE_ROOM_W));
     room_pool <= FREE_ROOM_W'(clip(pool_left, FREE_ROOM_W));
     for (int p = 0; p < NUM_PORTS; p++) begin
       room_reserve[p] <= RESERVE_ROOM_W'(clip(widen(reserve_q[COUNT_BITS*p +: COUNT_BITS]) - widen(port_count[p]),
@@ -170,8 +171,8 @@ module spb_admit
       lone_room_port[p] <= LONE_W'(clip(scale_floor(pool_left, port_exp_q[p]) - widen(port_count[p]), LONE_W));
     end
     for (int c = 0; c < NUM_CLASSES; c++) begin
-      room_class[c] <= CLASS_ROOM_W'(clip(scale_pool(pool_left, class_exp_q[c])
-                                          - scale_count(class_after[c], class_exp_q[c]), CLASS_ROOM_W));
+      room_class[c] <= CLASS_ROOM_W'(clip(scale_pool(pool_left, class_exp_d[c])
+                                          - scale_count(class_after[c], class_exp_d[c]), CLASS_ROOM_W));
       lone_room_class[c] <= LONE_W'(clip(scale_floor(pool_left, class_exp_q[c]) - class_after[c], LONE_W));
     end
   end
@@ -212,8 +213,7 @@ module spb_admit
     for (int p = 0; p < NUM_PORTS; p++) begin
       head_need[p] = LONE_W'(head_cells[p]);
 
-      lone_fits_reserve[p] = (head_need[p] <= room_reserve[p])
-                           && (FREE_ROOM_W'(head_need[p]) <= room_free);
+      lone_fits_reserve[p] = head_need[p] <= room_reserve[p];
 
       lone_fits_shared[p] = (FREE_ROOM_W'(head_need[p]) <= room_pool)
                           && (head_need[p] <= lone_room_port[p])
@@ -247,14 +247,20 @@ module spb_admit
     end
   end
 
-  // rotate the first port of the order every cycle
-  logic [3:0] start_port;
+  // Rotate the first port of the order every cycle. The ports at or past the start are kept as a mask
+  // that is decoded a cycle ahead, which keeps the compare off the prefix sums.
+  logic [3:0]           start_port;
+  logic [NUM_PORTS-1:0] from_start;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       start_port <= '0;
+      from_start <= '1;
     end else begin
       start_port <= start_port + 1'b1;
+      for (int p = 0; p < NUM_PORTS; p++) begin
+        from_start[p] <= 4'(p) >= 4'(start_port + 1'b1);
+      end
     end
   end
 
@@ -267,7 +273,7 @@ module spb_admit
     .SUM_W  (AHEAD_W)
   ) u_prefix (
     .clk              (clk),
-    .start_port       (start_port),
+    .from_start       (from_start),
     .cand             (cand),
     .cand_cells       (cand_cells),
     .cand_class       (cand_class),
@@ -278,6 +284,7 @@ module spb_admit
   logic [NUM_PORTS-1:0] sum_valid;
   logic [NUM_PORTS-1:0] sum_cand;
   logic [2:0]           sum_class [NUM_PORTS];
+  logic [2:0]           sum_class_exp [NUM_PORTS];
   logic [CELL_W-1:0]    sum_cells [NUM_PORTS];
 
   always_ff @(posedge clk) begin
@@ -293,6 +300,7 @@ module spb_admit
   always_ff @(posedge clk) begin
     for (int p = 0; p < NUM_PORTS; p++) begin
       sum_class[p] <= cand_class[3*p +: 3];
+      sum_class_exp[p] <= class_exp_q[cand_class[3*p +: 3]];
       sum_cells[p] <= cand_cells[CELL_W*p +: CELL_W];
     end
   end
@@ -312,7 +320,7 @@ module spb_admit
     for (int p = 0; p < NUM_PORTS; p++) begin
       fold_ahead[p] = SUM_W'(ahead[AHEAD_W*p +: AHEAD_W]);
       fold_ahead_class[p] = SUM_W'(ahead_class[AHEAD_W*p +: AHEAD_W]);
-      fold_class_exp[p] = class_exp_q[sum_class[p]];
+      fold_class_exp[p] = sum_class_exp[p];
       fold_draw[p] = $signed(CALC_W'(fold_ahead[p])) + $signed(CALC_W'(sum_cells[p]));
       fold_port_term[p] = scale_count($signed(CALC_W'(sum_cells[p])), port_exp_q[p])
                         + scale_pool($signed(CALC_W'(fold_ahead[p])), port_exp_q[p]);
@@ -372,9 +380,9 @@ module spb_admit
     end
   end
 
-  // Judge every candidate against the rooms. The reserve branch takes no account of the candidates
-  // ahead, because the reserves left unused never exceed the uncommitted cells, and the shared branch
-  // counts every candidate ahead.
+  // Judge every candidate against the rooms. A reserve head looks at its own reserve alone, because the
+  // reserves left unused never exceed the uncommitted cells, and the free count still carries the charge
+  // of candidates dropped a cycle earlier. The shared branch counts every candidate ahead, dropped or not.
   logic [RESERVE_ROOM_W-1:0] judge_need [NUM_PORTS];
   logic [NUM_PORTS-1:0]     judge_fits_reserve;
   logic [NUM_PORTS-1:0]     judge_fits_shared;
@@ -384,8 +392,7 @@ module spb_admit
     for (int p = 0; p < NUM_PORTS; p++) begin
       judge_need[p] = RESERVE_ROOM_W'(judge_cells[p]);
 
-      judge_fits_reserve[p] = (judge_need[p] <= room_reserve[p])
-                            && (FREE_ROOM_W'(judge_need[p]) <= room_free);
+      judge_fits_reserve[p] = judge_need[p] <= room_reserve[p];
 
       judge_fits_shared[p] = !freeze
                            && (judge_draw[p] <= room_pool)
@@ -706,6 +713,16 @@ module spb_admit
 
   committed_within_buffer: assert property (@(posedge clk) disable iff (!checks_on || rst_n !== 1'b1)
     committed_total <= 16'(NUM_CELLS));
+
+  generate
+    for (genvar p = 0; p < NUM_PORTS; p++) begin : g_exponent_checks
+      fold_exponent_matches_room: assert property (@(posedge clk) disable iff (!checks_on || rst_n !== 1'b1)
+        sum_cand[p] |-> sum_class_exp[p] == class_exp_d[sum_class[p]]);
+    end
+  endgenerate
+
+  start_mask_follows_port: assert property (@(posedge clk) disable iff (!checks_on || rst_n !== 1'b1)
+    from_start == NUM_PORTS'({NUM_PORTS{1'b1}} << start_port));
 
   shared_pool_not_negative: assert property (@(posedge clk) disable iff (!checks_on || rst_n !== 1'b1)
     true_pool >= 0);

@@ -7,7 +7,7 @@ module spb_admit_prefix
   parameter int SUM_W = 9
 ) (
   input  logic                         clk,
-  input  logic [3:0]                   start_port,
+  input  logic [NUM_PORTS-1:0]         from_start,
   input  logic [NUM_PORTS-1:0]         cand,
   input  logic [NUM_PORTS*CELL_W-1:0]  cand_cells,
   input  logic [NUM_PORTS*3-1:0]       cand_class,
@@ -15,13 +15,11 @@ module spb_admit_prefix
   output logic [NUM_PORTS*SUM_W-1:0]   ahead_class
 );
 
-  logic [NUM_PORTS-1:0] from_start;
   logic [CELL_W-1:0]    draw [NUM_PORTS];
   logic [2:0]           class_of [NUM_PORTS];
 
   always_comb begin
     for (int p = 0; p < NUM_PORTS; p++) begin
-      from_start[p] = 4'(p) >= start_port;
       draw[p] = cand_cells[CELL_W*p +: CELL_W] & {CELL_W{cand[p]}};
       class_of[p] = cand_class[3*p +: 3];
     end

@@ -35,6 +35,8 @@ module spb_cfg_cross (
   logic        ack_seen;
   logic        ack_edge;
 
+  logic        core_half_sync_n;
+  logic [1:0]  core_half_stage_n;
   logic        core_half_rst_n;
   logic        req_synced;
   logic        req_seen;
@@ -50,8 +52,17 @@ module spb_cfg_cross (
     .clk       (clk_core),
     .rst_n_in  (mgmt_rst_n),
     .test_mode (test_mode),
-    .rst_n_out (core_half_rst_n)
+    .rst_n_out (core_half_sync_n)
   );
+
+  // Retime the synchronizer's output by two plain flops. Its assertion is asynchronous, and it feeds the
+  // core half as a synchronous reset, so an unretimed fall could land inside an access and load only part
+  // of a register write.
+  always_ff @(posedge clk_core) begin
+    core_half_stage_n <= {core_half_stage_n[0], core_half_sync_n};
+  end
+
+  assign core_half_rst_n = core_half_stage_n[1];
 
   // report core half out of reset
   spb_sync2 #(

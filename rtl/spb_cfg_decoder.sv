@@ -34,6 +34,7 @@ module spb_cfg_decoder (
   localparam logic [1:0] STATUS_REFUSED = 2'b11;
 
   typedef enum logic [2:0] {
+    DISCARD,
     RECEIVE,
     CHECK,
     ISSUE,
@@ -91,9 +92,9 @@ module spb_cfg_decoder (
 
   assign beat_in = cfg_in_tvalid & cfg_in_tready;
 
-  // Gate both handshakes with the synchronized reset, which asserts at once, so no beat is taken or
-  // offered in the edge that clears the decoder.
-  assign cfg_in_tready = (state == RECEIVE) & link_ready & rst_n;
+  // Gate both handshakes with the reset, so that no beat is taken or offered in the edge that clears the
+  // decoder.
+  assign cfg_in_tready = ((state == DISCARD) | ((state == RECEIVE) & link_ready)) & rst_n;
 
   // check packet shape
   always_comb begin
@@ -112,10 +113,11 @@ module spb_cfg_decoder (
   assign buffer_word = buffer[index[3:0]][23:0];
   assign word_error = address_bad(run_addr, opcode == OP_WRITE, buffer_word[11:0]);
 
-  // sequence packets
+  // Sequence packets. A reset can fall inside a packet whose sender was not reset, so the decoder starts
+  // by discarding every beat up to the first tlast and answers that packet with a format error.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      state <= RECEIVE;
+      state <= DISCARD;
       opcode <= 2'b00;
       count <= 8'h0;
       base_addr <= 16'h0;
@@ -125,6 +127,14 @@ module spb_cfg_decoder (
       addr_error <= 1'b0;
     end else begin
       case (state)
+        DISCARD: begin
+          if (beat_in && cfg_in_tlast) begin
+            status <= STATUS_FORMAT;
+            index <= 5'd0;
+            state <= RESPOND;
+          end
+        end
+
         RECEIVE: begin
           if (beat_in) begin
             if (words == 5'd0) begin

@@ -616,6 +616,23 @@ module spb_qm
 
   assign lane_room = 3'(meta_count + 3'(meta_valid[1]) + 3'(meta_valid[2]) + 3'(meta_valid[3]) + 3'(meta_valid[4])) < 3'(LANE_DEPTH);
 
+  // Send a marker beat first after every reset (no bytes kept, tlast and the error flag set), so that the
+  // receiver can close a frame that the reset cut. No read can have issued in the first cycle after reset.
+  logic                  marker_due;
+  logic                  lane_push;
+  logic [UP_USER_BITS:0] lane_meta;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      marker_due <= 1'b1;
+    end else begin
+      marker_due <= 1'b0;
+    end
+  end
+
+  assign lane_push = meta_valid[4] | marker_due;
+  assign lane_meta = marker_due ? {1'b1, 1'b1, (UP_USER_BITS-1)'(0)} : {meta_last[4], meta_user[4]};
+
   spb_uplink_lane #(
     .WIDTH      (UP_USER_BITS + 1),
     .DEPTH      (LANE_DEPTH),
@@ -623,8 +640,8 @@ module spb_qm
   ) u_lane_user (
     .clk       (clk),
     .rst_n     (rst_n),
-    .push      (meta_valid[4]),
-    .push_data ({meta_last[4], meta_user[4]}),
+    .push      (lane_push),
+    .push_data (lane_meta),
     .up_tready (up_tready),
     .out_valid (meta_out_valid),
     .out_data  (meta_out),
@@ -641,7 +658,7 @@ module spb_qm
   always_comb begin
     for (int k = 0; k < NUM_SLICES; k++) begin
       for (int j = 0; j < 8; j++) begin
-        lane_keep[k][j] = !meta_last[4] || tail_bytes == '0 || 6'(8*k + j) < tail_bytes;
+        lane_keep[k][j] = !marker_due && (!meta_last[4] || tail_bytes == '0 || 6'(8*k + j) < tail_bytes);
       end
     end
   end
@@ -654,7 +671,7 @@ module spb_qm
     ) u_lane (
       .clk       (clk),
       .rst_n     (rst_n),
-      .push      (meta_valid[4]),
+      .push      (lane_push),
       .push_data ({lane_keep[k], rd_data[WORD_BITS*k +: WORD_BITS]}),
       .up_tready (up_tready),
       .out_valid (lane_valid[k]),
@@ -687,6 +704,9 @@ module spb_qm
   end
 
   // checks
+  marker_alone: assert property (@(posedge clk) disable iff (!checks_on || rst_n !== 1'b1)
+    marker_due |-> !meta_valid[4]);
+
   property write_and_read_banks_differ;
     @(posedge clk) disable iff (!checks_on || rst_n !== 1'b1) (read_valid_q && write_valid_q) |-> read_addr_q[10:8] != write_addr_q[10:8];
   endproperty

@@ -37,7 +37,8 @@ module spb_top (
 
   // resets
   logic         core_rst_sync_n;
-  // The synchronized mgmt reset also releases the crossing's core-side reset synchronizer.
+  logic         mgmt_rst_sync_n;
+  // The retimed mgmt reset also releases the crossing's core-side reset synchronizer.
   // verilator lint_off SYNCASYNCNET
   logic         mgmt_rst_n;
   // verilator lint_on SYNCASYNCNET
@@ -140,8 +141,14 @@ module spb_top (
     .clk       (mgmt_clk),
     .rst_n_in  (rst_mgmt_n),
     .test_mode (test_mode),
-    .rst_n_out (mgmt_rst_n)
+    .rst_n_out (mgmt_rst_sync_n)
   );
+
+  // Retime the mgmt reset by a plain flop, as the core's is, so that its asynchronous assertion stops at
+  // the synchronizer and the decoder and the crossing are reset on an edge.
+  always_ff @(posedge mgmt_clk) begin
+    mgmt_rst_n <= mgmt_rst_sync_n;
+  end
 
   // Spine modules get a second reset stage to match the partitions' own pin register, so every part of
   // the core domain leaves reset on the same edge.

@@ -55,6 +55,26 @@ def test_never_over_committed():
     assert sum(adm.q) > m.CELLS - 32
 
 
+def test_reserve_head_behind_dropped_candidate():
+    print("a reserve head fits although a dropped candidate ahead is still charged")
+    adm = m.Admission()
+    adm.port_exp = [3] * 16
+    adm.class_exp = [3] * 8
+    adm.q[15] = m.CELLS - 104
+    adm.reserve[0] = 4
+    assert adm.uncommitted == 104 and adm.shared_pool == 100
+    heads = [None] * 16
+    heads[0] = (0, 1, 4)
+    for port in range(1, 5):
+        heads[port] = (port, 1, 32)
+    heads[5] = (5, 1, 4)
+    result = adm.judge(heads, start=1)
+    assert [result[p] for p in range(1, 5)] == [True, True, True, False]
+    assert result[0] is True
+    assert result[5] is False
+    assert adm.uncommitted == 4 and adm.q[0] == 4
+
+
 def test_reserve_write_refused_near_full():
     print("reserve raised near full is refused")
     regs = m.Registers()
