@@ -13,9 +13,14 @@ global_route -congestion_report_file $out.congestion.rpt
 estimate_parasitics -global_routing
 report_corners "global route" $repair_corners
 
-# Repair on the global routes and update the routes that moved
+# Repair on the global routes and update the routes that moved. Case
+# analysis hides the scan enable's tree from repair, and its slow-corner
+# slew came out 50% above the placement estimate, so it is repaired here as
+# a live net with a margin.
 global_route -start_incremental
-repair_design
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design -slew_margin 20
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental
@@ -40,6 +45,11 @@ write_def $out.def
 
 # Report slack on extracted wires
 extract_parasitics -for_timing -ext_model_file $platform_dir/$extraction_rules
+
+# Read the constraints again, because the port budgets count from the mean
+# clock arrival, which moved from the estimated tree to the extracted one
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
 set report $out.timing.rpt
 report_checks -path_delay max -group_path_count 10 -sort_by_slack -fields {slew cap} -digits 1 > $report
 foreach corner $repair_corners {

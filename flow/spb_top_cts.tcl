@@ -35,7 +35,9 @@ foreach net $direct_nets {
 puts "ports: [llength $direct_nets] wired straight to a partition, left without a buffer"
 
 # Buffer the nets of test_mode and scan_en too, which case analysis hides from repair
-repair_design -case_ports
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design -slew_margin 20
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 detailed_placement
 estimate_parasitics -placement
 

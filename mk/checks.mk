@@ -12,17 +12,17 @@ TOP_SIGNOFF := build/signoff/spb_top-$(REV)
 checks: scan-shift xprop vt-share floorplan-routed clock-report-slice
 	@echo "checks: every check passed"
 
-# Shift a pattern through every chain of each placed level
+# Shift a pattern through every chain of each routed level
 scan-shift: scan-shift-slice scan-shift-top
 
 scan-shift-slice:
 	@echo "checks: scan shift of spb_slice ($(REV))"
-	python3 scripts/scan_shift.py --netlist $(SLICE_DIR)/5_place.v --macro-models $(MACRO_MODELS) \
+	python3 scripts/scan_shift.py --netlist $(SLICE_DIR)/final.v --macro-models $(MACRO_MODELS) \
 	  --platform $(PLATFORM_DIR) --simulator "$(SCAN_SIMULATE)" --work $(CHECKS_DIR)/scan/spb_slice-$(REV)
 
 scan-shift-top:
 	@echo "checks: scan shift of spb_top ($(REV)), partitions as one register a chain"
-	python3 scripts/scan_shift.py --netlist $(TOP_DIR)/5_place.v --partition-netlist $(SLICE_DIR)/5_place.v \
+	python3 scripts/scan_shift.py --netlist $(TOP_DIR)/final.v --partition-netlist $(SLICE_DIR)/final.v \
 	  --macro-models $(MACRO_MODELS) --platform $(PLATFORM_DIR) --simulator "$(SCAN_SIMULATE)" \
 	  --work $(CHECKS_DIR)/scan/spb_top-$(REV)
 

@@ -46,3 +46,46 @@ input_ns = [0.0, 0.4]
 output_ns = [0.0, 0.4]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
+
+# clock-domain crossings
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_mgmt_n"]
+modes = ["func"]
+reason = "each pin reset is asserted at once and released through a two-flop synchronizer on its own clock"
+
+[[crossing]]
+scheme = "reset"
+from = ["mgmt_rst_n"]
+to = ["u_cross.u_core_half_reset_sync.*"]
+modes = ["func"]
+reason = "the retimed management reset enters clk_core only through the crossing's own reset synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cross.req_toggle"]
+gated_by = ["u_cross.core_half_stage_n*"]
+reason = "request toggle, one change per access, held until the acknowledge returns"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cross.ack_toggle", "u_cross.core_half_stage_n*"]
+gated_by = ["mgmt_rst_n"]
+reason = "acknowledge toggle and the core half's reset state, each a single level"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cross.hold_write", "u_cross.hold_addr*", "u_cross.hold_wdata*"]
+reason = "request word, held from before its toggle until the acknowledge and taken on the synchronized toggle edge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cross.answer_refused", "u_cross.answer_rdata*"]
+reason = "answer word, held from before the acknowledge toggle until the next request and taken on its synchronized edge"
+
+[[crossing]]
+scheme = "static"
+from = ["scan_in*"]
+to = ["u_slice*.scan_in*"]
+modes = ["func"]
+reason = "scan data moves only in shift mode; in the functional mode scan_en holds every chain's first multiplexer on its functional input"

@@ -105,10 +105,11 @@ set clock_max_slew 45
 
 # Timing repair
 # Flat timing reads hold inside a partition a few ps worse than the views
-# do, so the top keeps some hold margin at the partition pins as well.
+# do, and the first routed sign-off read a feedthrough's hold 8 ps below
+# the flow's figure, so the top keeps 20 ps of hold margin.
 set repair_corners {SS FF}
 set setup_margin 20
-set hold_margin 10
+set hold_margin 20
 
 # Routing
 set route_adjustment 0.15
