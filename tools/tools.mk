@@ -58,6 +58,9 @@ cd $$(realpath $(5)) && flock $(abspath $(TOOL_LOCK)) $(EQCHECK) --config job.ya
   if [ $$status -ne 0 ]; then echo "equivalence of $(1): exit $$status, see $(5)/checker.log"; exit 1; fi
 endef
 
+# The top's routing stage sources this hook for the router's own estimate
+export ROUTE_ESTIMATE_HOOK := $(CURDIR)/tools/hooks/route_estimate.tcl
+
 # router: $(ROUTER) SCRIPT runs an OpenROAD Tcl script
 ROUTER = $(LAYPNR) -no_init -no_splash -exit -threads $(ROUTER_THREADS)
 
