@@ -11,9 +11,8 @@ foreach line [split $sdc_messages "\n"] {
 }
 
 # Find endpoints without a timing check
-redirect_string_begin
-check_setup -verbose -unconstrained_endpoints
-set unconstrained [string trim [redirect_string_end]]
+with_output_to_variable unconstrained { check_setup -verbose -unconstrained_endpoints }
+set unconstrained [string trim $unconstrained]
 if {$unconstrained ne ""} {
   lappend failures "unconstrained endpoints:\n$unconstrained"
 }

@@ -21,9 +21,7 @@ if {[info exists ::env(IN_DB)]} {
 if {![info exists sdc_file]} {
   set sdc_file $::env(SDC)
 }
-redirect_string_begin
-read_sdc $sdc_file
-set sdc_messages [redirect_string_end]
+with_output_to_variable sdc_messages { read_sdc $sdc_file }
 puts -nonewline $sdc_messages
 
 # Set wire values and cells kept out of repair

@@ -8,10 +8,13 @@ set_propagated_clock [all_clocks]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $route_adjustment
 
-# Estimate global routes by the extraction rules. By the wire values alone
-# the top's flops were clocked 200 ps later than extraction shows, and hold
-# repair added 10,400 buffers against skew that the routed tree lacks.
-set_extraction_rules_file $platform_dir/$extraction_rules
+# Estimate global routes by the extraction rules, where the router's hook
+# offers it. By the wire values alone the top's flops were clocked 200 ps
+# later than extraction shows, and hold repair added 10,400 buffers against
+# skew that the routed tree lacks.
+if {[info exists ::env(ROUTE_ESTIMATE_HOOK)]} {
+  source $::env(ROUTE_ESTIMATE_HOOK)
+}
 
 # Route globally, which stops on any overflow
 global_route -congestion_report_file $out.congestion.rpt
@@ -46,6 +49,11 @@ write_def $out.def
 
 # Report slack on extracted wires
 extract_parasitics -for_timing -ext_model_file $platform_dir/$extraction_rules
+
+# Read the constraints again, because the port budgets count from the mean
+# clock arrival, which moved from the estimated tree to the extracted one
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
 set report $out.timing.rpt
 report_checks -path_delay max -group_path_count 10 -sort_by_slack -fields {slew cap} -digits 1 > $report
 foreach corner $repair_corners {

@@ -137,7 +137,7 @@ $(TOP_DIR)/6_cts.inputs: $(LAYOUT_COMMON) flow/spb_top_corners.tcl flow/report_c
 $(TOP_DIR)/6_cts.odb: $(TOP_DIR)/6_cts.inputs
 	$(call layout_stage,spb_top,clock tree,spb_top_cts,IN_DB=$(TOP_DIR)/5_place.odb SDC=$(TOP_SDC) $(TOP_BLOCK))
 
-$(TOP_DIR)/7_route.inputs: $(LAYOUT_COMMON) flow/spb_top_corners.tcl flow/report_corners.tcl flow/settings/spb_top.tcl flow/spb_top_route.tcl $(TOP_SDC) $(TOP_BLOCK_VIEWS) $(TOP_DIR)/6_cts.odb layout-force
+$(TOP_DIR)/7_route.inputs: $(LAYOUT_COMMON) flow/spb_top_corners.tcl flow/report_corners.tcl flow/settings/spb_top.tcl flow/spb_top_route.tcl tools/hooks/route_estimate.tcl $(TOP_SDC) $(TOP_BLOCK_VIEWS) $(TOP_DIR)/6_cts.odb layout-force
 	$(layout_stamp)
 $(TOP_DIR)/7_route.odb: $(TOP_DIR)/7_route.inputs
 	$(call layout_stage,spb_top,routing,spb_top_route,IN_DB=$(TOP_DIR)/6_cts.odb SDC=$(TOP_SDC) $(TOP_BLOCK))
