@@ -77,7 +77,8 @@
    "+test=backlog",
    "+test=phase",
    "+test=rate",
-   "+test=sched"
+   "+test=sched",
+   "+test=directed"
   ]
  },
  "spec": "doc/specification.rst",

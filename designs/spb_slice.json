@@ -61,7 +61,8 @@
    "+test=frames",
    "+test=phase",
    "+test=rate",
-   "+test=config"
+   "+test=config",
+   "+test=directed"
   ]
  },
  "spec": "doc/specification.rst",

@@ -120,6 +120,61 @@ test has run yet.
        for it.
      - Power, IR and FF hold figures of the first full sign-off run.
 
+Second review
+-------------
+
+A second review of the plan worked five more cases through it. Each held for the plan as written, and each
+now has a directed testbench run that was seen to fail on the RTL before its fix (or, for DR-17, to pass on
+the design as it stood).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 9 40 35 30
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-16
+     - serious
+     - With 104 uncommitted cells and R(0) = 4, four 32-cell candidates are charged 128 cells and the fourth
+       is dropped. Port 0's 4-cell head, judged a cycle later, fails the uncommitted check and is dropped
+       although its reserve holds it.
+     - A reserve head is judged by q(p) + n <= R(p) alone. A dropped candidate counts against the shared
+       heads behind it and in the next cycle until it is credited, which the specification now states.
+     - Testbench run ``candidates``. Reference model test of the same case.
+   * - DR-17
+     - serious
+     - If banks were taken in strict rotation, partition p would always write in cycle p of the transpose
+       frame, so each class would fill one bank. After an uplink stall each read of that class would then
+       meet a write in its bank, and the uplink would run at about half rate.
+     - The preferred bank steps by two once in every eight cycles, so a partition's cells and a class's cells
+       spread over all eight banks. The specification states the rule.
+     - Testbench run ``refill`` (throughput after a stall has filled the buffer).
+   * - DR-18
+     - serious
+     - rst_mgmt_n alone in mid-packet. The sender resumes with the next data word, which the freshly reset
+       decoder takes as a header, and an unrelated register is written.
+     - After every management reset the decoder discards beats up to the first tlast and answers with a
+       format error of opcode, count and address 0, so the sender repeats the packet.
+     - Testbench run ``cfg_cut`` (reset after every beat of a three-register write).
+   * - DR-19
+     - serious
+     - The crossing's core-half reset is asserted asynchronously and feeds the core half as a synchronous
+       reset, so a fall just before a clk_core edge can load only part of a register write.
+     - The synchronized reset passes two plain clk_core flops before it resets the core half, and each pin
+       reset passes a plain flop of its own clock before it reaches any logic.
+     - Testbench run ``cfg_cross`` (the core-half reset changes only on a clk_core edge, and a write cut by
+       the reset lands whole or not at all). Sign-off crossing check.
+   * - DR-20
+     - moderate
+     - A core reset cuts a frame on the uplink. The switch core still waits for tlast and joins the cut
+       frame's first beats to the next frame.
+     - After every core reset the first uplink beat is a marker (up_tkeep 0, up_tlast 1, error flag set,
+       length 0), and the receiver discards a frame that it closes.
+     - Testbench run ``uplink_cut``.
+
 Status
 ------
 

@@ -4,14 +4,15 @@ set -euo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 build=${BUILD_DIR:-$root/build/tb}
-tests=${TESTS:-"workload resets admission xoff config frames stalls backlog phase rate sched"}
+tests=${TESTS:-"workload resets admission xoff config frames stalls backlog phase rate sched candidates refill cfg_cut cfg_cross uplink_cut"}
 export FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
 
-# build once, from the project's root like the runs
+# Build once, from the project's root like the runs. INTERNAL_CHECKS adds the probes that reach inside
+# the design, which the portable bench leaves out.
 cd "$root"
 mkdir -p "$build"
 echo "building in $build"
-verilator --binary --timing -j ${BUILD_JOBS:-2} -Wno-fatal --timescale 1ns/1ps \
+verilator --binary --timing -j ${BUILD_JOBS:-2} -Wno-fatal --timescale 1ns/1ps -DINTERNAL_CHECKS \
   -f "$root/tb/spb_tb.f" --top-module spb_tb -Mdir "$build/obj" > "$build/build.log" 2>&1 \
   || { tail -20 "$build/build.log"; exit 1; }
 

@@ -31,7 +31,12 @@ module spb_tb;
   // response status
   localparam int ST_OK = 0;
   localparam int ST_REFUSED = 3;
-  localparam int ST_ABORTED = 4;
+
+  // answer to the packet that ends the discard after a management reset
+  localparam logic [32:0] DISCARD_ANSWER = {1'b1, 32'h2000_0000};
+
+  // cfg_in is sampled this long after the falling edge of mgmt_clk, just ahead of the rising edge
+  localparam real MGMT_SAMPLE_NS = 1.55;
 
   // top ports
   logic clk_core;
@@ -171,6 +176,12 @@ module spb_tb;
   logic [21:0] up_user_held;
   logic up_last_held;
   int up_beats;
+  int up_allow;
+  bit marker_due;
+  int markers;
+  int cut_port;
+  int cut_seq;
+  int cut_beats;
   int class_cells [CLASSES];
   bit log_on;
   int log_port [$];
@@ -194,6 +205,8 @@ module spb_tb;
   int read_status;
   logic [32:0] request_words [$];
   bit request_pending;
+  bit flush_due;
+  logic [31:0] snapshot [2][112];
 
   // admission model
   int m_q [PORTS];
@@ -477,12 +490,37 @@ module spb_tb;
     end
   endfunction
 
+  // A core reset can cut a frame on the uplink, so the marker that follows every core reset closes it.
+  function automatic void uplink_marker();
+    if (up_tlast !== 1'b1 || up_tuser !== 22'h200000) begin
+      error($sformatf("uplink marker with tlast %b and tuser %h", up_tlast, up_tuser));
+    end
+    if (!marker_due) begin
+      error("uplink marker without a core reset before it");
+      return;
+    end
+    marker_due = 0;
+    markers++;
+    cut_beats = -1;
+    if (up_in_frame) begin
+      cut_port = up_port;
+      cut_seq = up_seq;
+      cut_beats = up_beat;
+      up_in_frame = 0;
+    end
+  endfunction
+
   // every uplink beat
   function automatic void uplink_beat();
     logic [63:0] keep;
     int length;
     int index;
     bit last;
+    if (marker_due) begin
+      error("uplink frame beat before the marker of the last core reset");
+      marker_due = 0;
+      up_in_frame = 0;
+    end
     if (!up_in_frame) uplink_start();
     up_beats++;
     class_cells[up_tuser[20:18]]++;
@@ -512,12 +550,18 @@ module spb_tb;
   always @(negedge clk_core) begin
     if (up_duty >= 100) up_tready = up_fixed;
     else up_tready = int'(next_random(uplink_seed) % 100) < up_duty;
+    if (up_allow == 0) up_tready = 0;
     if (checks_on && !core_in_reset) begin
-      if (up_was_stalled && (!up_tvalid || up_tdata !== up_data_held || up_tkeep !== up_keep_held ||
-                             up_tuser !== up_user_held || up_tlast !== up_last_held)) begin
+      // the marker's up_tdata is undefined, so only its sideband must hold
+      if (up_was_stalled && (!up_tvalid || (up_keep_held !== '0 && up_tdata !== up_data_held) ||
+                             up_tkeep !== up_keep_held || up_tuser !== up_user_held || up_tlast !== up_last_held)) begin
         error("uplink beat changed while stalled");
       end
-      if (up_tvalid && up_tready) uplink_beat();
+      if (up_tvalid && up_tready) begin
+        if (up_allow > 0) up_allow--;
+        if (up_tkeep === '0) uplink_marker();
+        else uplink_beat();
+      end
       if (!up_tvalid && (up_tkeep !== '0 || up_tuser !== '0)) error("up_tkeep or up_tuser not zero while up_tvalid is low");
       up_was_stalled = up_tvalid && !up_tready;
       up_data_held = up_tdata;
@@ -552,6 +596,21 @@ module spb_tb;
   always @(posedge clk_core) begin
     cycle <= cycle + 1;
   end
+
+`ifdef INTERNAL_CHECKS
+  // Watch the reset of the crossing's core half, which must change only on a clk_core edge so that an
+  // asynchronous rst_mgmt_n cannot tear a register write. The probe reaches inside the design, so only
+  // the project's own bench script builds it.
+  realtime core_edge_time;
+
+  always @(posedge clk_core) core_edge_time = $realtime;
+
+  always @(dut.u_cross.core_half_rst_n) begin
+    if (checks_on && $realtime != core_edge_time) begin
+      error($sformatf("core_half_rst_n changed to %b at %0.3f ns, off the clk_core edge", dut.u_cross.core_half_rst_n, $realtime));
+    end
+  end
+`endif
 
   // configuration responses
   always @(negedge mgmt_clk) begin
@@ -611,22 +670,34 @@ module spb_tb;
     end
   endtask
 
-  // send one configuration packet
-  task automatic cfg_send(input logic [32:0] words [$], output bit aborted);
+  // Offer beat i of a packet and tell whether the coming edge takes it. The decoder discards every beat
+  // up to the first tlast after a management reset, so the packet whose tlast is taken first after one
+  // gets the discard answer (flushed). A tlast taken while rst_mgmt_n is low is lost with its packet.
+  task automatic cfg_offer(input logic [32:0] words [$], ref int i, ref bit flushed, ref bit lost);
+    cfg_in_tvalid = 1;
+    cfg_in_tdata = words[i][31:0];
+    cfg_in_tlast = words[i][32];
+    #(MGMT_SAMPLE_NS);
+    if (cfg_in_tready === 1'b1) begin
+      if (words[i][32] && !rst_mgmt_n) begin
+        lost = 1;
+      end else if (words[i][32]) begin
+        flushed = flush_due;
+        flush_due = 0;
+      end
+      i++;
+    end
+  endtask
+
+  // send one configuration packet, holding each beat through any management reset
+  task automatic cfg_send(input logic [32:0] words [$], output bit flushed, output bit lost);
     int i;
     i = 0;
-    aborted = 0;
+    flushed = 0;
+    lost = 0;
     while (i < words.size()) begin
       @(negedge mgmt_clk);
-      if (!rst_mgmt_n) begin
-        aborted = 1;
-        cfg_in_tvalid = 0;
-        return;
-      end
-      cfg_in_tvalid = 1;
-      cfg_in_tdata = words[i][31:0];
-      cfg_in_tlast = words[i][32];
-      if (cfg_in_tready) i++;
+      cfg_offer(words, i, flushed, lost);
     end
     @(negedge mgmt_clk);
     cfg_in_tvalid = 0;
@@ -661,14 +732,56 @@ module spb_tb;
     end
   endtask
 
+  function automatic void check_discard_answer(logic [32:0] reply [$]);
+    if (reply.size() != 1 || reply[0] !== DISCARD_ANSWER) begin
+      error($sformatf("answer %h of %0d words to the first packet after a management reset, expected %h",
+                      reply[0], reply.size(), DISCARD_ANSWER));
+    end
+  endfunction
+
+  // After a management reset send a one-register read, which the decoder discards and answers.
+  task automatic mgmt_flush();
+    logic [32:0] words [$];
+    logic [32:0] reply [$];
+    bit flushed;
+    bit lost;
+    bit aborted;
+    words.push_back({1'b1, cfg_header(2, 1, 0)});
+    for (int attempt = 0; attempt < 8 && flush_due; attempt++) begin
+      wait (rst_mgmt_n);
+      cfg_send(words, flushed, lost);
+      if (lost) continue;
+      cfg_receive(reply, aborted);
+      if (aborted) continue;
+      check_discard_answer(reply);
+    end
+  endtask
+
   // one packet and its response, status into read_status and data into read_data
   task automatic serve_request(input logic [32:0] words [$]);
     logic [32:0] reply [$];
+    bit flushed;
+    bit lost;
     bit aborted;
-    cfg_send(words, aborted);
-    if (!aborted) cfg_receive(reply, aborted);
+    int attempt;
+
+    // repeat the packet until a management reset no longer cuts it or its response
+    attempt = 0;
+    aborted = 1;
+    while (aborted && attempt < 8) begin
+      attempt++;
+      mgmt_flush();
+      cfg_send(words, flushed, lost);
+      aborted = lost;
+      if (!lost) cfg_receive(reply, aborted);
+      if (!aborted && flushed) begin
+        check_discard_answer(reply);
+        aborted = 1;
+      end
+    end
     if (aborted) begin
-      read_status = ST_ABORTED;
+      error($sformatf("request %h never answered", words[0][31:0]));
+      read_status = ST_REFUSED;
       return;
     end
     read_status = int'(reply[0][29:28]);
@@ -787,8 +900,8 @@ module spb_tb;
     rst_core_n = 0;
     core_in_reset = 1;
     core_reset_cycle = cycle;
-    up_in_frame = 0;
     up_was_stalled = 0;
+    marker_due = 1;
     for (int p = 0; p < ports; p++) begin
       heads[p] = 0;
       received[p] = 0;
@@ -826,15 +939,31 @@ module spb_tb;
     ready_cycle = cycle;
   endtask
 
-  // The configuration port must let go without a clock edge, so look well before the next one.
-  task automatic assert_mgmt_reset();
-    #(0.77);
+  // The configuration port may take or offer one more beat on the first edge of mgmt_clk, and must be idle
+  // after it.
+  task automatic check_mgmt_idle();
+    @(posedge mgmt_clk);
+    #(0.05);
+    if (!rst_mgmt_n) begin
+      if (cfg_in_tready !== 1'b0 || cfg_out_tvalid !== 1'b0) begin
+        error($sformatf("cfg_in_tready %b cfg_out_tvalid %b after the first edge of a management reset", cfg_in_tready, cfg_out_tvalid));
+      end
+    end
+  endtask
+
+  // management reset from the pin, now
+  task automatic mgmt_reset_fall();
     rst_mgmt_n = 0;
     mgmt_reset_cycle = mgmt_cycle;
-    #(0.05);
-    if (cfg_in_tready !== 1'b0 || cfg_out_tvalid !== 1'b0) begin
-      error($sformatf("cfg_in_tready %b cfg_out_tvalid %b just after rst_mgmt_n fell", cfg_in_tready, cfg_out_tvalid));
-    end
+    flush_due = 1;
+    fork
+      check_mgmt_idle();
+    join_none
+  endtask
+
+  task automatic assert_mgmt_reset();
+    #(0.77);
+    mgmt_reset_fall();
   endtask
 
   task automatic release_mgmt_reset();
@@ -907,12 +1036,15 @@ module spb_tb;
     wait_ports_idle();
     up_duty = 100;
     up_fixed = 1;
+    up_allow = -1;
     quiet = 0;
     while (quiet < 300) begin
       @(negedge clk_core);
-      quiet = (up_tvalid || up_in_frame) ? 0 : quiet + 1;
+      quiet = up_tvalid ? 0 : quiet + 1;
       if (cycle >= WATCHDOG_CYCLES - 10) break;
     end
+    if (up_in_frame) error($sformatf("uplink frame %0d/%0d left open after beat %0d", up_port, up_seq, up_beat));
+    if (marker_due) error("no uplink marker after the last core reset");
     missing = 0;
     for (int p = 0; p < ports; p++) begin
       for (int f = 0; f < frame_count[p]; f++) begin
@@ -1504,6 +1636,8 @@ module spb_tb;
     int response_index;
     int packets;
     bit aborted;
+    bit flushed;
+    bit lost;
     bit sender_done;
     request_index = 0;
     response_index = 0;
@@ -1522,7 +1656,7 @@ module spb_tb;
           packet.push_back(cfg_request_case[request_index][32:0]);
           request_index++;
         end
-        cfg_send(packet, aborted);
+        cfg_send(packet, flushed, lost);
         cfg_receive(reply, aborted);
         compare_reply(packet, reply, response_index);
         packets++;
@@ -1536,7 +1670,7 @@ module spb_tb;
               packet.push_back(cfg_request_case[request_index][32:0]);
               request_index++;
             end
-            cfg_send(packet, aborted);
+            cfg_send(packet, flushed, lost);
             sent.push_back(packet[0]);
           end
           sender_done = 1;
@@ -1883,6 +2017,399 @@ module spb_tb;
     up_duty = 100;
   endtask
 
+  // Drain the buffer and take each port's discard after a core reset, so a directed run starts empty.
+  task automatic settle();
+    int quiet;
+    wait_ports_idle();
+    up_duty = 100;
+    up_fixed = 1;
+    up_allow = -1;
+    quiet = 0;
+    while (quiet < 100 && cycle < WATCHDOG_CYCLES - 10) begin
+      @(negedge clk_core);
+      quiet = up_tvalid ? 0 : quiet + 1;
+    end
+    for (int p = 0; p < ports; p++) begin
+      if (discard_pending[p]) add_frame(p, 64, 1, 0, 0, 0, NEVER);
+    end
+    wait_ports_idle();
+    wait_cycles(20);
+  endtask
+
+  // Bring the uncommitted cells to 104 with four of them reserved for port 0. Ports 1 to 4 then present
+  // 32-cell heads in one cycle, so the fourth in the order is dropped, and a 4-cell head of port 5 behind it
+  // is dropped because the dropped head still counts. Port 0's 4-cell head one cycle later is judged on its
+  // reserve alone, while the counters still carry the dropped head.
+  task automatic run_candidates();
+    int fill_classes [4];
+    int n [PORTS];
+    int c [PORTS];
+    int expected [6];
+    logic [31:0] earlier [6][2];
+    int remaining;
+    int planned;
+    int others;
+    int others_class;
+    int pool;
+    int wave;
+    int gap;
+    bit fits;
+    fill_classes = '{0, 5, 6, 7};
+    expected = '{1, 1, 1, 1, 0, 0};
+    settle();
+
+    // fill the uplink lanes so the counters stand still
+    up_fixed = 0;
+    add_cells(14, 32, 0, 0, MUST);
+    add_cells(15, 32, 0, 0, MUST);
+    wait_ports_idle();
+    wait_cycles(200);
+    counters(1, 1);
+
+    // set every exponent to +3 and reserve four cells for port 0
+    for (int p = 0; p < ports; p++) set_reg('h101 + 16 * p, 3);
+    for (int k = 0; k < classes; k++) set_reg('h200 + 16 * k, 3);
+    set_reg('h100, 4);
+    wait_cycles(20);
+    counters(0, 0);
+    if (m_q[0] != 0) error($sformatf("port 0 holds %0d cells before the case", m_q[0]));
+
+    // Fill in waves from ports 1 to 15. Each head must fit with every other head of its wave ahead of it,
+    // so the order in which a wave is judged does not matter.
+    remaining = m_uncommitted - 104;
+    $display("[%0d] filling %0d cells, shared pool %0d", cycle, remaining, shared_pool());
+    wave = 0;
+    while (remaining > 0) begin
+      planned = 0;
+      for (int p = 1; p < ports; p++) begin
+        n[p] = remaining - planned > 32 ? 32 : remaining - planned;
+        c[p] = fill_classes[(p + wave) % 4];
+        planned += n[p];
+      end
+      for (int p = 1; p < ports; p++) begin
+        if (n[p] == 0) continue;
+        others = planned - n[p];
+        others_class = 0;
+        for (int k = 1; k < ports; k++) begin
+          if (k != p && c[k] == c[p]) others_class += n[k];
+        end
+        pool = shared_pool() - others;
+        fits = n[p] <= pool && m_q[p] + n[p] <= scale(pool, sh_port_exp[p]) &&
+               m_queued[c[p]] + others_class + n[p] <= scale(pool, sh_class_exp[c[p]]);
+        if (!fits) error($sformatf("fill head of %0d cells on port %0d would not fit", n[p], p));
+      end
+      for (int p = 1; p < ports; p++) begin
+        if (n[p] == 0) continue;
+        charge(p, c[p], n[p]);
+        add_cells(p, n[p], c[p], wave == 0 ? 2 * p : 0, MUST);
+      end
+      remaining -= planned;
+      wave++;
+    end
+    wait_ports_idle();
+    wait_cycles(60);
+    counters(0, 1);
+    if (m_uncommitted != 104 || shared_pool() != 100) error($sformatf("fill left %0d uncommitted cells", m_uncommitted));
+
+    // read the frame counters of ports 0 to 5
+    for (int p = 0; p < 6; p++) begin
+      reg_read('h108 + 16 * p, 2);
+      earlier[p][0] = read_data[0];
+      earlier[p][1] = read_data[1];
+    end
+
+    // Candidates of request beats taken in cycle T are ordered from port (T + 4) mod 16, so first beats in
+    // cycle 10 mod 16 put port 1 first.
+    @(posedge clk_core);
+    #(0.1);
+    gap = ((10 - (cycle - ready_cycle)) % 16 + 16) % 16;
+    for (int p = 1; p < 5; p++) add_cells(p, 32, p, gap, p < 4 ? MUST : NEVER);
+    add_cells(5, 4, 6, gap, NEVER);
+    add_cells(0, 4, 0, gap + 1, MUST);
+    for (int p = 1; p < 4; p++) charge(p, p, 32);
+    charge(0, 0, 4);
+    $display("[%0d] heads of ports 1 to 5 from cycle %0d after the reset, port 0 a cycle later", cycle,
+             cycle + gap - ready_cycle);
+    wait_ports_idle();
+    wait_cycles(60);
+    counters(0, 1);
+    $display("[%0d] after the heads: uncommitted %0d, shared pool %0d, port 0 holds %0d", cycle, m_uncommitted,
+             shared_pool(), m_q[0]);
+
+    // compare each port's outcome
+    for (int p = 0; p < 6; p++) begin
+      reg_read('h108 + 16 * p, 2);
+      if (read_data[0] - earlier[p][0] != 32'(expected[p]) || read_data[1] - earlier[p][1] != 32'(1 - expected[p])) begin
+        error($sformatf("port %0d head: %0d admitted, %0d dropped, expected %s", p, read_data[0] - earlier[p][0],
+                        read_data[1] - earlier[p][1], expected[p] ? "admitted" : "dropped"));
+      end
+    end
+    set_reg('h100, 0);
+    up_fixed = 1;
+  endtask
+
+  // Stall the uplink until admission stops, with every class strict and partition p's ports in class p,
+  // then measure the uplink while the ports keep sending 64-byte frames.
+  task automatic run_refill();
+    logic [31:0] value;
+    int t0;
+    int out0;
+    real rate;
+    settle();
+    for (int p = 0; p < ports; p++) set_reg('h101 + 16 * p, 3);
+    for (int k = 0; k < classes; k++) begin
+      set_reg('h200 + 16 * k, 3);
+      set_reg('h201 + 16 * k, 'h100);
+    end
+    up_fixed = 0;
+    for (int p = 0; p < ports; p++) begin
+      for (int i = 0; i < 360; i++) add_cells(p, 1, p / 2, 0, MAY);
+    end
+
+    // hold the uplink until admission stops
+    wait_cycles(2000);
+    value = CELLS;
+    for (int poll = 0; poll < 20 && value >= 64; poll++) begin
+      get_reg('h0002, value);
+      if (value >= 64) wait_cycles(100);
+    end
+    if (value >= 64) error($sformatf("buffer never filled, %0d cells uncommitted", value));
+    $display("[%0d] uplink stalled with %0d cells uncommitted", cycle, value);
+    wait_cycles(100);
+
+    // measure from the rise of up_tready
+    up_fixed = 1;
+    t0 = cycle + 5;
+    wait_until(t0);
+    out0 = up_beats;
+    wait_until(t0 + 2500);
+    rate = 100.0 * (up_beats - out0) / 2500.0;
+    $display("[%0d] uplink after the stall: %0d beats in 2500 cycles", cycle, up_beats - out0);
+    $display("FIGURE refill_uplink_pct %0.2f", rate);
+    if (rate < 95.0) error($sformatf("uplink at %0.2f%% of a beat a cycle after the stall", rate));
+    if (ports_idle()) error("the ports ran out of frames inside the window");
+  endtask
+
+  // read every writable register
+  task automatic take_snapshot(int index);
+    int k;
+    k = 0;
+    for (int p = 0; p < ports; p++) begin
+      reg_read('h100 + 16 * p, 6);
+      if (read_status != ST_OK) error("register snapshot failed");
+      for (int i = 0; i < 6; i++) begin
+        snapshot[index][k] = read_data[i];
+        k++;
+      end
+    end
+    for (int c = 0; c < classes; c++) begin
+      reg_read('h200 + 16 * c, 2);
+      if (read_status != ST_OK) error("register snapshot failed");
+      for (int i = 0; i < 2; i++) begin
+        snapshot[index][k] = read_data[i];
+        k++;
+      end
+    end
+  endtask
+
+  function automatic int snapshot_address(int k);
+    return k < 96 ? 'h100 + 16 * (k / 6) + k % 6 : 'h200 + 16 * ((k - 96) / 2) + (k - 96) % 2;
+  endfunction
+
+  // assert rst_mgmt_n alone for four cycles of mgmt_clk
+  task automatic pulse_mgmt_reset();
+    assert_mgmt_reset();
+    repeat (4) @(negedge mgmt_clk);
+    release_mgmt_reset();
+  endtask
+
+  // Send a packet and assert rst_mgmt_n alone once beat cut has been taken, while the sender offers the
+  // next beat and holds it until it is taken.
+  task automatic cfg_send_cut(input logic [32:0] words [$], input int cut, output bit flushed, output bit lost);
+    int i;
+    bit reset_done;
+    i = 0;
+    flushed = 0;
+    lost = 0;
+    reset_done = 0;
+    while (i < words.size()) begin
+      @(negedge mgmt_clk);
+      if (!reset_done && i == cut + 1) begin
+        reset_done = 1;
+        fork
+          pulse_mgmt_reset();
+        join_none
+      end
+      cfg_offer(words, i, flushed, lost);
+    end
+    @(negedge mgmt_clk);
+    cfg_in_tvalid = 0;
+    cfg_in_tdata = 32'(next_random(mgmt_seed));
+    if (!reset_done) pulse_mgmt_reset();
+    wait (rst_mgmt_n);
+  endtask
+
+  // Cut a three-register write with rst_mgmt_n after each of its beats, let the sender finish it, and
+  // repeat it whole. Every data word but the last reads as a write header, so a decoder that takes the
+  // rest of a cut packet as a new one writes CLASS_EXP(7) or SCHED(7).
+  task automatic run_cfg_cut();
+    logic [32:0] packet [$];
+    logic [32:0] reply [$];
+    logic [31:0] old_values [3];
+    logic [31:0] new_values [3];
+    logic [31:0] value;
+    string outcome;
+    bit flushed;
+    bit lost;
+    bit aborted;
+    settle();
+    packet.push_back({1'b0, cfg_header(1, 3, 'h132)});
+    packet.push_back({1'b0, 32'h4002_0270});
+    packet.push_back({1'b0, 32'h4001_0271});
+    packet.push_back({1'b1, 32'h0000_0105});
+    new_values = '{32'h270, 32'h271, 32'h5};
+    take_snapshot(0);
+    for (int cut = 0; cut < 4; cut++) begin
+      old_values = '{32'(1000 + cut), 32'(900 + cut), 32'(1 + cut)};
+      for (int i = 0; i < 3; i++) set_reg('h132 + i, old_values[i]);
+      cfg_send_cut(packet, cut, flushed, lost);
+      if (flushed) outcome = "rest discarded";
+      else if (lost) outcome = "last beat lost in the reset";
+      else outcome = "whole before the reset";
+      $display("[%0d] management reset after beat %0d of the write: %s", cycle, cut, outcome);
+      if (flushed) begin
+        cfg_receive(reply, aborted);
+        if (aborted) error("discard answer cut by a management reset");
+        else check_discard_answer(reply);
+      end
+
+      // each register old or new, nothing else written
+      for (int i = 0; i < 3; i++) begin
+        get_reg('h132 + i, value);
+        if (value != old_values[i] && value != new_values[i]) begin
+          error($sformatf("register %h reads %h after the cut write, expected %h or %h", 'h132 + i, value,
+                          old_values[i], new_values[i]));
+        end
+      end
+      expect_reg('h270, snapshot[0][110]);
+      expect_reg('h271, snapshot[0][111]);
+
+      // repeat the packet whole
+      cfg_transact(packet);
+      if (read_status != ST_OK) error($sformatf("repeated write got status %0d", read_status));
+      for (int i = 0; i < 3; i++) begin
+        expect_reg('h132 + i, new_values[i]);
+        shadow_write('h132 + i, new_values[i]);
+      end
+    end
+
+    // restore and compare every writable register
+    set_reg('h132, 2048);
+    set_reg('h133, 2048);
+    set_reg('h134, 0);
+    take_snapshot(1);
+    for (int k = 0; k < 112; k++) begin
+      if (snapshot[1][k] !== snapshot[0][k]) begin
+        error($sformatf("register %h changed from %h to %h", snapshot_address(k), snapshot[0][k], snapshot[1][k]));
+      end
+    end
+  endtask
+
+  // Sweep rst_mgmt_n across a write of CLASS_MAP(5) that changes every bit, in steps of 0.47 ns from the
+  // write's last beat until after it reaches the core. The steps keep every assertion off both clocks.
+  task automatic run_cfg_cross();
+    logic [32:0] packet [$];
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+    logic [31:0] value;
+    bit flushed;
+    bit lost;
+    int olds;
+    int news;
+    real delay;
+    settle();
+    get_reg('h155, old_value);
+    olds = 0;
+    news = 0;
+    for (int k = 0; k < 32; k++) begin
+      new_value = {8'd0, ~old_value[23:0]};
+      packet.delete();
+      packet.push_back({1'b0, cfg_header(1, 1, 'h155)});
+      packet.push_back({1'b1, new_value});
+      delay = 0.31 + 0.47 * k;
+      cfg_send(packet, flushed, lost);
+      #(delay);
+      mgmt_reset_fall();
+      repeat (5) @(negedge mgmt_clk);
+      release_mgmt_reset();
+      get_reg('h155, value);
+      if (value == new_value) begin
+        news++;
+      end else if (value == old_value) begin
+        olds++;
+      end else begin
+        error($sformatf("CLASS_MAP(5) reads %h after a reset %0.2f ns past the write, expected %h or %h", value,
+                        delay, old_value, new_value));
+      end
+      old_value = value;
+      sh_map[5] = value[23:0];
+    end
+    $display("[%0d] %0d resets kept the old class map, %0d the new one", cycle, olds, news);
+    if (olds == 0 || news == 0) error("the resets never met the write in the crossing");
+    set_reg('h155, 24'hFAC688);
+  endtask
+
+  // Cut a 10-cell frame on the uplink with rst_core_n after its beat 3, then send a 2-cell frame. The
+  // marker must close the cut frame and the new frame must leave as one of its own.
+  task automatic run_uplink_cut();
+    int cut_frame;
+    int next;
+    int markers_before;
+    settle();
+    up_fixed = 0;
+    cut_frame = frame_count[6];
+    add_cells(6, 10, 3, 0, MUST);
+    wait_ports_idle();
+    wait_cycles(60);
+
+    // let four beats go, then hold the uplink
+    up_allow = 4;
+    up_fixed = 1;
+    while (up_allow > 0 && cycle < WATCHDOG_CYCLES - 10) @(negedge clk_core);
+    wait_cycles(2);
+    if (!up_in_frame || up_port != 6 || up_seq != cut_frame || up_beat != 4) begin
+      error($sformatf("uplink is not after beat 3 of frame 6/%0d", cut_frame));
+    end
+    $display("[%0d] core reset after beat 3 of frame 6/%0d", cycle, cut_frame);
+    markers_before = markers;
+    assert_core_reset();
+    wait_cycles(20);
+    release_core_reset();
+
+    // hold the marker for a while, then a 2-cell frame behind it
+    wait_cycles(12);
+    up_allow = -1;
+    add_flush();
+    next = frame_count[9] + 1;
+    add_cells(9, 2, 4, 0, MUST);
+    wait_ports_idle();
+    wait_cycles(100);
+    if (markers != markers_before + 1) error($sformatf("%0d markers after the core reset", markers - markers_before));
+    if (cut_port != 6 || cut_seq != cut_frame || cut_beats != 4) begin
+      error($sformatf("the marker closed %0d beats of frame %0d/%0d", cut_beats, cut_port, cut_seq));
+    end
+    if (f_state[9][next] != F_RECEIVED) error($sformatf("frame 9/%0d behind the marker is %s", next, state_name(f_state[9][next])));
+  endtask
+
+  // every directed case in one run
+  task automatic run_directed();
+    run_cfg_cut();
+    run_cfg_cross();
+    run_candidates();
+    run_refill();
+    run_uplink_cut();
+  endtask
+
   // time zero
   initial begin
     ports = PORTS;
@@ -1928,12 +2455,19 @@ module spb_tb;
     up_user_held = '0;
     up_last_held = 0;
     up_beats = 0;
+    up_allow = -1;
+    marker_due = 1;
+    markers = 0;
+    cut_port = -1;
+    cut_seq = -1;
+    cut_beats = -1;
     log_on = 0;
     cfg_ready_duty = 100;
     cfg_out_stalled = 0;
     cfg_out_held = '0;
     read_status = 0;
     request_pending = 0;
+    flush_due = 1;
     m_uncommitted = CELLS;
     for (int i = 0; i < 16; i++) read_data[i] = '0;
     for (int c = 0; c < CLASSES; c++) begin
@@ -1982,6 +2516,7 @@ module spb_tb;
     repeat (3) @(negedge mgmt_clk);
     release_mgmt_reset();
     cfg_ready_duty = 100;
+    mgmt_flush();
     $display("[%0d] run %s", cycle, test_name);
 
     case (test_name)
@@ -1996,6 +2531,12 @@ module spb_tb;
       "phase": run_phase();
       "rate": run_rate();
       "sched": run_sched();
+      "candidates": run_candidates();
+      "refill": run_refill();
+      "cfg_cut": run_cfg_cut();
+      "cfg_cross": run_cfg_cross();
+      "uplink_cut": run_uplink_cut();
+      "directed": run_directed();
       default: error($sformatf("unknown run %s", test_name));
     endcase
 
