@@ -333,7 +333,9 @@ The block is 942.2 x 152.6 um in a0 (6.2:1, against the requirement's about 7:1)
 narrower partitions follow from their measured area at 50% utilization. Its height is set by its horizontal wires (the 448 lane wires, the commands and the read data),
 because over the partitions the top routes only on M7, which runs north and south. The configuration decoder
 sits at the west end of the spine, admission, queue manager, free pool and scheduler at its centre, and each
-uplink lane under its partition next to its up_tdata pins.
+uplink lane under its partition next to its up_tdata pins. Each partition's class-map writes pass a register
+of their own beside the lane, because the register block lies up to 750 um from a partition's pins, so a
+write reaches the class map one cycle later than it would directly.
 
 Inside a partition the staging FIFOs, class map and segmenter fill the north band. The eight data macros
 stand in two rows of four, as mirrored pairs whose pin edges face a shared channel that holds their input and

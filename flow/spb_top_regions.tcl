@@ -18,10 +18,11 @@ for {set lane 0} {$lane < $partition_count} {incr lane} {
   lappend lane_regions $region
 }
 
-# Put every cell of lane k's store and pointers in region k
+# Put every cell of lane k's store and pointers in region k, with partition
+# k's copy of the configuration bus
 set members [lrepeat $partition_count 0]
 foreach inst [$block getInsts] {
-  if {[regexp {^u_qm\.g_lane\\?\[(\d+)\\?\]\.} [$inst getName] -> lane]} {
+  if {[regexp {^(?:u_qm\.g_lane|g_config)\\?\[(\d+)\\?\]\.} [$inst getName] -> lane]} {
     [lindex $lane_regions $lane] addInst $inst
     lset members $lane [expr {[lindex $members $lane] + 1}]
   }

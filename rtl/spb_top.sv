@@ -80,6 +80,9 @@ module spb_top (
   logic [7:0]   cb_valid;
   logic [1:0]   cb_addr;
   logic [23:0]  cb_data;
+  logic [7:0]   cb_near_valid;
+  logic [1:0]   cb_near_addr [8];
+  logic [23:0]  cb_near_data [8];
   logic [15:0]  xoff_req;
 
   // queue manager and admission
@@ -163,6 +166,31 @@ module spb_top (
     regs_rst_n <= spine_rst_n;
   end
 
+  // Register the configuration bus again under each partition. The register block sits at the west end,
+  // about 750 um from the far partition's pins, and a write may take a cycle more to reach its class map.
+  for (genvar s = 0; s < 8; s++) begin : g_config
+    logic        valid;
+    logic [1:0]  addr;
+    logic [23:0] data;
+
+    always_ff @(posedge clk_core) begin
+      if (!regs_rst_n) begin
+        valid <= 1'b0;
+      end else begin
+        valid <= cb_valid[s];
+      end
+    end
+
+    always_ff @(posedge clk_core) begin
+      addr <= cb_addr;
+      data <= cb_data;
+    end
+
+    assign cb_near_valid[s] = valid;
+    assign cb_near_addr[s] = addr;
+    assign cb_near_data[s] = data;
+  end
+
   // partition 0
   spb_slice u_slice0 (
     .port_tvalid (port_tvalid[1:0]),
@@ -206,9 +234,9 @@ module spb_top (
     .lk_row      (lk_row[7:0]),
     .lk_wdata    (lk_wdata[31:0]),
     .lk_rdata    (lk_rdata[31:0]),
-    .cb_valid    (cb_valid[0]),
-    .cb_addr     (cb_addr),
-    .cb_data     (cb_data),
+    .cb_valid    (cb_near_valid[0]),
+    .cb_addr     (cb_near_addr[0]),
+    .cb_data     (cb_near_data[0]),
     .xoff_req    (xoff_req[1:0])
   );
 
@@ -255,9 +283,9 @@ module spb_top (
     .lk_row      (lk_row[15:8]),
     .lk_wdata    (lk_wdata[63:32]),
     .lk_rdata    (lk_rdata[63:32]),
-    .cb_valid    (cb_valid[1]),
-    .cb_addr     (cb_addr),
-    .cb_data     (cb_data),
+    .cb_valid    (cb_near_valid[1]),
+    .cb_addr     (cb_near_addr[1]),
+    .cb_data     (cb_near_data[1]),
     .xoff_req    (xoff_req[3:2])
   );
 
@@ -304,9 +332,9 @@ module spb_top (
     .lk_row      (lk_row[23:16]),
     .lk_wdata    (lk_wdata[95:64]),
     .lk_rdata    (lk_rdata[95:64]),
-    .cb_valid    (cb_valid[2]),
-    .cb_addr     (cb_addr),
-    .cb_data     (cb_data),
+    .cb_valid    (cb_near_valid[2]),
+    .cb_addr     (cb_near_addr[2]),
+    .cb_data     (cb_near_data[2]),
     .xoff_req    (xoff_req[5:4])
   );
 
@@ -353,9 +381,9 @@ module spb_top (
     .lk_row      (lk_row[31:24]),
     .lk_wdata    (lk_wdata[127:96]),
     .lk_rdata    (lk_rdata[127:96]),
-    .cb_valid    (cb_valid[3]),
-    .cb_addr     (cb_addr),
-    .cb_data     (cb_data),
+    .cb_valid    (cb_near_valid[3]),
+    .cb_addr     (cb_near_addr[3]),
+    .cb_data     (cb_near_data[3]),
     .xoff_req    (xoff_req[7:6])
   );
 
@@ -402,9 +430,9 @@ module spb_top (
     .lk_row      (lk_row[39:32]),
     .lk_wdata    (lk_wdata[159:128]),
     .lk_rdata    (lk_rdata[159:128]),
-    .cb_valid    (cb_valid[4]),
-    .cb_addr     (cb_addr),
-    .cb_data     (cb_data),
+    .cb_valid    (cb_near_valid[4]),
+    .cb_addr     (cb_near_addr[4]),
+    .cb_data     (cb_near_data[4]),
     .xoff_req    (xoff_req[9:8])
   );
 
@@ -451,9 +479,9 @@ module spb_top (
     .lk_row      (lk_row[47:40]),
     .lk_wdata    (lk_wdata[191:160]),
     .lk_rdata    (lk_rdata[191:160]),
-    .cb_valid    (cb_valid[5]),
-    .cb_addr     (cb_addr),
-    .cb_data     (cb_data),
+    .cb_valid    (cb_near_valid[5]),
+    .cb_addr     (cb_near_addr[5]),
+    .cb_data     (cb_near_data[5]),
     .xoff_req    (xoff_req[11:10])
   );
 
@@ -500,9 +528,9 @@ module spb_top (
     .lk_row      (lk_row[55:48]),
     .lk_wdata    (lk_wdata[223:192]),
     .lk_rdata    (lk_rdata[223:192]),
-    .cb_valid    (cb_valid[6]),
-    .cb_addr     (cb_addr),
-    .cb_data     (cb_data),
+    .cb_valid    (cb_near_valid[6]),
+    .cb_addr     (cb_near_addr[6]),
+    .cb_data     (cb_near_data[6]),
     .xoff_req    (xoff_req[13:12])
   );
 
@@ -549,9 +577,9 @@ module spb_top (
     .lk_row      (lk_row[63:56]),
     .lk_wdata    (lk_wdata[255:224]),
     .lk_rdata    (lk_rdata[255:224]),
-    .cb_valid    (cb_valid[7]),
-    .cb_addr     (cb_addr),
-    .cb_data     (cb_data),
+    .cb_valid    (cb_near_valid[7]),
+    .cb_addr     (cb_near_addr[7]),
+    .cb_data     (cb_near_data[7]),
     .xoff_req    (xoff_req[15:14])
   );
 

@@ -55,26 +55,28 @@ module spb_uplink_lane #(
     end
   end
 
-  // count the entries and flag a valid head
+  // Count the entries and flag a valid head. The next count and flag are
+  // prepared for a pop ahead of up_tready, which then only selects them.
+  logic [COUNT_BITS-1:0] stored_up;
+  logic [COUNT_BITS-1:0] stored_down;
+  logic                  valid_down;
+
+  assign stored_up = stored + COUNT_BITS'(1);
+  assign stored_down = stored - COUNT_BITS'(1);
+  assign valid_down = stored != COUNT_BITS'(1);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       stored <= '0;
       out_valid <= 1'b0;
-    end else begin
-      case ({push, pop})
-        2'b10: begin
-          stored <= stored + COUNT_BITS'(1);
-          out_valid <= 1'b1;
-        end
-        2'b01: begin
-          stored <= stored - COUNT_BITS'(1);
-          out_valid <= stored != COUNT_BITS'(1);
-        end
-        default: begin
-          stored <= stored;
-          out_valid <= out_valid;
-        end
-      endcase
+    end else if (pop) begin
+      if (!push) begin
+        stored <= stored_down;
+        out_valid <= valid_down;
+      end
+    end else if (push) begin
+      stored <= stored_up;
+      out_valid <= 1'b1;
     end
   end
 
