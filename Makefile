@@ -4,16 +4,18 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := ci
 REV ?= a0
 SIGNOFF_CORES ?= 12
+# A whole sign-off run of the top needs over 30 GB at four jobs
+TOP_SIGNOFF_CORES ?= 4
 
 include tools/tools.mk
 include mk/synth.mk
 include mk/layout.mk
 include mk/checks.mk
 
-.PHONY: ci model-test bench-check early-check floorplan-check-ci equiv-placed model signoff
+.PHONY: ci model-test bench-runs bench-check early-check floorplan-check-ci equiv-placed model signoff
 
 # Test command of the README, and what continuous integration runs
-ci: model-test bench-check place-slice floorplan-check-ci equiv-placed early-check
+ci: model-test bench-runs bench-check place-slice floorplan-check-ci equiv-placed early-check
 	@echo "ci: every step passed"
 
 # reference model
@@ -21,12 +23,17 @@ model-test:
 	@echo "ci: reference model"
 	python3 -m pytest -q tests
 
-# design description, testbench and mutants at both levels
+# every testbench run on its own, with the checks that look inside the design
+bench-runs:
+	@echo "ci: testbench runs"
+	BUILD_DIR=build/tb BUILD_JOBS=4 bash tb/run_bench.sh
+
+# design description, testbench, coverage and mutants at both levels
 bench-check:
-	@echo "ci: design, testbench and mutants, top"
-	signoff run signoff/spb_top.toml --only lock,design,bench,mutants --out build/signoff/ci-top -j $(SIGNOFF_CORES)
-	@echo "ci: design, testbench and mutants, partition"
-	signoff run signoff/spb_slice.toml --only lock,design,bench,mutants --out build/signoff/ci-slice -j $(SIGNOFF_CORES)
+	@echo "ci: design, testbench, coverage and mutants, top"
+	signoff run signoff/spb_top.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-top -j $(SIGNOFF_CORES)
+	@echo "ci: design, testbench, coverage and mutants, partition"
+	signoff run signoff/spb_slice.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-slice -j $(SIGNOFF_CORES)
 
 # floorplan and scan targets on the placed partition
 floorplan-check-ci: place-slice
@@ -47,9 +54,11 @@ model:
 
 # Every level from a clean checkout to GDS, the sign-off of each, and the project's own checks
 signoff: final-slice final-top
-	signoff run signoff/spb_slice.toml -D rev=$(REV) --out build/signoff/spb_slice-$(REV) -j $(SIGNOFF_CORES)
-	signoff run signoff/spb_top.toml -D rev=$(REV) --out build/signoff/spb_top-$(REV) -j $(SIGNOFF_CORES)
-	$(MAKE) -k checks
+	@failed=0; \
+	signoff run signoff/spb_slice.toml -D rev=$(REV) --out build/signoff/spb_slice-$(REV) -j $(SIGNOFF_CORES) || failed=1; \
+	signoff run signoff/spb_top.toml -D rev=$(REV) --out build/signoff/spb_top-$(REV) -j $(TOP_SIGNOFF_CORES) || failed=1; \
+	$(MAKE) -k checks || failed=1; \
+	exit $$failed
 
 # last netlist of the CI flow against the RTL
 equiv-placed: place-slice
@@ -59,7 +68,12 @@ equiv-placed: place-slice
 # Hand-off views of both levels for chip integration
 HANDOFF_DIR := build/handoff/$(REV)
 
-$(LAYOUT_DIR)/%/final.spef: $(LAYOUT_DIR)/%/7_route.odb flow/spef.tcl
+# The last routed database of each level
+ROUTED_DB_spb_slice := $(SLICE_DIR)/7_route.odb
+ROUTED_DB_spb_top := $(TOP_DIR)/8_eco.odb
+
+.SECONDEXPANSION:
+$(LAYOUT_DIR)/%/final.spef: $$(ROUTED_DB_$$*) flow/spef.tcl
 	@echo "handoff: parasitics of $*"
 	@DESIGN=$* REV=$(REV) PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=flow OUT=$(basename $@) \
 	  IN_DB=$< SDC=constraints/$*.func.sdc $(ROUTER) flow/spef.tcl > $(basename $@).spef.log 2>&1 \

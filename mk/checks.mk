@@ -8,8 +8,8 @@ TOP_SIGNOFF := build/signoff/spb_top-$(REV)
 .PHONY: checks scan-shift scan-shift-slice scan-shift-top xprop vt-share ir-share flat-timing \
   clock-report clock-report-slice clock-report-top floorplan-routed
 
-# What can run before the top is routed
-checks: scan-shift xprop vt-share floorplan-routed clock-report-slice
+# Every check, once both levels are routed and signed off
+checks: scan-shift xprop vt-share floorplan-routed clock-report ir-share flat-timing
 	@echo "checks: every check passed"
 
 # Shift a pattern through every chain of each routed level
@@ -95,4 +95,4 @@ clock-report-slice:
 
 clock-report-top: ROUTER_THREADS = 2
 clock-report-top:
-	$(call clock_report,spb_top,$(TOP_DIR)/7_route.odb,constraints/spb_top.func.sdc,$(SLICE_DIR)/final_CORNER.lib)
+	$(call clock_report,spb_top,$(TOP_DIR)/8_eco.odb,constraints/spb_top.func.sdc,$(SLICE_DIR)/final_CORNER.lib)

@@ -142,10 +142,15 @@ $(TOP_DIR)/7_route.inputs: $(LAYOUT_COMMON) flow/spb_top_corners.tcl flow/report
 $(TOP_DIR)/7_route.odb: $(TOP_DIR)/7_route.inputs
 	$(call layout_stage,spb_top,routing,spb_top_route,IN_DB=$(TOP_DIR)/6_cts.odb SDC=$(TOP_SDC) $(TOP_BLOCK))
 
-$(TOP_DIR)/final.inputs: $(LAYOUT_COMMON) flow/settings/spb_top.tcl flow/final.tcl $(TOP_SDC) $(TOP_BLOCK_VIEWS) $(TOP_DIR)/7_route.odb layout-force
+$(TOP_DIR)/8_eco.inputs: $(LAYOUT_COMMON) flow/spb_top_corners.tcl flow/report_corners.tcl flow/settings/spb_top.tcl flow/spb_top_eco.tcl $(TOP_SDC) $(TOP_BLOCK_VIEWS) $(TOP_DIR)/7_route.odb layout-force
+	$(layout_stamp)
+$(TOP_DIR)/8_eco.odb: $(TOP_DIR)/8_eco.inputs
+	$(call layout_stage,spb_top,hold ECO,spb_top_eco,IN_DB=$(TOP_DIR)/7_route.odb SDC=$(TOP_SDC) $(TOP_BLOCK))
+
+$(TOP_DIR)/final.inputs: $(LAYOUT_COMMON) flow/settings/spb_top.tcl flow/final.tcl $(TOP_SDC) $(TOP_BLOCK_VIEWS) $(TOP_DIR)/8_eco.odb layout-force
 	$(layout_stamp)
 $(TOP_DIR)/final.def: $(TOP_DIR)/final.inputs
-	$(call layout_stage,spb_top,final database,final,IN_DB=$(TOP_DIR)/7_route.odb SDC=$(TOP_SDC) $(TOP_BLOCK))
+	$(call layout_stage,spb_top,final database,final,IN_DB=$(TOP_DIR)/8_eco.odb SDC=$(TOP_SDC) $(TOP_BLOCK))
 $(TOP_DIR)/final.v: $(TOP_DIR)/final.def
 	@test -f $@
 

@@ -111,6 +111,15 @@ set repair_corners {SS FF}
 set setup_margin 20
 set hold_margin 20
 
+# Hold ECO
+# The north ports reach their partition's pins with no top-level cell, so
+# routing repair leaves them alone. The routed top read -5.1 ps of hold at
+# FF on two of them, and the ECO gives each input within 10 ps of hold a
+# chain of two buffers.
+set eco_hold_margin 10
+set eco_hold_buffer BUFx2_ASAP7_75t_R
+set eco_hold_stages 2
+
 # Routing
 set route_adjustment 0.15
 set fill_cells {}
