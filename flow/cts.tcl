@@ -37,6 +37,7 @@ report_cts -out_file $out.cts.rpt
 set ::clock_tree_built 1
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
+source $flow_dir/port_hold.tcl
 estimate_parasitics -placement
 report_corners "tree" $repair_corners
 

@@ -5,6 +5,7 @@ source $::env(FLOW_DIR)/corners.tcl
 source $flow_dir/report_corners.tcl
 file delete $out.summary
 set_propagated_clock [all_clocks]
+source $flow_dir/port_hold.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $route_adjustment
 

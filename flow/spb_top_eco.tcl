@@ -33,6 +33,14 @@ foreach path [find_timing_paths -path_delay min -corner FF -group_path_count 100
 }
 puts "eco: [llength $short_pins] port inputs of partitions within $eco_hold_margin ps of hold at FF"
 
+# Keep the routed layout as it is when nothing needs a change
+if {[llength $short_pins] == 0} {
+  write_db $out.odb
+  write_def $out.def
+  report_corners "eco" $repair_corners
+  exit
+}
+
 # Put delay buffers in front of each such pin and take the old wire off
 remove_fillers
 set eco_cells {}

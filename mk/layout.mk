@@ -81,12 +81,12 @@ $(SLICE_DIR)/6_abstract_%.lib: $(SLICE_DIR)/6_abstract.inputs
 	$(call layout_stage,spb_slice,timing view $*,timing_view,IN_DB=$(SLICE_DIR)/5_place.odb SDC=$(SLICE_SDC) CORNER=$*)
 
 # Clock tree, routing and final views of the partition
-$(SLICE_DIR)/6_cts.inputs: $(LAYOUT_COMMON) flow/corners.tcl flow/report_corners.tcl flow/settings/spb_slice.tcl flow/cts.tcl $(SLICE_SDC) $(SLICE_DIR)/5_place.odb layout-force
+$(SLICE_DIR)/6_cts.inputs: $(LAYOUT_COMMON) flow/corners.tcl flow/report_corners.tcl flow/settings/spb_slice.tcl flow/cts.tcl flow/port_hold.tcl $(SLICE_SDC) $(SLICE_DIR)/5_place.odb layout-force
 	$(layout_stamp)
 $(SLICE_DIR)/6_cts.odb: $(SLICE_DIR)/6_cts.inputs
 	$(call layout_stage,spb_slice,clock tree,cts,IN_DB=$(SLICE_DIR)/5_place.odb SDC=$(SLICE_SDC))
 
-$(SLICE_DIR)/7_route.inputs: $(LAYOUT_COMMON) flow/corners.tcl flow/report_corners.tcl flow/settings/spb_slice.tcl flow/route.tcl $(SLICE_SDC) $(SLICE_DIR)/6_cts.odb layout-force
+$(SLICE_DIR)/7_route.inputs: $(LAYOUT_COMMON) flow/corners.tcl flow/report_corners.tcl flow/settings/spb_slice.tcl flow/route.tcl flow/port_hold.tcl $(SLICE_SDC) $(SLICE_DIR)/6_cts.odb layout-force
 	$(layout_stamp)
 $(SLICE_DIR)/7_route.odb: $(SLICE_DIR)/7_route.inputs
 	$(call layout_stage,spb_slice,routing,route,IN_DB=$(SLICE_DIR)/6_cts.odb SDC=$(SLICE_SDC))

@@ -103,6 +103,9 @@ set clock_max_slew 45
 set repair_corners {SS FF}
 set setup_margin 20
 set hold_margin 15
+# The routed top read -5.1 ps of hold at FF from a MAC port into its
+# partition, so the partition's repair gives the MAC inputs 20 ps more.
+set port_hold_margin 20
 
 # Routing
 set route_adjustment 0.15
