@@ -56,6 +56,26 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_corners "tree" $repair_corners
 
+# Clock the uplink lanes' counts and valid flags later. up_tready's budget
+# counts from the mean clock arrival, the tree reaches the lanes about 80 ps
+# before it, and the counts are the deepest logic behind up_tready. The read
+# pointers keep their clock, since they also drive up_tdata.
+set lane_clock_pins [dict create]
+foreach inst [$block getInsts] {
+  set name [string map {\\ ""} [$inst getName]]
+  if {[regexp {^u_qm\.(g_lane\[\d\]\.u_lane|u_lane_user)\.(stored|out_valid)} $name]} {
+    set clock_pin [$inst findITerm CLK]
+    dict lappend lane_clock_pins [[$clock_pin getNet] getName] [sta::db_to_sta_pin $clock_pin]
+  }
+}
+dict for {net pins} $lane_clock_pins {
+  for {set stage 0} {$stage < $lane_clock_delay_stages} {incr stage} {
+    insert_buffer -buffer_cell $lane_clock_delay_cell -buffer_name lane_clock_delay -load_pins $pins
+  }
+}
+puts "clock tree: [dict size $lane_clock_pins] lane count nets delayed by $lane_clock_delay_stages buffers"
+estimate_parasitics -placement
+
 # Legalize the tree, then repair setup and hold at both corners
 detailed_placement
 estimate_parasitics -placement

@@ -102,6 +102,9 @@ set clock_root_buffer BUFx12f_ASAP7_75t_R
 set clock_buffers {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
 set clock_max_skew 25
 set clock_max_slew 45
+# Two buffers put the lanes' counts about 40 ps after the rest of their lane
+set lane_clock_delay_cell BUFx2_ASAP7_75t_R
+set lane_clock_delay_stages 2
 
 # Timing repair
 # Flat timing reads hold inside a partition a few ps worse than the views
