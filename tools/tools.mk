@@ -18,7 +18,7 @@ EQUIV_JOB_DIR := tools/eqcheck
 # thread counts
 SYNTH_THREADS ?= 4
 EQUIV_THREADS ?= 4
-ROUTER_THREADS ?= 4
+ROUTER_THREADS ?= 8
 EQUIV_BUDGET_S ?= 3600
 
 # Synthesis and equivalence take this lock, so that the two never share the
