@@ -57,9 +57,8 @@ reason = "each pin reset is asserted at once and released through a two-flop syn
 [[crossing]]
 scheme = "reset"
 from = ["mgmt_rst_n"]
-to = ["u_cross.u_core_half_reset_sync.*"]
 modes = ["func"]
-reason = "the retimed management reset enters clk_core only through the crossing's own reset synchronizer"
+reason = "the retimed management reset enters clk_core only through the crossing's own reset synchronizer and its two plain retiming flops"
 
 [[crossing]]
 scheme = "synchroniser"
