@@ -344,6 +344,13 @@ edge, so the b0 strip (about 5% of the partition's height, taken for the MAC clu
 band alone. Utilization is the standard-cell area over the core area outside the macros, 50% in a0 and 56%
 in b0.
 
+The routed a0 partition holds 3,174 um2 of standard cells, fill left out, which is 54.4% of the 5,835 um2
+outside its macros in the outline above, because the clock tree, hold buffers and repair added 10% to the
+placed area. The outline that brings it to 50% is 112.32 x 111.78 um (410 rows in the core). Taking a north
+strip of 23 rows (6.21 um) off it gives b0 at 112.32 x 105.57 um and 56.1%. The block then follows at 942.2 x
+157.1 um in a0 (6.0:1) and 942.2 x 150.9 um in b0 (6.2:1). This pass of both levels was laid out in the
+earlier outline, and the next layout of each revision takes these.
+
 clk_core enters at the south centre and runs along the spine on a balanced trunk to the clock pin at the
 middle of each partition's south edge. Each partition builds its own tree, and the top balances its own
 flops against the partitions' insertion delay as their timing views give it. mgmt_clk has a small tree at
@@ -439,3 +446,11 @@ free-cell bitmaps, the 72-entry pending-link store with its lookup, the port cha
 registers and eight uplink lanes six cells deep), and admission about 44,000 cells, most of them in the
 sixteen prefix sums and the per-port and per-class comparisons of the two-step judgement. The figure is
 reported as it is, and it stands as an open item against the specification's cell limit.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 8abf59c, after the fixes of the second review (DR-16 to DR-20), the registered
+configuration bus and the lane counts prepared ahead of up_tready. Both levels of a0 were laid out and
+went through the whole sign-off on it (runs 19 and 21 in runs/). From this commit on, every change to rtl/ must give, with the
+change, the report, review finding or failing test that calls for it.

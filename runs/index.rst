@@ -151,3 +151,102 @@ standard-cell area of the level (partitions and macros left out at the top).
      - 0 router markers
      - 81% with partitions
      - 004_top_route.rst
+   * - 13
+     - spb_slice a0
+     - routed
+     - 10,810 cells
+     - +8.1 (routed)
+     - 0
+     - +12.5 (routed)
+     - none
+     - 0 router markers
+     - not measured
+     - 005_review_fixes_and_closure.rst
+   * - 14
+     - spb_top a0
+     - detailed placement
+     - 95,244 cells
+     - -350.0
+     - -18.7
+     - not run
+     - not run
+     - not routed
+     - not measured
+     - 005_review_fixes_and_closure.rst
+   * - 15
+     - spb_top a0
+     - placement, three trials
+     - 95,244 cells
+     - +29.4 best (timing-driven first pass)
+     - 0
+     - not run
+     - not run
+     - not routed
+     - not measured
+     - 005_review_fixes_and_closure.rst
+   * - 16
+     - spb_top a0
+     - detailed route, stopped
+     - about 95,000 cells
+     - -158.7 (global route, repaired)
+     - -22.7
+     - -3.5 (global route)
+     - 11% of the die over what detailed routing can fill
+     - 4,900 after five iterations
+     - not measured
+     - 005_review_fixes_and_closure.rst
+   * - 17
+     - spb_top a0
+     - global route, four trials
+     - 94,739 cells
+     - +41.6 (placement, first pass by wire length)
+     - 0
+     - not run
+     - none reported for the kept placement
+     - not routed
+     - not measured
+     - 005_review_fixes_and_closure.rst
+   * - 18
+     - spb_top a0
+     - routed
+     - 94,739 cells
+     - +10.7 (routed)
+     - 0
+     - -5.1 (routed)
+     - none
+     - 0 router markers
+     - not measured
+     - 005_review_fixes_and_closure.rst
+   * - 19
+     - spb_slice a0, spb_top a0
+     - partition routed; top hold ECO stopped
+     - 10,810 and 94,739 cells
+     - partition +15.4 (routed)
+     - 0
+     - partition +9.5 (routed)
+     - none
+     - top ECO: about 215 shorts on M7
+     - partition 54.4% (routed)
+     - 005_review_fixes_and_closure.rst
+   * - 20
+     - spb_top a0
+     - routed
+     - 94,739 cells
+     - -17.3 (routed)
+     - -0.03
+     - +11.5 (routed)
+     - none
+     - 0 router markers
+     - not measured
+     - 005_review_fixes_and_closure.rst
+   * - 21
+     - spb_top a0
+     - routed, GDS, whole sign-off
+     - 94,739 cells
+     - +2.5 (routed)
+     - 0
+     - +15.2 (routed)
+     - none
+     - 0 router markers
+     - not measured
+     - 005_review_fixes_and_closure.rst
