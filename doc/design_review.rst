@@ -178,10 +178,16 @@ the design as it stood).
 Status
 ------
 
-At commit 01e0869 every testbench run named above passes on the RTL, and the store assertion never fires.
-Both Murphi models pass (see the specification's model check). After placement of the top at SS (run 8 in
-runs/), the admission decision into adm_accept has 43.2 ps of setup slack (DR-4) and up_tready into the far
-lane's pointers 33.8 ps (DR-13), with placement parasitics and ideal clocks. The partition's abstract has 112
-lane pins (56 out, 56 in) and the top holds 448 lane registers (DR-14). The first synthesis is recorded in
-runs/ (DR-12). Routed timing of DR-4 and DR-13, and the power, IR and FF hold figures of DR-15, wait for the
-first whole sign-off run of both levels.
+On the frozen RTL (commit 8abf59c) every testbench run named above passes, and the store assertion never
+fires. Both Murphi models pass (see the specification's model check). The runs below are in runs/.
+
+* DR-4 and DR-13: the routed top (run 21) meets setup at SS by 2.5 ps in the flow's extracted timing. Its
+  worst paths are up_tready into the far lanes' counts, whose clock now comes two buffers after the rest of
+  the lane, and the admission rooms after them. The top's sign-off timing reports of that layout read +8.0 ps of setup at SS in the functional mode.
+* DR-12: the partition has 10,810 cells and the spine 94,637 logic cells, against the specification's
+  ceiling of 54,000, which stays open.
+* DR-14: the partition's abstract has 112 lane pins (56 out, 56 in), and the top holds 448 lane registers.
+* DR-15: the partition's sign-off reads 20.0 mW of power at TT, 0.28% of static drop and +9.9 ps of hold at FF
+  (run 19). The top's sign-off timing reports read +11.4 ps of hold at FF in the functional mode; its power and IR figures were not out when this was written.
+* DR-16 to DR-20: the directed runs pass on the frozen RTL, and the sign-off crossing check of the routed top
+  passes with the reset chains of DR-19 listed.

@@ -145,3 +145,28 @@ keep their clock, since they also drive up_tdata.
 Run 21 routed with no violation and no antenna fault, and the ECO stage found no MAC input within 10 ps of
 hold. Its clock-tree and routing figures moved from run 20's by more than the lanes alone explain, because
 the repairs started from a different tree; placement was the same.
+
+Sign-off
+--------
+
+The partition's whole run passed (SIGNOFF PASS, 27 checks): setup +14.6 ps at SS, hold +9.9 ps, static drop
+0.28%, 20.0 mW at TT. An earlier whole run of the same layout failed only on the stale pending row of its
+gate-level check and on figures not yet recorded; the row was removed and the run repeated with --record.
+
+The top's whole run (three jobs) had passed lock, design, structure, equivalence, LVS, placement, grid,
+bench, macros and coverage when this record was written, and was still running. It failed crossings on
+one unlisted path, from the retimed management reset to the crossing's first retiming flop, which is the
+chain that DR-19 asked for; with that entry a crossings run on the same layout passes 9 of 9 items. Its
+timing reports read, in ns::
+
+    func SS   setup  0.0080   hold 0.0274
+    func FF   setup  0.1797   hold 0.0114
+    shift SS  hold  -0.0296   rst_mgmt_n removal at u_mgmt_reset_sync
+
+Flat timing (make flat-timing, both netlists with the sign-off runs' SPEF) agrees in the functional mode
+(+16.8 ps setup and +24.2 ps hold at SS, +9.6 ps hold at FF) and shows the same shift-mode removal miss
+(-29.7 ps at SS, -19.7 ps at FF). It fails all four runs because 205 full-adder outputs stay without
+parasitics although the SPEF holds their nets; the cause was not found.
+
+A clean checkout of commit 9b35598 rebuilt both levels to the same DEF and netlist: 104 s for the
+partition and 1,307 s for the top, synthesis included, beside the two sign-off runs.
