@@ -154,7 +154,11 @@ The partition's whole run passed (SIGNOFF PASS, 27 checks): setup +14.6 ps at SS
 gate-level check and on figures not yet recorded; the row was removed and the run repeated with --record.
 
 The top's whole run (three jobs) had passed lock, design, structure, equivalence, LVS, placement, grid,
-bench, macros and coverage when this record was written, and was still running. It failed crossings on
+bench, macros, coverage, parasitics, corners and power when this record was written, and was still
+running. Electrical failed on the scan enable's tree (226 pins over the 0.32 ns slew limit at SS, worst
+0.553 ns at a clock gate's SE pin), which the top's routing stage does not repair with the case analysis
+lifted, as the partition's now does, and on one pin 0.2 fF over its capacitance limit. Slack passed 42 of
+45 items and failed only the shift-mode removal below. It failed crossings on
 one unlisted path, from the retimed management reset to the crossing's first retiming flop, which is the
 chain that DR-19 asked for; with that entry a crossings run on the same layout passes 9 of 9 items. Its
 timing reports read, in ns::

@@ -32,7 +32,7 @@ are estimates.
 | Static IR drop | 1% partition and 2% top, 3% in all | partition 0.28% (sign-off); top not measured yet (open) | runs 19 and 21 |
 | Block outline | about 7:1 | 942.2 x 152.6 um (6.2:1) | run 21 |
 | Partition sign-off, a0 | SIGNOFF PASS | SIGNOFF PASS, 27 checks pass (excerpt in runs/signoff/spb_slice-a0.txt) | run 19 |
-| Top sign-off, a0 | SIGNOFF PASS | not signed off: 12 checks passed and 1 failed when this was written, the rest still running (excerpt in runs/signoff/spb_top-a0.txt) | run 21 |
+| Top sign-off, a0 | SIGNOFF PASS | not signed off: 13 checks passed and 3 failed (crossings, slack, electrical) when this was written, the rest still running (excerpt in runs/signoff/spb_top-a0.txt) | run 21 |
 
 Revision b0 has only been placed, on an earlier netlist.
 
@@ -79,9 +79,14 @@ figure and cause, or below while its sign-off run was still going:
   the functional mode, where the reset pins have no hold check. Delay buffers on rst_mgmt_n ahead of the
   synchronizer are the fix; they were not made in this pass.
 - The top's whole sign-off run (run 21) had passed lock, design, structure, equivalence, LVS, placement,
-  grid, bench, macros and coverage, and failed crossings on one unlisted entry, when this was written. The
-  entry was added and a crossings run on the same layout passes 9 of 9 items. Its timing reports read +8.0
-  ps of setup at SS and +11.4 ps of hold at FF in the functional mode.
+  grid, bench, macros, coverage, parasitics, corners and power when this was written, with rtl, gatesim,
+  mutants, IR, DRC, clocks and the rest still running. It failed crossings on one unlisted entry, which was
+  then added; a crossings run on the same layout passes 9 of 9 items. Its slack check passes 42 of 45 items
+  (+8.0 ps of setup at SS and +11.4 ps of hold at FF in the functional mode) and fails only the shift-mode
+  removal below.
+- The top fails electrical: 226 pins over the 0.32 ns slew limit at SS, worst 0.553 ns on a clock gate's SE
+  pin, on the scan enable's tree. Case analysis hides that net from the routing stage's repair, which the
+  partition's flow already lifts and the top's does not yet. One pin is 0.2 fF over its capacitance limit.
 - Flat timing of the top with every partition's netlist and wires (`make flat-timing`) reads +16.8 ps of
   setup and +24.2 ps of hold at SS and +9.6 ps of hold at FF in the functional mode, and the shift-mode
   removal miss above. The check still fails in every run, because 205 full-adder outputs (FAx1 SN and CON)
