@@ -70,7 +70,7 @@ HANDOFF_DIR := build/handoff/$(REV)
 
 # The last routed database of each level
 ROUTED_DB_spb_slice := $(SLICE_DIR)/7_route.odb
-ROUTED_DB_spb_top := $(TOP_DIR)/8_eco.odb
+ROUTED_DB_spb_top := $(TOP_ROUTED_DB)
 
 .SECONDEXPANSION:
 $(LAYOUT_DIR)/%/final.spef: $$(ROUTED_DB_$$*) flow/spef.tcl

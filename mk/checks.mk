@@ -95,4 +95,4 @@ clock-report-slice:
 
 clock-report-top: ROUTER_THREADS = 2
 clock-report-top:
-	$(call clock_report,spb_top,$(TOP_DIR)/8_eco.odb,constraints/spb_top.func.sdc,$(SLICE_DIR)/final_CORNER.lib)
+	$(call clock_report,spb_top,$(TOP_ROUTED_DB),constraints/spb_top.func.sdc,$(SLICE_DIR)/final_CORNER.lib)

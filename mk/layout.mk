@@ -142,15 +142,30 @@ $(TOP_DIR)/7_route.inputs: $(LAYOUT_COMMON) flow/spb_top_corners.tcl flow/report
 $(TOP_DIR)/7_route.odb: $(TOP_DIR)/7_route.inputs
 	$(call layout_stage,spb_top,routing,spb_top_route,IN_DB=$(TOP_DIR)/6_cts.odb SDC=$(TOP_SDC) $(TOP_BLOCK))
 
-$(TOP_DIR)/8_eco.inputs: $(LAYOUT_COMMON) flow/spb_top_corners.tcl flow/report_corners.tcl flow/settings/spb_top.tcl flow/spb_top_eco.tcl $(TOP_SDC) $(TOP_BLOCK_VIEWS) $(TOP_DIR)/7_route.odb layout-force
-	$(layout_stamp)
-$(TOP_DIR)/8_eco.odb: $(TOP_DIR)/8_eco.inputs
-	$(call layout_stage,spb_top,hold ECO,spb_top_eco,IN_DB=$(TOP_DIR)/7_route.odb SDC=$(TOP_SDC) $(TOP_BLOCK))
+# ECO rounds on the routed top. Each round's finding step times the routed
+# database before it on extracted wires and writes the edits; the round then
+# makes them on that database and routes what changed. The second round
+# repairs what the first left over its limits.
+# (arguments: round, database before)
+define top_eco_round
+$(TOP_DIR)/8_eco$(1)_find.inputs: $(LAYOUT_COMMON) flow/spb_top_corners.tcl flow/report_corners.tcl flow/settings/spb_top.tcl flow/settings/spb_top_eco.tcl flow/spb_top_eco_find.tcl $(TOP_SDC) $(TOP_BLOCK_VIEWS) $(2) layout-force
+	$$(layout_stamp)
+$(TOP_DIR)/8_eco$(1)_find.edits: $(TOP_DIR)/8_eco$(1)_find.inputs
+	$$(call layout_stage,spb_top,ECO $(1) finding,spb_top_eco_find,IN_DB=$(2) SDC=$(TOP_SDC) $(TOP_BLOCK))
 
-$(TOP_DIR)/final.inputs: $(LAYOUT_COMMON) flow/settings/spb_top.tcl flow/final.tcl $(TOP_SDC) $(TOP_BLOCK_VIEWS) $(TOP_DIR)/8_eco.odb layout-force
+$(TOP_DIR)/8_eco$(1).inputs: $(LAYOUT_COMMON) flow/spb_top_corners.tcl flow/report_corners.tcl flow/settings/spb_top.tcl flow/settings/spb_top_eco.tcl flow/spb_top_eco.tcl $(TOP_SDC) $(TOP_BLOCK_VIEWS) $(2) $(TOP_DIR)/8_eco$(1)_find.edits layout-force
+	$$(layout_stamp)
+$(TOP_DIR)/8_eco$(1).odb: $(TOP_DIR)/8_eco$(1).inputs
+	$$(call layout_stage,spb_top,ECO $(1),spb_top_eco,IN_DB=$(2) SDC=$(TOP_SDC) EDITS=$(TOP_DIR)/8_eco$(1)_find.edits SPEF=$(TOP_DIR)/8_eco$(1)_find.spef $(TOP_BLOCK))
+endef
+$(eval $(call top_eco_round,1,$(TOP_DIR)/7_route.odb))
+$(eval $(call top_eco_round,2,$(TOP_DIR)/8_eco1.odb))
+TOP_ROUTED_DB := $(TOP_DIR)/8_eco2.odb
+
+$(TOP_DIR)/final.inputs: $(LAYOUT_COMMON) flow/settings/spb_top.tcl flow/final.tcl $(TOP_SDC) $(TOP_BLOCK_VIEWS) $(TOP_ROUTED_DB) layout-force
 	$(layout_stamp)
 $(TOP_DIR)/final.def: $(TOP_DIR)/final.inputs
-	$(call layout_stage,spb_top,final database,final,IN_DB=$(TOP_DIR)/8_eco.odb SDC=$(TOP_SDC) $(TOP_BLOCK))
+	$(call layout_stage,spb_top,final database,final,IN_DB=$(TOP_ROUTED_DB) SDC=$(TOP_SDC) $(TOP_BLOCK))
 $(TOP_DIR)/final.v: $(TOP_DIR)/final.def
 	@test -f $@
 
