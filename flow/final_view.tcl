@@ -23,7 +23,9 @@ close $channel
 set ::clock_tree_built 1
 source $::env(FLOW_DIR)/load.tcl
 set_propagated_clock [all_clocks]
-extract_parasitics -for_timing -ext_model_file $platform_dir/$extraction_rules
+extract_parasitics -ext_model_file $platform_dir/$extraction_rules
+write_spef $out.spef
+read_spef $out.spef
 
 write_timing_model -library_name ${design}_$corner -cell_name $design $out.lib
 puts "timing view: $out.lib"

@@ -190,7 +190,9 @@ write_db $out.odb
 write_def $out.def
 
 # Report slack and limits on extracted wires
-extract_parasitics -for_timing -ext_model_file $platform_dir/$extraction_rules
+extract_parasitics -ext_model_file $platform_dir/$extraction_rules
+write_spef $out.spef
+read_spef $out.spef
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 set report $out.timing.rpt

@@ -48,7 +48,9 @@ write_db $out.odb
 write_def $out.def
 
 # Report slack on extracted wires
-extract_parasitics -for_timing -ext_model_file $platform_dir/$extraction_rules
+extract_parasitics -ext_model_file $platform_dir/$extraction_rules
+write_spef $out.spef
+read_spef $out.spef
 
 # Read the constraints again, because the port budgets count from the mean
 # clock arrival, which moved from the estimated tree to the extracted one
