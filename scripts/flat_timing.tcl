@@ -70,18 +70,33 @@ set_propagated_clock [all_clocks]
 
 # Count drivers left without parasitics
 # Ports and the partitions' boundary nets may stand unannotated or in part,
-# but a cell inside a level never does.
+# but a cell inside a level never does, unless its output drives nothing
+# (unused full-adder outputs and partition outputs): such a net has no wire
+# to extract.
 with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
 set section ""
 set cell_drivers {}
+set unloaded_drivers 0
 foreach line [split $annotation "\n"] {
   if {[regexp {^Found (\d+) (partially )?unannotated drivers} $line -> count partial]} {
     set section [expr {$partial eq "" ? "none" : "partial"}]
     puts "flat timing: $count drivers [expr {$partial eq "" ? "without" : "with partial"}] parasitics"
   } elseif {$section eq "none" && [string match "*/*" [string trim $line]]} {
-    lappend cell_drivers [string trim $line]
+    set pin [get_pins -quiet [string trim $line]]
+    if {$pin eq ""} {
+      puts "flat timing: unparsed annotation line: $line"
+      puts "FLAT TIMING FAIL"
+      exit 1
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq "" || [llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] <= 1} {
+      incr unloaded_drivers
+    } else {
+      lappend cell_drivers [string trim $line]
+    }
   }
 }
+puts "flat timing: $unloaded_drivers cell outputs that drive nothing, without parasitics"
 if {$section eq ""} {
   puts "flat timing: no annotation report"
   puts "FLAT TIMING FAIL"
