@@ -6,7 +6,7 @@
 set ::clock_tree_built 1
 source $::env(FLOW_DIR)/spb_top_corners.tcl
 source $flow_dir/report_corners.tcl
-source $flow_dir/settings/spb_top_eco.tcl
+source $flow_dir/settings/spb_top_closure.tcl
 file delete $out.summary
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $route_adjustment
@@ -124,7 +124,7 @@ if {[llength $eco_limit_nets] > 0} {
     }
   }
   unset_case_analysis [get_ports {scan_en test_mode}]
-  repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+  repair_design -slew_margin $limit_slew_margin -cap_margin $limit_cap_margin
   set_case_analysis 0 [get_ports {scan_en test_mode}]
   foreach net $held_nets {
     $net setDoNotTouch 0

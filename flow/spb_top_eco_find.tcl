@@ -7,7 +7,7 @@
 set ::clock_tree_built 1
 source $::env(FLOW_DIR)/spb_top_corners.tcl
 source $flow_dir/report_corners.tcl
-source $flow_dir/settings/spb_top_eco.tcl
+source $flow_dir/settings/spb_top_closure.tcl
 file delete $out.summary
 set block [ord::get_db_block]
 

@@ -137,7 +137,7 @@ $(TOP_DIR)/6_cts.inputs: $(LAYOUT_COMMON) flow/spb_top_corners.tcl flow/report_c
 $(TOP_DIR)/6_cts.odb: $(TOP_DIR)/6_cts.inputs
 	$(call layout_stage,spb_top,clock tree,spb_top_cts,IN_DB=$(TOP_DIR)/5_place.odb SDC=$(TOP_SDC) $(TOP_BLOCK))
 
-$(TOP_DIR)/7_route.inputs: $(LAYOUT_COMMON) flow/spb_top_corners.tcl flow/report_corners.tcl flow/settings/spb_top.tcl flow/spb_top_route.tcl tools/hooks/route_estimate.tcl $(TOP_SDC) $(TOP_BLOCK_VIEWS) $(TOP_DIR)/6_cts.odb layout-force
+$(TOP_DIR)/7_route.inputs: $(LAYOUT_COMMON) flow/spb_top_corners.tcl flow/report_corners.tcl flow/settings/spb_top.tcl flow/settings/spb_top_closure.tcl flow/spb_top_route.tcl tools/hooks/route_estimate.tcl $(TOP_SDC) $(TOP_BLOCK_VIEWS) $(TOP_DIR)/6_cts.odb layout-force
 	$(layout_stamp)
 $(TOP_DIR)/7_route.odb: $(TOP_DIR)/7_route.inputs
 	$(call layout_stage,spb_top,routing,spb_top_route,IN_DB=$(TOP_DIR)/6_cts.odb SDC=$(TOP_SDC) $(TOP_BLOCK))
@@ -148,12 +148,12 @@ $(TOP_DIR)/7_route.odb: $(TOP_DIR)/7_route.inputs
 # repairs what the first left over its limits.
 # (arguments: round, database before)
 define top_eco_round
-$(TOP_DIR)/8_eco$(1)_find.inputs: $(LAYOUT_COMMON) flow/spb_top_corners.tcl flow/report_corners.tcl flow/settings/spb_top.tcl flow/settings/spb_top_eco.tcl flow/spb_top_eco_find.tcl $(TOP_SDC) $(TOP_BLOCK_VIEWS) $(2) layout-force
+$(TOP_DIR)/8_eco$(1)_find.inputs: $(LAYOUT_COMMON) flow/spb_top_corners.tcl flow/report_corners.tcl flow/settings/spb_top.tcl flow/settings/spb_top_closure.tcl flow/spb_top_eco_find.tcl $(TOP_SDC) $(TOP_BLOCK_VIEWS) $(2) layout-force
 	$$(layout_stamp)
 $(TOP_DIR)/8_eco$(1)_find.edits: $(TOP_DIR)/8_eco$(1)_find.inputs
 	$$(call layout_stage,spb_top,ECO $(1) finding,spb_top_eco_find,IN_DB=$(2) SDC=$(TOP_SDC) $(TOP_BLOCK))
 
-$(TOP_DIR)/8_eco$(1).inputs: $(LAYOUT_COMMON) flow/spb_top_corners.tcl flow/report_corners.tcl flow/settings/spb_top.tcl flow/settings/spb_top_eco.tcl flow/spb_top_eco.tcl $(TOP_SDC) $(TOP_BLOCK_VIEWS) $(2) $(TOP_DIR)/8_eco$(1)_find.edits layout-force
+$(TOP_DIR)/8_eco$(1).inputs: $(LAYOUT_COMMON) flow/spb_top_corners.tcl flow/report_corners.tcl flow/settings/spb_top.tcl flow/settings/spb_top_closure.tcl flow/spb_top_eco.tcl $(TOP_SDC) $(TOP_BLOCK_VIEWS) $(2) $(TOP_DIR)/8_eco$(1)_find.edits layout-force
 	$$(layout_stamp)
 $(TOP_DIR)/8_eco$(1).odb: $(TOP_DIR)/8_eco$(1).inputs
 	$$(call layout_stage,spb_top,ECO $(1),spb_top_eco,IN_DB=$(2) SDC=$(TOP_SDC) EDITS=$(TOP_DIR)/8_eco$(1)_find.edits SPEF=$(TOP_DIR)/8_eco$(1)_find.spef $(TOP_BLOCK))

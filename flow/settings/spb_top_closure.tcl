@@ -1,0 +1,38 @@
+# Top closure settings for the routing stage and the ECO, beside the top's
+# own settings
+
+# In scan shift the tester's reset meets the management reset synchronizer
+# with no hold relief, and run 21 missed removal there by 29.6 ps at SS and
+# 19.7 ps at FF. Three buffers give about 40 ps at FF (13 to 15 ps each at
+# light load), against a shift period of 10 ns; the functional reset is
+# asynchronous and has 3.2 ns to reach every register.
+set reset_delay_instances {^u_mgmt_reset_sync\.(meta|sync)\$}
+set reset_delay_pin RESETN
+set reset_delay_pin_count 2
+set reset_delay_cell BUFx2_ASAP7_75t_R
+set reset_delay_stages 3
+set reset_delay_name eco_reset
+
+# Slew and load repair. Run 21 left 226 pins over the slew limit at SS,
+# most on the scan enable's tree, which case analysis hid from repair.
+# - The routing stage can repair the nets near or over a limit on the
+#   global routes, holding every other net, before it repairs timing. Run
+#   24a (nets over the limit, 20% slew margin) routed clean at +10.8 ps of
+#   setup at SS and left 130 pins over a limit on extracted wires, against
+#   395 in run 23; run 24b (nets within 30% of the limit, 30% margin) left 77
+#   but missed setup by 31.9 ps. Neither was signed off whole, so the repair
+#   stays off in the layout that was.
+# - The ECO can repair the nets still over a limit on the routed layout, but
+#   in run 23 its 380 buffers and 148 resized cells left 41 router
+#   violations under the partitions' south edges (x = 320 to 352 um and 440
+#   um), and routing those nets again from new wires left 48. That repair
+#   stays off until it routes clean.
+set route_repair_limits 0
+set limit_select_margin 0
+set limit_slew_margin 20
+set limit_cap_margin 10
+set eco_repair_limits 0
+
+# Nets that the router leaves with a violation are routed again from new
+# wires, a few times at most.
+set eco_route_passes 3
