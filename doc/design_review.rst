@@ -181,13 +181,16 @@ Status
 On the frozen RTL (commit 8abf59c) every testbench run named above passes, and the store assertion never
 fires. Both Murphi models pass (see the specification's model check). The runs below are in runs/.
 
-* DR-4 and DR-13: the routed top (run 21) meets setup at SS by 2.5 ps in the flow's extracted timing. Its
-  worst paths are up_tready into the far lanes' counts, whose clock now comes two buffers after the rest of
-  the lane, and the admission rooms after them. The top's sign-off timing reports of that layout read +8.0 ps of setup at SS in the functional mode.
+* DR-4 and DR-13: the routed top (run 23) meets setup at SS by 2.5 ps in the flow's extracted timing, and its
+  sign-off timing reports read +8.0 ps in the functional mode; flat timing with every partition's netlist
+  and wires reads +16.8 ps. Its worst paths are up_tready into the far lanes' counts, whose clock comes two
+  buffers after the rest of the lane, and the admission rooms after them.
 * DR-12: the partition has 10,810 cells and the spine 94,637 logic cells, against the specification's
   ceiling of 54,000, which stays open.
 * DR-14: the partition's abstract has 112 lane pins (56 out, 56 in), and the top holds 448 lane registers.
-* DR-15: the partition's sign-off reads 20.0 mW of power at TT, 0.28% of static drop and +9.9 ps of hold at FF
-  (run 19). The top's sign-off timing reports read +11.4 ps of hold at FF in the functional mode; its power and IR figures were not out when this was written.
+* DR-15: the partition's sign-off reads 20.0 mW of power at TT, 0.28% of static drop and +9.9 ps of hold at
+  FF (run 22). The top's sign-off (run 23) reads 0.200 W at TT for the whole block with the partitions'
+  own figures, a static drop of 1.20% on VDD and 1.27% on VSS in its IR check's log, and +11.4 ps of hold at
+  FF in both modes.
 * DR-16 to DR-20: the directed runs pass on the frozen RTL, and the sign-off crossing check of the routed top
   passes with the reset chains of DR-19 listed.

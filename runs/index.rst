@@ -250,3 +250,47 @@ standard-cell area of the level (partitions and macros left out at the top).
      - 0 router markers
      - not measured
      - 005_review_fixes_and_closure.rst
+   * - 22
+     - spb_slice a0
+     - routed, GDS, whole sign-off
+     - 10,810 cells
+     - +14.6 (sign-off)
+     - 0
+     - +9.9 (sign-off)
+     - none
+     - 0 router markers, DRC pass
+     - partition 54.3% (routed floorplan check)
+     - 006_top_eco_and_signoff.rst
+   * - 23
+     - spb_top a0
+     - routed, ECO, GDS, whole sign-off
+     - 94,739 cells
+     - +2.5 (routed)
+     - 0
+     - +15.2 (routed)
+     - none
+     - 0 router markers
+     - not measured
+     - 006_top_eco_and_signoff.rst
+   * - 24a
+     - spb_top a0
+     - routed, GDS (slew repair at global route)
+     - 94,739 cells
+     - +10.8 (routed)
+     - 0
+     - +15.8 (routed)
+     - none
+     - 0 router markers
+     - not measured
+     - 006_top_eco_and_signoff.rst
+   * - 24b
+     - spb_top a0
+     - routed, GDS (slew repair within 30%)
+     - 94,739 cells
+     - -31.9 (routed)
+     - -0.08
+     - +14.9 (routed)
+     - none
+     - 0 router markers
+     - not measured
+     - 006_top_eco_and_signoff.rst
