@@ -33,7 +33,7 @@ are estimates.
 | Static IR drop | 1% partition and 2% top, 3% in all | partition 0.28% (sign-off); top 1.27% on VSS and 1.20% on VDD (sign-off IR check's log), 1.55% with the partition; `make ir-share` waits for the run's report | runs 22 and 23 |
 | Block outline | about 7:1 | 942.2 x 152.6 um (6.2:1) | run 23 |
 | Partition sign-off, a0 | SIGNOFF PASS | SIGNOFF PASS, 27 checks pass (excerpt in runs/signoff/spb_slice-a0.txt) | run 22 |
-| Top sign-off, a0 | SIGNOFF PASS | not signed off: its whole run had passed 17 checks, left size and electrical open and failed slack only on a stale pending row by 16:34 UTC, and had not ended: DRC, rtl, mutants, clocks and the constraint checks were still running. DRC alone, at ten jobs, had checked 160 of 304 windows (excerpt in runs/signoff/spb_top-a0.txt) | run 23 |
+| Top sign-off, a0 | SIGNOFF PASS | not signed off: its whole run had passed 17 checks, left size and electrical open and failed slack only on a stale pending row by 16:51 UTC, and had not ended: DRC, rtl, mutants, clocks and the constraint checks were still running. DRC alone, at ten jobs, passed (3 of 3 items, on the 304 windows that the check draws) (excerpt in runs/signoff/spb_top-a0.txt) | run 23 |
 
 Revision b0 has only been placed, on an earlier netlist.
 
@@ -70,7 +70,7 @@ in this pass its parts were run one by one (see Status).
 
 ## Status
 
-The partition is signed off in a0. The top is not: its whole sign-off run (run 23) had passed 17 checks, left size and electrical open and failed slack only on a stale pending row by 16:34 UTC, and had not ended: DRC, rtl, mutants, clocks and the constraint checks were still running. DRC alone, at ten jobs, had checked 160 of 304 windows. Every open
+The partition is signed off in a0. The top is not: its whole sign-off run (run 23) had passed 17 checks, left size and electrical open and failed slack only on a stale pending row by 16:51 UTC, and had not ended: DRC, rtl, mutants, clocks and the constraint checks were still running. DRC alone, at ten jobs, passed (3 of 3 items, on the 304 windows that the check draws). Every open
 item stands in `signoff/pending` with its figure and cause, or below:
 
 - The spine synthesizes to 94,637 logic cells against the specification's ceiling of 54,000. Admission and
