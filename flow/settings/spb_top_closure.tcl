@@ -15,19 +15,19 @@ set reset_delay_name eco_reset
 
 # Slew and load repair. Run 21 left 226 pins over the slew limit at SS,
 # most on the scan enable's tree, which case analysis hid from repair.
-# - The routing stage can repair the nets near or over a limit on the
-#   global routes, holding every other net, before it repairs timing. Run
-#   24a (nets over the limit, 20% slew margin) routed clean at +10.8 ps of
-#   setup at SS and left 130 pins over a limit on extracted wires, against
-#   395 in run 23; run 24b (nets within 30% of the limit, 30% margin) left 77
-#   but missed setup by 31.9 ps. Neither was signed off whole, so the repair
-#   stays off in the layout that was.
+# - The routing stage repairs the nets near or over a limit on the global
+#   routes, holding every other net, before it repairs timing. Run 24a
+#   (nets over the limit, 20% slew margin) routed clean at +10.8 ps of setup
+#   at SS, and sign-off's electrical check found 54 pins over the slew limit
+#   at SS on it, against 226 on run 23's layout; run 24b (nets within 30% of
+#   the limit, 30% margin) left fewer in the flow but missed setup by
+#   31.9 ps. Run 24a's setting is the layout's from run 25 on.
 # - The ECO can repair the nets still over a limit on the routed layout, but
 #   in run 23 its 380 buffers and 148 resized cells left 41 router
 #   violations under the partitions' south edges (x = 320 to 352 um and 440
 #   um), and routing those nets again from new wires left 48. That repair
 #   stays off until it routes clean.
-set route_repair_limits 0
+set route_repair_limits 1
 set limit_select_margin 0
 set limit_slew_margin 20
 set limit_cap_margin 10
