@@ -3,9 +3,6 @@
 include = "signoff/spb_top.limits.toml"
 name = "spb_top-$rev"
 design = "design.json"
-# Reading the top's RTL into gates alone takes about 16 minutes and 20 GB,
-# past the RTL check's own time-out (run 23), so every time-out is tripled
-patience = 3
 
 [vars]
 rev = "a0"
