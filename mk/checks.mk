@@ -6,10 +6,10 @@ SLICE_SIGNOFF := build/signoff/spb_slice-$(REV)
 TOP_SIGNOFF := build/signoff/spb_top-$(REV)
 
 .PHONY: checks scan-shift scan-shift-slice scan-shift-top xprop vt-share ir-share flat-timing \
-  clock-report clock-report-slice clock-report-top floorplan-routed
+  clock-report clock-report-slice clock-report-top floorplan-routed equiv-routed-top
 
 # Every check, once both levels are routed and signed off
-checks: scan-shift xprop vt-share floorplan-routed clock-report ir-share flat-timing
+checks: scan-shift xprop vt-share floorplan-routed clock-report ir-share flat-timing equiv-routed-top
 	@echo "checks: every check passed"
 
 # Shift a pattern through every chain of each routed level
@@ -49,6 +49,13 @@ vt-share:
 floorplan-routed:
 	python3 scripts/check_floorplan.py --level spb_slice --rev $(REV) --def $(SLICE_DIR)/final.def \
 	  --settings flow/settings/spb_slice.tcl --platform $(PLATFORM_DIR)
+
+# Prove the routed top equal to its RTL
+# The sign-off RTL check can't read the top's RTL within the machine's
+# memory, so the equivalence flow stands in for it at this level.
+equiv-routed-top:
+	@echo "checks: equivalence of the routed spb_top ($(REV)) with its RTL"
+	$(MAKE) --no-print-directory equiv-top EQUIV_NETLIST_spb_top=$(TOP_DIR)/final.v
 
 # Static drop of both levels against the supply
 ir-share:
