@@ -16,3 +16,17 @@ spb_slice-a0,setup_slack_ns,0.01461
 spb_slice-a0,synth_cells,10810
 spb_slice-a0,timed_endpoints,24712
 spb_slice-a0,wire_length_um,148636
+spb_top-a0,bench_cycles,8618
+spb_top-a0,bench_refill_uplink_pct,100
+spb_top-a0,bench_throughput_pct,100
+spb_top-a0,bench_window_end_ns,4545
+spb_top-a0,bench_window_start_ns,945
+spb_top-a0,cell_area_um2,19639.2
+spb_top-a0,core_area_um2,39639.6
+spb_top-a0,die_area_um2,143731
+spb_top-a0,hold_slack_ns,0.01266
+spb_top-a0,period_ns,1
+spb_top-a0,power_mw,199.946
+spb_top-a0,setup_slack_ns,0.011414
+spb_top-a0,synth_cells,94739
+spb_top-a0,wire_length_um,1.65944e+06
