@@ -62,7 +62,8 @@
    "+test=phase",
    "+test=rate",
    "+test=config",
-   "+test=directed"
+   "+test=directed",
+   "+test=xoff_reset"
   ]
  },
  "spec": "doc/specification.rst",

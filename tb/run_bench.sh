@@ -4,7 +4,7 @@ set -euo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 build=${BUILD_DIR:-$root/build/tb}
-tests=${TESTS:-"workload resets admission xoff config frames stalls backlog phase rate sched candidates refill cfg_cut cfg_cross uplink_cut"}
+tests=${TESTS:-"workload resets admission xoff xoff_reset config frames stalls backlog phase rate sched candidates refill cfg_cut cfg_cross uplink_cut"}
 export FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
 
 # Build once, from the project's root like the runs. INTERNAL_CHECKS adds the probes that reach inside

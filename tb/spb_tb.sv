@@ -1575,6 +1575,33 @@ module spb_tb;
     wait_cycles(400);
     check_xoff(0, on);
     pause_every_port();
+    xoff_through_reset(16'hFFFF);
+    up_fixed = 1;
+  endtask
+
+  // XOFF above zero cells on every port, then a core reset with the uplink held
+  task automatic run_xoff_reset();
+    add_flush();
+    wait_ports_idle();
+    wait_cycles(50);
+    for (int p = 0; p < ports; p++) begin
+      set_reg('h102 + 16 * p, 0);
+      set_reg('h103 + 16 * p, 1);
+    end
+
+    // fill the uplink lanes so the counters stand still
+    up_fixed = 0;
+    add_cells(14, 32, 0, 0, MUST);
+    add_cells(15, 32, 0, 0, MUST);
+    wait_ports_idle();
+    wait_cycles(200);
+
+    // one cell on every port
+    for (int p = 0; p < ports; p++) add_cells(p, 1, p % 8, 0, MUST);
+    wait_ports_idle();
+    wait_cycles(60);
+    xoff_through_reset(16'hFFFF);
+    up_fixed = 1;
   endtask
 
   // Every port is filled to exactly its pause level and then one cell above. Levels differ from port
@@ -1623,7 +1650,35 @@ module spb_tb;
     for (int p = 0; p < ports; p++) begin
       if (port_xoff[p] !== 1'b1) error($sformatf("port_xoff[%0d] low one cell above its pause level of %0d cells", p, level[p]));
     end
-    up_fixed = 1;
+  endtask
+
+  // Assert rst_core_n while port_xoff is high. port_xoff and port_tready fall on the second edge, and
+  // port_xoff stays low after the release, where every PAUSE is back at 2,048.
+  task automatic xoff_through_reset(logic [15:0] expected);
+    if (port_xoff !== expected) error($sformatf("port_xoff %h before the core reset, expected %h", port_xoff, expected));
+    $display("[%0d] core reset with port_xoff %h", cycle, port_xoff);
+    assert_core_reset();
+
+    // unchanged after the first edge
+    @(negedge clk_core);
+    if (port_xoff !== expected) error($sformatf("port_xoff %h after the first edge of the core reset, expected %h", port_xoff, expected));
+
+    // low from the second edge
+    for (int edge_count = 2; edge_count < 12; edge_count++) begin
+      @(negedge clk_core);
+      if (port_xoff !== 16'h0 || port_tready !== 16'h0) begin
+        error($sformatf("port_xoff %h port_tready %h after edge %0d of the core reset", port_xoff, port_tready, edge_count));
+        break;
+      end
+    end
+    release_core_reset();
+
+    // empty buffer in the model
+    m_uncommitted = CELLS;
+    for (int p = 0; p < ports; p++) m_q[p] = 0;
+    for (int c = 0; c < classes; c++) m_queued[c] = 0;
+    wait_cycles(100);
+    $display("[%0d] port_xoff %h after the release", cycle, port_xoff);
   endtask
 
   // malformed and legal configuration packets from the case files
@@ -2524,6 +2579,7 @@ module spb_tb;
       "resets": run_resets();
       "admission": run_admission();
       "xoff": run_xoff();
+      "xoff_reset": run_xoff_reset();
       "config": run_config();
       "frames": run_frames();
       "stalls": run_stalls();
