@@ -2093,10 +2093,11 @@ module spb_tb;
 
   // Bring the uncommitted cells to 104 with four of them reserved for port 0. Ports 1 to 4 then present
   // 32-cell heads in one cycle, so the fourth in the order is dropped, and a 4-cell head of port 5 behind it
-  // is dropped because the dropped head still counts. Port 0's 4-cell head one cycle later is judged on its
+  // is dropped because the dropped head still counts. Port 5 and its class 6 are kept out of the fill, so
+  // their thresholds would pass it without that head. Port 0's 4-cell head one cycle later is judged on its
   // reserve alone, while the counters still carry the dropped head.
   task automatic run_candidates();
-    int fill_classes [4];
+    int fill_classes [3];
     int n [PORTS];
     int c [PORTS];
     int expected [6];
@@ -2109,7 +2110,7 @@ module spb_tb;
     int wave;
     int gap;
     bit fits;
-    fill_classes = '{0, 5, 6, 7};
+    fill_classes = '{0, 5, 7};
     expected = '{1, 1, 1, 1, 0, 0};
     settle();
 
@@ -2129,8 +2130,8 @@ module spb_tb;
     counters(0, 0);
     if (m_q[0] != 0) error($sformatf("port 0 holds %0d cells before the case", m_q[0]));
 
-    // Fill in waves from ports 1 to 15. Each head must fit with every other head of its wave ahead of it,
-    // so the order in which a wave is judged does not matter.
+    // Fill in waves from ports 1 to 15 but 5. Each head must fit with every other head of its wave ahead of
+    // it, so the order in which a wave is judged does not matter.
     remaining = m_uncommitted - 104;
     $display("[%0d] filling %0d cells, shared pool %0d", cycle, remaining, shared_pool());
     wave = 0;
@@ -2138,7 +2139,8 @@ module spb_tb;
       planned = 0;
       for (int p = 1; p < ports; p++) begin
         n[p] = remaining - planned > 32 ? 32 : remaining - planned;
-        c[p] = fill_classes[(p + wave) % 4];
+        if (p == 5) n[p] = 0;
+        c[p] = fill_classes[(p + wave) % 3];
         planned += n[p];
       end
       for (int p = 1; p < ports; p++) begin
@@ -2165,6 +2167,12 @@ module spb_tb;
     wait_cycles(60);
     counters(0, 1);
     if (m_uncommitted != 104 || shared_pool() != 100) error($sformatf("fill left %0d uncommitted cells", m_uncommitted));
+
+    // check that only the dropped head can keep port 5 out
+    pool = shared_pool() - 96;
+    if (m_q[5] + 4 > scale(pool, sh_port_exp[5]) || m_queued[6] + 4 > scale(pool, sh_class_exp[6])) begin
+      error($sformatf("port 5 holds %0d cells and class 6 %0d, so its head fails its own thresholds", m_q[5], m_queued[6]));
+    end
 
     // read the frame counters of ports 0 to 5
     for (int p = 0; p < 6; p++) begin
