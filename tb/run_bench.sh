@@ -1,10 +1,11 @@
 #!/usr/bin/env bash
-# Build the testbench and run every test
+# Build the testbench and run every test, or the tests named
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 build=${BUILD_DIR:-$root/build/tb}
 tests=${TESTS:-"workload resets admission xoff xoff_reset config frames stalls backlog phase rate sched candidates refill cfg_cut cfg_cross uplink_cut"}
+if [ $# -gt 0 ]; then tests="$*"; fi
 export FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
 
 # Build once, from the project's root like the runs. INTERNAL_CHECKS adds the probes that reach inside
@@ -28,6 +29,7 @@ for test in $tests; do
   printf '%-10s %6.1f s  %s\n' "$test" "$seconds" "$last"
   if [ "$last" != "BENCH PASS" ] || grep -q 'BENCH FAIL\|%Error\|Assertion failed' "$build/$test.log"; then
     failed=$((failed + 1))
+    grep '^ERROR\|%Error\|Assertion failed' "$build/$test.log" | head -10 | sed 's/^/  /' || true
   fi
 done
 printf 'all runs %.1f s\n' "$total"
