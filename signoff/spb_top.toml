@@ -88,3 +88,16 @@ from = ["scan_in*"]
 to = ["u_slice*.scan_in*"]
 modes = ["func"]
 reason = "scan data moves only in shift mode; in the functional mode scan_en holds every chain's first multiplexer on its functional input"
+
+# planted faults that the directed checks must catch, each run alone in the project's bench script
+[[fault]]
+name = "cross_torn_write"
+patch = "tests/faults/cross_torn_write.patch"
+command = "env BUILD_JOBS=1 tb/run_bench.sh cfg_cross"
+says = "CLASS_MAP(5) reads"
+
+[[fault]]
+name = "prefix_short_reach"
+patch = "tests/faults/prefix_short_reach.patch"
+command = "env BUILD_JOBS=1 tb/run_bench.sh candidates"
+says = "port 5 head: 1 admitted, 0 dropped"
