@@ -194,3 +194,8 @@ fires. Both Murphi models pass (see the specification's model check). The runs b
   FF in both modes.
 * DR-16 to DR-20: the directed runs pass on the frozen RTL, and the sign-off crossing check of the routed top
   passes with the reset chains of DR-19 listed.
+* DR-16 and DR-19: the faults check of the top's sign-off shows both checks failing on a planted fault. With
+  prefix sums that reach only three ports back, port 5's head in ``candidates`` fits and is admitted. With
+  the upper half of a write cleared by the unretimed core-half reset, ``cfg_cross`` reads a torn class map.
+  The ``candidates`` fill leaves port 5 and its class empty, because their own thresholds would otherwise
+  drop that head as well.
