@@ -294,3 +294,25 @@ standard-cell area of the level (partitions and macros left out at the top).
      - 0 router markers
      - not measured
      - 006_top_eco_and_signoff.rst
+   * - 25
+     - spb_top a0
+     - routed, GDS (slew and load repair at global route, as run 24a)
+     - 94,739 cells
+     - +10.8 (routed)
+     - 0
+     - +15.8 (routed)
+     - none
+     - 0 router markers
+     - 19,639 um2
+     - 007_top_whole_signoff.rst
+   * - 26
+     - spb_top a0
+     - whole sign-off of run 25: 22 checks pass, size, rtl and electrical open, 4 audit checks timed out
+     - 94,739 cells
+     - +11.4 (sign-off)
+     - 0
+     - +12.7 (sign-off)
+     - none
+     - 0 (sign-off DRC)
+     - 19,639 um2
+     - 007_top_whole_signoff.rst
