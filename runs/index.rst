@@ -316,3 +316,14 @@ standard-cell area of the level (partitions and macros left out at the top).
      - 0 (sign-off DRC)
      - 19,639 um2
      - 007_top_whole_signoff.rst
+   * - 28
+     - spb_slice a0
+     - whole sign-off of run 22's layout with the new testbench runs: SIGNOFF PASS, 27 checks
+     - 10,810 cells
+     - +14.6 (sign-off)
+     - 0
+     - +9.9 (sign-off)
+     - none
+     - 0 (sign-off DRC)
+     - 3,075 um2
+     - 007_top_whole_signoff.rst
