@@ -54,8 +54,8 @@ model:
 
 # Every level from a clean checkout to GDS, the sign-off of each, and the project's own checks
 # The top's constraint audit outlasts the default time-out, so its four checks run again alone with
-# the time-outs tripled. The whole run keeps the default, because with tripled time-outs its RTL check
-# reads the RTL to an 8.4 GB gate list and runs the machine out of memory.
+# the time-outs tripled. The whole run keeps the default, because with longer time-outs its RTL
+# check reads the RTL to an 8.4 GB gate list and runs the machine out of memory.
 signoff: final-slice final-top
 	@failed=0; \
 	signoff run signoff/spb_slice.toml -D rev=$(REV) --out build/signoff/spb_slice-$(REV) -j $(SIGNOFF_CORES) || failed=1; \
