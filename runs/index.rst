@@ -327,3 +327,36 @@ standard-cell area of the level (partitions and macros left out at the top).
      - 0 (sign-off DRC)
      - 3,075 um2
      - 007_top_whole_signoff.rst
+   * - 27
+     - spb_top a0
+     - clocks, sdc, constrained and exceptions alone with tripled time-outs, on run 25's layout: not ended at landing
+     - 94,739 cells
+     - not reached
+     - not reached
+     - not reached
+     - none
+     - not run
+     - 19,639 um2
+     - 007_top_whole_signoff.rst
+   * - 29
+     - spb_top a0
+     - early sign-off of run 25's DEF (ideal clocks, no parasitics): sdc, constrained and exceptions pass
+     - 94,739 cells
+     - not timed
+     - not timed
+     - not timed
+     - none
+     - not run
+     - 19,639 um2
+     - 007_top_whole_signoff.rst
+   * - 30
+     - spb_top a0
+     - design and bench checks alone on the new testbench runs: 16 of 16 pass
+     - RTL
+     - not timed
+     - not timed
+     - not timed
+     - none
+     - not run
+     - not measured
+     - 007_top_whole_signoff.rst
