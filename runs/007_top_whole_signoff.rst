@@ -63,8 +63,8 @@ Constraint audit alone (run 27)
 signoff run signoff/spb_top_audit.toml --only clocks,sdc,constrained,exceptions -j 4, begun at 21:12 UTC
 on the same layout; the configuration only adds tripled time-outs. The audit traces the paths of each of
 the top's 1,559 ports one at a time, once before the exceptions are applied and once after, on one thread.
-Its first pass ran from 21:41 to 22:42 UTC. The second had done 204 ports by 22:57 UTC and was still
-running when this pass was landed, so the run ends unfinished with that stop.
+Its first pass ran from 21:41 to 22:42 UTC. The second had done 204 ports by 22:57 UTC and 727 by 23:34 UTC, and
+was still running when this pass was landed, so the run ends unfinished with that stop.
 
 An early run of the top's configuration on the routed DEF (run 29: lock, taps, sdc, constrained and
 exceptions with ideal clocks and no parasitics, four jobs) passed in 10 minutes, with 97,858 timed
