@@ -4,8 +4,7 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := ci
 REV ?= a0
 SIGNOFF_CORES ?= 12
-# A whole sign-off run of the top needs over 30 GB at four jobs
-TOP_SIGNOFF_CORES ?= 4
+comma := ,
 
 include tools/tools.mk
 include mk/synth.mk
@@ -52,17 +51,41 @@ early-check: place-slice synth-top
 model:
 	bash models/run_models.sh build/model
 
-# Every level from a clean checkout to GDS, the sign-off of each, and the project's own checks
+# Every level from a clean checkout to GDS, the sign-off of each, and the project's own checks.
 # The top's constraint audit outlasts the default time-out, so its four checks run again alone with
 # the time-outs tripled. The whole run keeps the default, because with longer time-outs its RTL
 # check reads the RTL to an 8.4 GB gate list and runs the machine out of memory.
-signoff: final-slice final-top
+# The top's whole run goes side by side with the partition's run and, after it, the audit, which
+# traces on one thread. The start and length of each step go to build/signoff/times-REV.txt.
+SIGNOFF_TIMES = build/signoff/times-$(REV).txt
+SLICE_SIGNOFF_CORES ?= 5
+TOP_SIGNOFF_CORES ?= 6
+AUDIT_CORES ?= 2
+timed = ( start=$$(date +%s); $(2); rc=$$?; \
+  echo "$(1): started $$(date -u -d @$$start +%FT%TZ), $$(( ($$(date +%s) - start + 30) / 60 )) min, exit $$rc" \
+  >> $(SIGNOFF_TIMES); exit $$rc )
+
+.PHONY: signoff-top signoff-slice-audit
+signoff:
+	@mkdir -p build/signoff; rm -f $(SIGNOFF_TIMES)
+	@$(call timed,layout spb_slice,$(MAKE) --no-print-directory final-slice)
+	@$(call timed,layout spb_top,$(MAKE) --no-print-directory final-top)
 	@failed=0; \
-	signoff run signoff/spb_slice.toml -D rev=$(REV) --out build/signoff/spb_slice-$(REV) -j $(SIGNOFF_CORES) || failed=1; \
-	signoff run signoff/spb_top.toml -D rev=$(REV) --out build/signoff/spb_top-$(REV) -j $(TOP_SIGNOFF_CORES) || failed=1; \
-	signoff run signoff/spb_top_audit.toml -D rev=$(REV) --only clocks,sdc,constrained,exceptions \
-	  --out build/signoff/spb_top-$(REV)-audit -j $(TOP_SIGNOFF_CORES) || failed=1; \
-	$(MAKE) -k checks || failed=1; \
+	$(MAKE) --no-print-directory -k -j2 signoff-top signoff-slice-audit || failed=1; \
+	$(call timed,checks,$(MAKE) --no-print-directory -k checks) || failed=1; \
+	cat $(SIGNOFF_TIMES); exit $$failed
+
+signoff-top: final-top
+	@$(call timed,sign-off spb_top,signoff run signoff/spb_top.toml -D rev=$(REV) \
+	  --out build/signoff/spb_top-$(REV) -j $(TOP_SIGNOFF_CORES))
+
+signoff-slice-audit: final-slice final-top
+	@failed=0; \
+	$(call timed,sign-off spb_slice,signoff run signoff/spb_slice.toml -D rev=$(REV) \
+	  --out build/signoff/spb_slice-$(REV) -j $(SLICE_SIGNOFF_CORES)) || failed=1; \
+	$(call timed,constraint audit spb_top,signoff run signoff/spb_top_audit.toml -D rev=$(REV) \
+	  --only clocks$(comma)sdc$(comma)constrained$(comma)exceptions \
+	  --out build/signoff/spb_top-$(REV)-audit -j $(AUDIT_CORES)) || failed=1; \
 	exit $$failed
 
 # last netlist of the CI flow against the RTL
