@@ -6,10 +6,10 @@ SLICE_SIGNOFF := build/signoff/spb_slice-$(REV)
 TOP_SIGNOFF := build/signoff/spb_top-$(REV)
 
 .PHONY: checks scan-shift scan-shift-slice scan-shift-top xprop vt-share ir-share flat-timing \
-  clock-report clock-report-slice clock-report-top floorplan-routed equiv-routed-top
+  clock-report clock-report-slice clock-report-top floorplan-routed equiv-routed-top port-buffers
 
 # Every check, once both levels are routed and signed off
-checks: scan-shift xprop vt-share floorplan-routed clock-report ir-share flat-timing equiv-routed-top
+checks: scan-shift xprop vt-share floorplan-routed clock-report ir-share flat-timing equiv-routed-top port-buffers
 	@echo "checks: every check passed"
 
 # Shift a pattern through every chain of each routed level
@@ -56,6 +56,13 @@ floorplan-routed:
 equiv-routed-top:
 	@echo "checks: equivalence of the routed spb_top ($(REV)) with its RTL"
 	$(MAKE) --no-print-directory equiv-top EQUIV_NETLIST_spb_top=$(TOP_DIR)/final.v
+
+# A buffer at every port of the top, or at the partition pins it meets
+# The sign-off electrical check reads a partition as its timing model and
+# counts the MAC ports, which meet only partition pins, as unbuffered.
+port-buffers:
+	@echo "checks: port buffers of spb_top ($(REV)) through the partitions"
+	python3 scripts/port_buffers.py --netlist $(TOP_DIR)/final.v --block $(SLICE_DIR)/final.v
 
 # Static drop of both levels against the supply
 ir-share:
