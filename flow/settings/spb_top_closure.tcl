@@ -25,8 +25,13 @@ set reset_delay_name eco_reset
 # - The ECO can repair the nets still over a limit on the routed layout, but
 #   in run 23 its 380 buffers and 148 resized cells left 41 router
 #   violations under the partitions' south edges (x = 320 to 352 um and 440
-#   um), and routing those nets again from new wires left 48. That repair
-#   stays off until it routes clean.
+#   um), and routing those nets again from new wires left 48. On run 25's
+#   layout (run 32) it repaired 126 nets with 358 new or resized cells, and
+#   the router swung between 6 and 85 violations for 61 iterations, all but
+#   three at x = 350 to 360 um, y = 35 to 45 um, under partition 3's south
+#   pins; the run was stopped. That repair stays off until it routes clean:
+#   keeping its buffers out of the rows under the partitions' pins is the
+#   next thing to try.
 set route_repair_limits 1
 set limit_select_margin 0
 set limit_slew_margin 20
