@@ -156,7 +156,24 @@ foreach inst [$block getInsts] {
     lappend held $inst
   }
 }
+# Keep the new and resized cells out of the rows under the partitions'
+# south pins, whose pin access the router needs
+set zone_blockages {}
+if {$eco_pin_zone_um > 0} {
+  set zone [expr {int($eco_pin_zone_um * [$block getDbUnitsPerMicron])}]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend zone_blockages [odb::dbBlockage_create $block [$box xMin] [expr {[$box yMin] - $zone}] \
+        [$box xMax] [$box yMin]]
+    }
+  }
+  puts "eco: new and resized cells kept $eco_pin_zone_um um clear of [llength $zone_blockages] partitions' south edges"
+}
 detailed_placement
+foreach blockage $zone_blockages {
+  odb::dbBlockage_destroy $blockage
+}
 foreach inst $held {
   $inst setPlacementStatus PLACED
 }

@@ -29,14 +29,20 @@ set reset_delay_name eco_reset
 #   layout (run 32) it repaired 126 nets with 358 new or resized cells, and
 #   the router swung between 6 and 85 violations for 61 iterations, all but
 #   three at x = 350 to 360 um, y = 35 to 45 um, under partition 3's south
-#   pins; the run was stopped. That repair stays off until it routes clean:
-#   keeping its buffers out of the rows under the partitions' pins is the
-#   next thing to try.
+#   pins; the run was stopped.
+# - Run 34 keeps the ECO's new and resized cells 10 um clear of the
+#   partitions' south edges, where the rows hold the cells on the
+#   partitions' pins and the router needs their pin access. The same 126
+#   nets then routed clean in the first ECO round, and the second round
+#   repaired the 5 nets left, at +12.4 ps of setup at SS. The ECO repair is
+#   on from run 34.
 set route_repair_limits 1
 set limit_select_margin 0
 set limit_slew_margin 20
 set limit_cap_margin 10
-set eco_repair_limits 0
+set eco_repair_limits 1
+# clear band under each partition's south edge for the ECO's cells (um)
+set eco_pin_zone_um 10
 
 # Nets that the router leaves with a violation are routed again from new
 # wires, a few times at most.
