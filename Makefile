@@ -53,10 +53,10 @@ model:
 
 # Every level from a clean checkout to GDS, the sign-off of each, and the project's own checks.
 # The top's constraint audit outlasts the default time-out, so its four checks run again alone with
-# the time-outs tripled. The whole run keeps the default, because with longer time-outs its RTL
+# the time-outs five times as long. The whole run keeps the default, because with longer time-outs its RTL
 # check reads the RTL to an 8.4 GB gate list and runs the machine out of memory.
-# The top's whole run goes side by side with the partition's run and, after it, the audit, which
-# traces on one thread. The start and length of each step go to build/signoff/times-REV.txt.
+# The three sign-off runs go side by side: the top's whole run, the partition's, and the audit,
+# which traces on one thread. The start and length of each step go to build/signoff/times-REV.txt.
 SIGNOFF_TIMES = build/signoff/times-$(REV).txt
 SLICE_SIGNOFF_CORES ?= 5
 TOP_SIGNOFF_CORES ?= 6
@@ -65,13 +65,13 @@ timed = ( start=$$(date +%s); $(2); rc=$$?; \
   echo "$(1): started $$(date -u -d @$$start +%FT%TZ), $$(( ($$(date +%s) - start + 30) / 60 )) min, exit $$rc" \
   >> $(SIGNOFF_TIMES); exit $$rc )
 
-.PHONY: signoff-top signoff-slice-audit
+.PHONY: signoff-top signoff-slice signoff-top-audit
 signoff:
 	@mkdir -p build/signoff; rm -f $(SIGNOFF_TIMES)
 	@$(call timed,layout spb_slice,$(MAKE) --no-print-directory final-slice)
 	@$(call timed,layout spb_top,$(MAKE) --no-print-directory final-top)
 	@failed=0; \
-	$(MAKE) --no-print-directory -k -j2 signoff-top signoff-slice-audit || failed=1; \
+	$(MAKE) --no-print-directory -k -j3 signoff-top signoff-slice signoff-top-audit || failed=1; \
 	$(call timed,checks,$(MAKE) --no-print-directory -k checks) || failed=1; \
 	cat $(SIGNOFF_TIMES); exit $$failed
 
@@ -79,14 +79,14 @@ signoff-top: final-top
 	@$(call timed,sign-off spb_top,signoff run signoff/spb_top.toml -D rev=$(REV) \
 	  --out build/signoff/spb_top-$(REV) -j $(TOP_SIGNOFF_CORES))
 
-signoff-slice-audit: final-slice final-top
-	@failed=0; \
-	$(call timed,sign-off spb_slice,signoff run signoff/spb_slice.toml -D rev=$(REV) \
-	  --out build/signoff/spb_slice-$(REV) -j $(SLICE_SIGNOFF_CORES)) || failed=1; \
-	$(call timed,constraint audit spb_top,signoff run signoff/spb_top_audit.toml -D rev=$(REV) \
+signoff-slice: final-slice
+	@$(call timed,sign-off spb_slice,signoff run signoff/spb_slice.toml -D rev=$(REV) \
+	  --out build/signoff/spb_slice-$(REV) -j $(SLICE_SIGNOFF_CORES))
+
+signoff-top-audit: final-top
+	@$(call timed,constraint audit spb_top,signoff run signoff/spb_top_audit.toml -D rev=$(REV) \
 	  --only clocks$(comma)sdc$(comma)constrained$(comma)exceptions \
-	  --out build/signoff/spb_top-$(REV)-audit -j $(AUDIT_CORES)) || failed=1; \
-	exit $$failed
+	  --out build/signoff/spb_top-$(REV)-audit -j $(AUDIT_CORES))
 
 # last netlist of the CI flow against the RTL
 equiv-placed: place-slice
