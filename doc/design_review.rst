@@ -182,20 +182,23 @@ On the frozen RTL (commit 8abf59c) every testbench run named above passes, and t
 fires. Both Murphi models pass (see the specification's model check). The runs below are in runs/.
 
 * DR-4 and DR-13: the routed top (run 25) meets setup at SS by 10.8 ps in the flow's extracted timing, and
-  its sign-off (run 26) reads +11.4 ps in the functional mode; flat timing with every partition's netlist
-  and wires reads +13.6 ps. Its worst paths are up_tready into the far lanes' counts, whose clock comes two
-  buffers after the rest of the lane, and the admission rooms after them.
+  its sign-off (runs 26 and 33) reads +11.4 ps in the functional mode; flat timing with every partition's
+  netlist and wires reads +13.6 ps. Its worst paths are up_tready into the far lanes' counts, whose clock
+  comes two buffers after the rest of the lane, and the admission rooms after them. That delay puts 32 of
+  those registers up to 64.5 ps from the mean clock arrival at SS, against 50 ps in the sign-off clocks
+  check (run 31), which stays open. Run 34's layout, with the slew repair in the ECO, reads +12.4 ps in
+  the flow and +11.2 ps flat.
 * DR-12: the partition has 10,810 cells and the spine 94,637 logic cells, against the specification's
   ceiling of 54,000, which stays open.
 * DR-14: the partition's abstract has 112 lane pins (56 out, 56 in), and the top holds 448 lane registers.
 * DR-15: the partition's sign-off reads 20.0 mW of power at TT, 0.28% of static drop and +9.9 ps of hold at
-  FF (run 22). The top's sign-off (run 26) reads 199.9 mW at TT for the whole block with the partitions'
+  FF (runs 22 and 33). The top's sign-off (runs 26 and 33) reads 199.9 mW at TT for the whole block with the partitions'
   own figures, a static drop of 1.20% on VDD and 1.27% on VSS, and +13.4 ps of hold at FF in the
   functional mode and +12.7 ps in scan shift.
 * DR-16 to DR-20: the directed runs pass on the frozen RTL, and the sign-off crossing check of the routed top
   passes with the reset chains of DR-19 listed.
-* DR-16 and DR-19: the faults check of the top's configuration, run alone, shows both checks failing on a
-  planted fault. With prefix sums that reach only three ports back, port 5's head in ``candidates`` fits
+* DR-16 and DR-19: the faults check of the top's configuration, alone and in the whole run 33, shows both
+  checks failing on a planted fault. With prefix sums that reach only three ports back, port 5's head in ``candidates`` fits
   and is admitted. With the upper half of a write cleared by the unretimed core-half reset, ``cfg_cross``
   reads a torn class map. The ``candidates`` fill leaves port 5 and its class empty, because their own
   thresholds would otherwise drop that head as well.

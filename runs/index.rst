@@ -360,3 +360,58 @@ standard-cell area of the level (partitions and macros left out at the top).
      - not run
      - not measured
      - 007_top_whole_signoff.rst
+   * - 31
+     - spb_top a0
+     - clocks, sdc, constrained and exceptions alone with tripled time-outs, on run 25's layout: sdc, constrained and exceptions pass; clocks fails, 32 port registers up to 64.5 ps from the mean at SS
+     - 94,739 cells
+     - not timed
+     - not timed
+     - not timed
+     - none
+     - not run
+     - 19,639 um2
+     - 008_audit_eco_make_signoff.rst
+   * - 32
+     - spb_top a0
+     - ECO repair of 126 nets over a limit on run 25's routed layout: router stuck at 6 to 85 violations under partition 3's pins, stopped
+     - 94,739 cells
+     - not reached
+     - not reached
+     - not reached
+     - none
+     - 36 router markers when stopped
+     - not measured
+     - 008_audit_eco_make_signoff.rst
+   * - 33
+     - both, a0
+     - make signoff from a clean clone of commit 6b40de9: layouts equal to runs 22 and 25; partition SIGNOFF PASS, top SIGNOFF OPEN (24 pass); audit step stopped
+     - 10,810 and 94,739 cells
+     - +14.6 and +11.4 (sign-off)
+     - 0
+     - +9.9 and +12.7 (sign-off)
+     - none
+     - 0 (sign-off DRC)
+     - 3,075 and 19,639 um2
+     - 008_audit_eco_make_signoff.rst
+   * - 34
+     - spb_top a0
+     - ECO repair of the same nets with the new cells 10 um clear of the partitions' south edges: routed clean in two rounds
+     - 94,739 cells
+     - +12.4 (routed)
+     - 0
+     - +15.8 (routed)
+     - none
+     - 0 router markers
+     - 19,661 um2
+     - 008_audit_eco_make_signoff.rst
+   * - 35
+     - spb_top a0
+     - layout and timing checks of the sign-off on run 34's layout: no pin over a slew or load limit; 11 checks pass, DRC and LVS among them
+     - 94,739 cells
+     - +11.9 (sign-off)
+     - 0
+     - +12.7 (sign-off)
+     - none
+     - 0 (sign-off DRC)
+     - 19,661 um2
+     - 008_audit_eco_make_signoff.rst
