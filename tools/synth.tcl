@@ -63,9 +63,9 @@ set_keep_registers
 set_design_rules -same_polarity
 
 # clock gating
-# The uplink lanes' pointers, counts and valid flags follow up_tready, which
-# arrives late from the middle of the south edge, so they keep their
-# multiplexers instead of a gate whose enable is due before the clock.
+# The uplink lanes' pointers, counts and valid flags keep their multiplexers
+# rather than a clock gate. They change with each lane's pop, and a gate's
+# enable would be due before the lane's clock.
 set ungated {}
 if {$top eq "spb_top"} {
     foreach lane {u_qm.u_lane_user u_qm.g_lane*.u_lane} {

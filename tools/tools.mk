@@ -61,6 +61,9 @@ endef
 # The top's routing stage sources this hook for the router's own estimate
 export ROUTE_ESTIMATE_HOOK := $(CURDIR)/tools/hooks/route_estimate.tcl
 
+# Revision b0's floorplan sources this hook, so that the router keeps its logic
+export KEEP_LOGIC_HOOK := $(CURDIR)/tools/hooks/keep_logic.tcl
+
 # router: $(ROUTER) SCRIPT runs an OpenROAD Tcl script
 ROUTER = $(LAYPNR) -no_init -no_splash -exit -threads $(ROUTER_THREADS)
 
