@@ -301,7 +301,9 @@ a frame is byte b of its beat i. The sideband is the same on every beat of a fra
    * - up_tuser[21]
      - the error flag (tlast early, or the frame was cut)
 
-While up_tvalid is low, up_tkeep and up_tuser are 0 and up_tdata is undefined. up_tvalid can fall between two
+A beat moves in every cycle in which up_tvalid and up_tready are both high. up_tready takes effect in the
+cycle it is high, with no ready latency, and a stalled beat holds up_tdata, up_tkeep, up_tlast and up_tuser
+until it moves. While up_tvalid is low, up_tkeep and up_tuser are 0 and up_tdata is undefined. up_tvalid can fall between two
 beats of a frame, but no beat of another frame ever comes between them. After every core reset the first beat
 is a marker with up_tkeep 0, up_tlast 1 and up_tuser 0x200000, which closes a frame that the reset cut (see
 `Resets`_). A frame's length is never 0, so the marker is never taken for a frame.
@@ -721,7 +723,8 @@ registered beside its pin, except the link command. The budget is the delay outs
    * - hd_class, hd_cells
      - 6, 12
      - out
-     - [3j+2:3j] class, [6j+5:6j] ceil(L/64), 0 when bad
+     - [3j+2:3j] class, [6j+5:6j] ceil(L/64), 0 when bad; hd_bad, hd_class and hd_cells are 0 while
+       hd_valid is low
      - 0.75 ns
    * - adm_valid, adm_accept
      - 2 each
@@ -756,7 +759,8 @@ registered beside its pin, except the link command. The budget is the delay outs
    * - rd_data
      - 64
      - out
-     - this partition's word of the cell read
+     - this partition's word of the cell read, three cycles after its read command; undefined in other
+       cycles
      - 0.75 ns
    * - lk_valid, lk_we, lk_row, lk_wdata
      - 1, 1, 8, 32

@@ -10,29 +10,8 @@ estimate_parasitics -placement
 # Buffer every port but those wired straight to a partition. The MAC ports
 # meet their partition's pins a few microns away, behind the partition's
 # own port buffers, while the nearest rows lie in the spine 110 um south.
-set block [ord::get_db_block]
-set direct_nets {}
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] == 0} {
-    continue
-  }
-  set direct 1
-  foreach iterm [$net getITerms] {
-    if {![[[$iterm getInst] getMaster] isBlock]} {
-      set direct 0
-    }
-  }
-  if {$direct} {
-    $net setDoNotTouch 1
-    lappend direct_nets $net
-  }
-}
+source $flow_dir/spb_top_direct_nets.tcl
 buffer_ports -buffer_cell $port_buffer
-foreach net $direct_nets {
-  $net setDoNotTouch 0
-}
-puts "ports: [llength $direct_nets] wired straight to a partition, left without a buffer"
 
 # Buffer the nets of test_mode and scan_en too, which case analysis hides from repair
 unset_case_analysis [get_ports {scan_en test_mode}]
@@ -55,26 +34,6 @@ read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_corners "tree" $repair_corners
-
-# Clock the uplink lanes' counts and valid flags later. up_tready's budget
-# counts from the mean clock arrival, the tree reaches the lanes about 80 ps
-# before it, and the counts are the deepest logic behind up_tready. The read
-# pointers keep their clock, since they also drive up_tdata.
-set lane_clock_pins [dict create]
-foreach inst [$block getInsts] {
-  set name [string map {\\ ""} [$inst getName]]
-  if {[regexp {^u_qm\.(g_lane\[\d\]\.u_lane|u_lane_user)\.(stored|out_valid)} $name]} {
-    set clock_pin [$inst findITerm CLK]
-    dict lappend lane_clock_pins [[$clock_pin getNet] getName] [sta::db_to_sta_pin $clock_pin]
-  }
-}
-dict for {net pins} $lane_clock_pins {
-  for {set stage 0} {$stage < $lane_clock_delay_stages} {incr stage} {
-    insert_buffer -buffer_cell $lane_clock_delay_cell -buffer_name lane_clock_delay -load_pins $pins
-  }
-}
-puts "clock tree: [dict size $lane_clock_pins] lane count nets delayed by $lane_clock_delay_stages buffers"
-estimate_parasitics -placement
 
 # Legalize the tree, then repair setup and hold at both corners
 detailed_placement

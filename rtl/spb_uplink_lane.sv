@@ -19,14 +19,34 @@ module spb_uplink_lane #(
 
   logic [WIDTH-1:0]      store [DEPTH];
   logic [DEPTH-1:0]      write_hot;
+
+  // up_tready reaches the lanes over the whole south edge, so each lane
+  // takes it through one gate into a register of its own (popped_q, the
+  // last cycle's pop). The read pointer and count stand in registers as they
+  // were before that pop, and the pop is applied behind them. The heads
+  // with and without the pop are both read from the store, so the pop only
+  // selects one. read_hot, stored, out_valid and out_data so equal, in every
+  // cycle, those of a lane that takes up_tready straight into its pointer
+  // and count: the ports see the same AXI4-Stream handshake, and no cycle is
+  // added.
+  logic                  popped_q;
+  logic [DEPTH-1:0]      read_hot_q;
+  logic [COUNT_BITS-1:0] stored_q;
   logic [DEPTH-1:0]      read_hot;
   logic [COUNT_BITS-1:0] stored;
   logic                  pop;
-  logic [WIDTH-1:0]      head;
+  logic                  valid_kept;
+  logic                  valid_next;
+  logic [WIDTH-1:0]      data_kept;
+  logic [WIDTH-1:0]      data_next;
 
-  // Only the read pointer, the count and the valid flag see up_tready. The
-  // data leave through a multiplexer from the store, so the ready input
-  // never reaches the wide registers.
+  // this cycle's pointer, count and valid flag
+  assign read_hot = popped_q ? {read_hot_q[DEPTH-2:0], read_hot_q[DEPTH-1]} : read_hot_q;
+  assign stored = stored_q - COUNT_BITS'(popped_q);
+  assign valid_kept = stored_q != '0;
+  assign valid_next = stored_q > COUNT_BITS'(1);
+  assign out_valid = popped_q ? valid_next : valid_kept;
+
   assign pop = up_tready && out_valid;
 
   // write every push at the write pointer
@@ -46,60 +66,43 @@ module spb_uplink_lane #(
     end
   end
 
-  // advance the read pointer on a pop
+  // Keep the pop, and the pointer and count before it, the count with this
+  // cycle's push added. The count is never 0 behind a pop.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      read_hot <= DEPTH'(1);
-    end else if (pop) begin
-      read_hot <= {read_hot[DEPTH-2:0], read_hot[DEPTH-1]};
-    end
-  end
-
-  // Count the entries and flag a valid head. The next count and flag are
-  // prepared for a pop ahead of up_tready, which then only selects them.
-  logic [COUNT_BITS-1:0] stored_up;
-  logic [COUNT_BITS-1:0] stored_down;
-  logic                  valid_down;
-
-  assign stored_up = stored + COUNT_BITS'(1);
-  assign stored_down = stored - COUNT_BITS'(1);
-  assign valid_down = stored != COUNT_BITS'(1);
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      stored <= '0;
-      out_valid <= 1'b0;
-    end else if (pop) begin
-      if (!push) begin
-        stored <= stored_down;
-        out_valid <= valid_down;
-      end
-    end else if (push) begin
-      stored <= stored_up;
-      out_valid <= 1'b1;
+      popped_q <= 1'b0;
+      read_hot_q <= DEPTH'(1);
+      stored_q <= '0;
+    end else begin
+      popped_q <= pop;
+      read_hot_q <= read_hot;
+      stored_q <= stored + COUNT_BITS'(push);
     end
   end
 
   assign count = stored;
 
-  // select the head entry
+  // Read the head at the kept pointer and the one after it. The sideband
+  // bits read 0 while the lane is empty, so that tkeep and tuser are 0
+  // whenever up_tvalid is low.
   always_comb begin
-    head = '0;
+    data_kept = '0;
+    data_next = '0;
     for (int e = 0; e < DEPTH; e++) begin
-      if (read_hot[e]) begin
-        head = head | store[e];
+      if (read_hot_q[e]) begin
+        data_kept = data_kept | store[e];
+        data_next = data_next | store[(e + 1) % DEPTH];
       end
+    end
+    if (!valid_kept) begin
+      data_kept[WIDTH-1 -: CLEAR_BITS] = '0;
+    end
+    if (!valid_next) begin
+      data_next[WIDTH-1 -: CLEAR_BITS] = '0;
     end
   end
 
-  // Clear the sideband bits while the lane is empty, so that tkeep and tuser
-  // read 0 whenever up_tvalid is low.
-  always_comb begin
-    out_data = head;
-    if (!out_valid) begin
-      out_data[WIDTH-1 -: CLEAR_BITS] = '0;
-    end
-  end
+  assign out_data = popped_q ? data_next : data_kept;
 
   // Hold the checks off until the reset has been seen for four cycles in a
   // row. Gate-level runs start every register at a random value, and the
