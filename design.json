@@ -73,7 +73,7 @@
    "+test=xoff",
    "+test=config",
    "+test=frames",
-   "+test=stalls",
+   "+test=uplink",
    "+test=backlog",
    "+test=phase",
    "+test=rate",

@@ -44,11 +44,13 @@ vt-share:
 	python3 scripts/vt_share.py build/synth/spb_slice.v build/synth/spb_top.v \
 	  $(SLICE_DIR)/5_place.v $(TOP_DIR)/5_place.v $(wildcard $(SLICE_DIR)/final.v $(TOP_DIR)/final.v)
 
-# Utilization and channels of the routed partition, which the placed check
-# sees before the clock tree and repair add their cells
+# Utilization of the routed partition, which the placed check sees before the
+# clock tree and repair add their cells, and the routed top's outline
 floorplan-routed:
 	python3 scripts/check_floorplan.py --level spb_slice --rev $(REV) --def $(SLICE_DIR)/final.def \
 	  --settings flow/settings/spb_slice.tcl --platform $(PLATFORM_DIR)
+	python3 scripts/check_floorplan.py --level spb_top --rev $(REV) --def $(TOP_DIR)/final.def \
+	  --settings flow/settings/spb_top.tcl --platform $(PLATFORM_DIR) --block-lef $(SLICE_DIR)/final.lef
 
 # Prove the routed top equal to its RTL
 # The sign-off RTL check can't read the top's RTL within the machine's
@@ -63,6 +65,17 @@ equiv-routed-top:
 port-buffers:
 	@echo "checks: port buffers of spb_top ($(REV)) through the partitions"
 	python3 scripts/port_buffers.py --netlist $(TOP_DIR)/final.v --block $(SLICE_DIR)/final.v
+
+# Pins and outline of b0 against a0 at each level, from the routed layouts
+.PHONY: pin-compare
+pin-compare:
+	@failed=0; \
+	for level in spb_slice spb_top; do \
+	  python3 scripts/pin_compare.py --level $$level --a0 build/layout/a0/$$level/final.def \
+	    --b0 build/layout/b0/$$level/final.def --settings flow/settings/$$level.tcl || failed=$$((failed + 1)); \
+	done; \
+	if [ $$failed -ne 0 ]; then echo "PIN COMPARE FAIL ($$failed of 2 levels)"; exit 1; fi; \
+	echo "PIN COMPARE PASS"
 
 # Static drop of both levels against the supply
 ir-share:

@@ -13,6 +13,8 @@ BUFFER_CELLS = ("BUF", "INV", "CKINV", "HB")
 CLOCK_CELLS = ("ICG",) + BUFFER_CELLS
 EPSILON = 0.0005
 TAP_DISTANCE = 30.0
+# The clock tree, hold buffers and repair added 4 to 10 points of utilization after placement
+PLACED_GROWTH = 8.0
 
 
 def read_settings(path, rev):
@@ -134,6 +136,8 @@ def main():
     parser.add_argument("--platform", required=True)
     parser.add_argument("--block-lef", default=None)
     parser.add_argument("--reference", default=None, help="DEF of a0, whose east, west and south pins must not move")
+    parser.add_argument("--stage", default="routed", choices=["placed", "routed"],
+                        help="a placed level is judged before the clock tree and repair add their cells")
     args = parser.parse_args()
 
     print(f"check_floorplan: {args.level} {args.rev} from {args.def_path}")
@@ -157,6 +161,16 @@ def main():
     checker.expect("outline", abs(die_width - float(settings["die_width"])) < 0.001
                    and abs(die_height - float(settings["die_height"])) < 0.001,
                    f"{die_width:.3f} x {die_height:.3f} um against the settings")
+
+    # Outline against the goals of the limits and the block's aspect
+    for goal in limits.get("goal", []):
+        if goal.get("figure") == "die_area_um2":
+            checker.expect("die area", die_width * die_height <= goal["max"],
+                           f"{die_width * die_height:.0f} um2, at most {goal['max']}")
+    if "aspect_min" in settings:
+        aspect = die_width / die_height
+        checker.expect("aspect", aspect >= float(settings["aspect_min"]),
+                       f"{aspect:.2f}:1, at least {settings['aspect_min']}:1")
 
     # Sort instances into blocks, physical cells and standard cells
     blocks = {}
@@ -183,8 +197,14 @@ def main():
     target = settings.get("utilization_target")
     if target:
         tolerance = float(settings["utilization_tolerance"])
-        checker.expect("utilization", abs(utilization - float(target)) <= tolerance,
-                       f"{utilization:.1f}% of {core_area - macro_area:.0f} um2 outside the macros, target {target}% +- {tolerance}")
+        if args.stage == "routed":
+            checker.expect("utilization", abs(utilization - float(target)) <= tolerance,
+                           f"{utilization:.1f}% of {core_area - macro_area:.0f} um2 outside the macros, target {target}% +- {tolerance}")
+        else:
+            growth = PLACED_GROWTH
+            checker.expect("utilization", float(target) - growth <= utilization <= float(target),
+                           f"{utilization:.1f}% of {core_area - macro_area:.0f} um2 outside the macros as placed, "
+                           f"{float(target) - growth:g} to {target}% before the tree and repair")
     else:
         print(f"note utilization: {utilization:.1f}% outside the partitions, no target at this level")
 

@@ -1,7 +1,7 @@
 # spb_slice: one of the eight hardened partitions of the upstream shared packet buffer
 kind = "block"
 kit = "asap7"
-cells = 50000                  # ceiling: twice the estimate of 25,000
+cells = 12000                  # planned size, from the first synthesis at STAGING_DEPTH 48 (10,991 cells)
 
 [timing]
 
@@ -26,3 +26,8 @@ top_supply_layer = "M6"
 
 [power]
 macro_mw = { fakeram_256x64 = 0.7, fakeram7_256x32 = 1.5 }
+
+# partition outline of revision a0 at 50% utilization, about 12,555 um2, with 1% for row rounding
+[[goal]]
+figure = "die_area_um2"
+max = 12700

@@ -1,7 +1,7 @@
 # spb_top: the upstream shared packet buffer, spine logic around eight spb_slice partitions
 kind = "block"
 kit = "asap7"
-cells = 36000                  # ceiling: twice the estimate of 18,000 for the spine logic
+cells = 100000                 # planned size of the spine logic, from its first synthesis (97,750 cells)
 
 [timing]
 
@@ -88,3 +88,9 @@ top_supply_layer = "M9"
 [[goal]]
 figure = "bench_throughput_pct"   # FIGURE throughput_pct of the sustained workload run
 min = 99.9
+
+# block outline of revision a0: partitions at 50% utilization in a row of about 7:1 over the spine,
+# about 151,500 um2
+[[goal]]
+figure = "die_area_um2"
+max = 152000

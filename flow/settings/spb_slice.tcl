@@ -8,13 +8,18 @@ set macro_masters {fakeram_256x64 fakeram7_256x32}
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4*}
 
 # Floorplan
-# The outline holds 2,920 um2 of placed cells and taps at 50% of the core area
-# outside the macros (5,969 um2). The b0 strip is 21 rows (5.67 um), which
-# takes the same cells to 56%, and it comes out of the north band alone.
+# The outline gives 50% utilization of the core outside the macros, as
+# routed: the routed cells and taps of the earlier outline (3,168 um2, 54.3%
+# of 5,835 um2) over 6,344 um2 (core 121.608 x 101.250 um less 5,969 um2 of
+# macros). It is wide and low, so that eight partitions in a row over the
+# spine make a block of about 7:1. The width is a whole number of 1.728 um
+# steps (placement sites and M4 to M7 tracks), the height of rows. The b0
+# strip is 21 rows (5.67 um), which takes the same cells to 56%, and it
+# comes out of the north band alone.
 set row_height 0.270
-set die_width 112.320
+set die_width 122.688
 set b0_strip 5.670
-set die_height 107.190
+set die_height 102.330
 if {$revision eq "b0"} {
   set die_height [expr {$die_height - $b0_strip}]
 }
@@ -104,8 +109,11 @@ set repair_corners {SS FF}
 set setup_margin 20
 set hold_margin 15
 # The routed top read -5.1 ps of hold at FF from a MAC port into its
-# partition, so the partition's repair gives the MAC inputs 20 ps more.
-set port_hold_margin 20
+# partition, so the partition's repair gives the MAC inputs more. In the
+# wide outline the MAC inputs' hold at FF rose by about 20 ps in the timing
+# view, and the top then buffered 187 of them across the partitions on M7
+# (run 38), so the margin is 40 ps.
+set port_hold_margin 40
 
 # Routing
 set route_adjustment 0.15

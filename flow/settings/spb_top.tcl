@@ -8,25 +8,28 @@ set macro_masters {}
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4*}
 
 # Floorplan
-# The partitions are 112.32 um wide on a pitch of 117.312 um, a whole number
-# of M5 tracks, so that their pins stay on the top's tracks. Their origin at
-# 43.2 um is on the cell rows and on the M4 and M6 tracks alike. The spine
-# below them is that tall for its horizontal wires, since global routing of
-# a 34.56 um spine overflowed with 98,000 cells.
+# The partitions are 122.688 um wide on a pitch of 127.680 um, a whole number
+# of M4 to M7 tracks, so that their pins stay on the top's tracks, with
+# channels of 4.992 um. Their origin at 43.2 um is on the cell rows and on
+# the M4 and M6 tracks alike. The spine below them is that tall for its
+# horizontal wires, since global routing of a 34.56 um spine overflowed with
+# 98,000 cells. The block is 1025.136 x 147.690 um, 6.94:1.
 set row_height 0.270
-set die_width 942.192
+set die_width 1025.136
 set b0_strip 5.670
-set die_height 152.550
+set die_height 147.690
 if {$revision eq "b0"} {
   set die_height [expr {$die_height - $b0_strip}]
 }
 set core_margin 0.540
+# Block of about 7:1, in the specification's outline
+set aspect_min 6.7
 set partition_master spb_slice
 set partition_pattern {^u_slice(\d+)$}
 set partition_count 8
 set partition_x 4.320
 set partition_y 43.200
-set partition_pitch 117.312
+set partition_pitch 127.680
 set macro_halo_x 1.080
 set macro_halo_y 0.540
 set row_min_width 3.000
@@ -102,9 +105,6 @@ set clock_root_buffer BUFx12f_ASAP7_75t_R
 set clock_buffers {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
 set clock_max_skew 25
 set clock_max_slew 45
-# Two buffers put the lanes' counts about 40 ps after the rest of their lane
-set lane_clock_delay_cell BUFx2_ASAP7_75t_R
-set lane_clock_delay_stages 2
 
 # Timing repair
 # Flat timing reads hold inside a partition a few ps worse than the views
