@@ -1,12 +1,13 @@
 # Top ECO round on the routed layout, making the edits that the finding
 # step wrote: hold buffers on port feedthroughs, a delay chain on the
-# management reset synchronizer's reset pins, and repair of the nets over a
-# slew or load limit
+# management reset synchronizer's reset pins, repair of the nets over a
+# slew or load limit, and setup repair
 
 set ::clock_tree_built 1
 source $::env(FLOW_DIR)/spb_top_corners.tcl
 source $flow_dir/report_corners.tcl
 source $flow_dir/settings/spb_top_closure.tcl
+source $flow_dir/settings/spb_top_eco.tcl
 file delete $out.summary
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $route_adjustment
@@ -22,7 +23,7 @@ if {!$eco_repair_limits} {
   puts "eco: [llength $eco_limit_nets] nets over a limit left as they are"
   set eco_limit_nets {}
 }
-if {[llength $eco_short_pins] == 0 && !$eco_reset_chain && [llength $eco_limit_nets] == 0} {
+if {[llength $eco_short_pins] == 0 && !$eco_reset_chain && [llength $eco_limit_nets] == 0 && !$eco_setup_repair} {
   puts "eco: nothing to change"
   write_db $out.odb
   write_def $out.def
@@ -73,6 +74,7 @@ proc find_net {name} {
 foreach item $eco_short_pins {
   lassign $item inst_name pin_name slack
   set iterm [[$block findInst $inst_name] findITerm $pin_name]
+  [$iterm getNet] setDoNotTouch 0
   destroy_wire [$iterm getNet]
   set load [sta::db_to_sta_pin $iterm]
   for {set stage 0} {$stage < $eco_hold_stages} {incr stage} {
@@ -111,6 +113,8 @@ if {$eco_reset_chain} {
   puts "eco: $reset_delay_stages buffers in front of [llength $reset_pins] synchronizer reset pins on $reset_nets"
 }
 
+source $flow_dir/spb_top_direct_nets.tcl
+
 # Repair only the nets over a limit: every other signal net is held
 if {[llength $eco_limit_nets] > 0} {
   foreach name $eco_limit_nets {
@@ -130,6 +134,12 @@ if {[llength $eco_limit_nets] > 0} {
     $net setDoNotTouch 0
   }
   puts "eco: [llength $eco_limit_nets] nets over a limit repaired"
+}
+
+# Repair setup, with pins and gates as they are
+if {$eco_setup_repair} {
+  repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap -skip_gate_cloning
+  report_worst_slack -max -digits 1
 }
 
 # Take the wires off every net of a new or resized cell

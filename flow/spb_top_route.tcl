@@ -22,6 +22,8 @@ global_route -congestion_report_file $out.congestion.rpt
 estimate_parasitics -global_routing
 report_corners "global route" $repair_corners
 
+source $flow_dir/spb_top_direct_nets.tcl
+
 # Repair timing on the global routes and update the routes that moved.
 # Leave repair_design on every net out here, because in the crowded spine
 # it buffered 45,000 nets against the detours and took setup from -0.49 to

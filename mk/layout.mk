@@ -69,8 +69,42 @@ $(2)/5_place.odb: $(2)/5_place.inputs
 	$$(call layout_stage,$(1),placement,place,IN_DB=$(2)/4_gplace.odb SDC=$(4) $(6))
 endef
 
+# Stage chain of one level in revision b0, from the routed a0 netlist with its
+# scan chains: no scan swap and no stitching, and a0's buffers are taken out
+# at the floorplan (arguments: design, stage folder, a0 stage folder,
+# constraints, extra inputs, extra environment)
+define layout_level_b0
+$(2)/1_floorplan.inputs: $(LAYOUT_COMMON) flow/settings/$(1).tcl flow/b0_floorplan.tcl flow/$(1)_floorplan.tcl flow/$(1)_pins.tcl flow/pin_rows.tcl $(wildcard $(KEEP_LOGIC_HOOK)) $(3)/final.v $(3)/final.def $(4) $(5) layout-force
+	$$(layout_stamp)
+$(2)/1_floorplan.odb: $(2)/1_floorplan.inputs
+	$$(call layout_stage,$(1),floorplan,b0_floorplan,NETLIST=$(3)/final.v A0_DEF=$(3)/final.def SDC=$(4) $(6))
+
+$(2)/3_grid.inputs: $(LAYOUT_COMMON) flow/settings/$(1).tcl flow/grid.tcl flow/$(1)_grid.tcl $(4) $(5) $(2)/1_floorplan.odb layout-force
+	$$(layout_stamp)
+$(2)/3_grid.odb: $(2)/3_grid.inputs
+	$$(call layout_stage,$(1),power grid,grid,IN_DB=$(2)/1_floorplan.odb SDC=$(4) $(6))
+
+$(2)/4_gplace.inputs: $(LAYOUT_COMMON) flow/settings/$(1).tcl flow/b0_global_place.tcl flow/checks.tcl $(wildcard flow/$(1)_regions.tcl) $(4) $(5) $(2)/3_grid.odb layout-force
+	$$(layout_stamp)
+$(2)/4_gplace.odb: $(2)/4_gplace.inputs
+	$$(call layout_stage,$(1),global placement,b0_global_place,IN_DB=$(2)/3_grid.odb SDC=$(4) $(6))
+
+$(2)/5_place.inputs: $(LAYOUT_COMMON) flow/settings/$(1).tcl flow/place.tcl flow/checks.tcl $(wildcard flow/$(1)_registers.tcl) $(4) $(5) $(2)/4_gplace.odb layout-force
+	$$(layout_stamp)
+$(2)/5_place.odb: $(2)/5_place.inputs
+	$$(call layout_stage,$(1),placement,place,IN_DB=$(2)/4_gplace.odb SDC=$(4) $(6))
+endef
+
+# The a0 layouts that b0 starts from are never built from here: a missing one
+# stops the b0 build.
+A0_LAYOUT_DIR := build/layout/a0
+ifeq ($(REV),b0)
+$(eval $(call layout_level_b0,spb_slice,$(SLICE_DIR),$(A0_LAYOUT_DIR)/spb_slice,$(SLICE_SDC),,))
+$(eval $(call layout_level_b0,spb_top,$(TOP_DIR),$(A0_LAYOUT_DIR)/spb_top,$(TOP_SDC),$(SLICE_LEF) $(subst CORNER,SS,$(SLICE_LIB)),BLOCK_LEF=$(SLICE_LEF) BLOCK_LIB=$(SLICE_LIB)))
+else
 $(eval $(call layout_level,spb_slice,$(SLICE_DIR),$(SLICE_NETLIST),$(SLICE_SDC),,))
 $(eval $(call layout_level,spb_top,$(TOP_DIR),$(TOP_NETLIST),$(TOP_SDC),$(SLICE_LEF) $(subst CORNER,SS,$(SLICE_LIB)),BLOCK_LEF=$(SLICE_LEF) BLOCK_LIB=$(SLICE_LIB)))
+endif
 
 # Partition abstract and one timing view a corner, each corner in its own session
 $(SLICE_DIR)/6_abstract.inputs: $(LAYOUT_COMMON) flow/settings/spb_slice.tcl flow/abstract.tcl flow/timing_view.tcl $(SLICE_SDC) $(SLICE_DIR)/5_place.odb layout-force
@@ -132,35 +166,35 @@ doc/images/spb_slice_$(REV)_routed.png: $(SLICE_DIR)/final.def flow/routed_pictu
 TOP_BLOCK := BLOCK_LEF=$(SLICE_LEF) BLOCK_LIB=$(SLICE_LIB)
 TOP_BLOCK_VIEWS := $(SLICE_LEF) $(foreach corner,SS FF,$(subst CORNER,$(corner),$(SLICE_LIB)))
 
-$(TOP_DIR)/6_cts.inputs: $(LAYOUT_COMMON) flow/spb_top_corners.tcl flow/report_corners.tcl flow/settings/spb_top.tcl flow/spb_top_cts.tcl $(TOP_SDC) $(TOP_BLOCK_VIEWS) $(TOP_DIR)/5_place.odb layout-force
+$(TOP_DIR)/6_cts.inputs: $(LAYOUT_COMMON) flow/spb_top_corners.tcl flow/report_corners.tcl flow/settings/spb_top.tcl flow/spb_top_cts.tcl flow/spb_top_direct_nets.tcl $(TOP_SDC) $(TOP_BLOCK_VIEWS) $(TOP_DIR)/5_place.odb layout-force
 	$(layout_stamp)
 $(TOP_DIR)/6_cts.odb: $(TOP_DIR)/6_cts.inputs
 	$(call layout_stage,spb_top,clock tree,spb_top_cts,IN_DB=$(TOP_DIR)/5_place.odb SDC=$(TOP_SDC) $(TOP_BLOCK))
 
-$(TOP_DIR)/7_route.inputs: $(LAYOUT_COMMON) flow/spb_top_corners.tcl flow/report_corners.tcl flow/settings/spb_top.tcl flow/settings/spb_top_closure.tcl flow/spb_top_route.tcl tools/hooks/route_estimate.tcl $(TOP_SDC) $(TOP_BLOCK_VIEWS) $(TOP_DIR)/6_cts.odb layout-force
+$(TOP_DIR)/7_route.inputs: $(LAYOUT_COMMON) flow/spb_top_corners.tcl flow/report_corners.tcl flow/settings/spb_top.tcl flow/settings/spb_top_closure.tcl flow/spb_top_route.tcl flow/spb_top_direct_nets.tcl tools/hooks/route_estimate.tcl $(TOP_SDC) $(TOP_BLOCK_VIEWS) $(TOP_DIR)/6_cts.odb layout-force
 	$(layout_stamp)
 $(TOP_DIR)/7_route.odb: $(TOP_DIR)/7_route.inputs
 	$(call layout_stage,spb_top,routing,spb_top_route,IN_DB=$(TOP_DIR)/6_cts.odb SDC=$(TOP_SDC) $(TOP_BLOCK))
 
 # ECO rounds on the routed top. Each round's finding step times the routed
 # database before it on extracted wires and writes the edits; the round then
-# makes them on that database and routes what changed. The second round
-# repairs what the first left over its limits.
+# makes them on that database and routes what changed. One round is run: in
+# run 42 a second round's setup repair made 4,970 changes, which the router
+# had not cleared after 30 minutes.
 # (arguments: round, database before)
 define top_eco_round
-$(TOP_DIR)/8_eco$(1)_find.inputs: $(LAYOUT_COMMON) flow/spb_top_corners.tcl flow/report_corners.tcl flow/settings/spb_top.tcl flow/settings/spb_top_closure.tcl flow/spb_top_eco_find.tcl $(TOP_SDC) $(TOP_BLOCK_VIEWS) $(2) layout-force
+$(TOP_DIR)/8_eco$(1)_find.inputs: $(LAYOUT_COMMON) flow/spb_top_corners.tcl flow/report_corners.tcl flow/settings/spb_top.tcl flow/settings/spb_top_closure.tcl flow/settings/spb_top_eco.tcl flow/spb_top_eco_find.tcl $(TOP_SDC) $(TOP_BLOCK_VIEWS) $(2) layout-force
 	$$(layout_stamp)
 $(TOP_DIR)/8_eco$(1)_find.edits: $(TOP_DIR)/8_eco$(1)_find.inputs
 	$$(call layout_stage,spb_top,ECO $(1) finding,spb_top_eco_find,IN_DB=$(2) SDC=$(TOP_SDC) $(TOP_BLOCK))
 
-$(TOP_DIR)/8_eco$(1).inputs: $(LAYOUT_COMMON) flow/spb_top_corners.tcl flow/report_corners.tcl flow/settings/spb_top.tcl flow/settings/spb_top_closure.tcl flow/spb_top_eco.tcl $(TOP_SDC) $(TOP_BLOCK_VIEWS) $(2) $(TOP_DIR)/8_eco$(1)_find.edits layout-force
+$(TOP_DIR)/8_eco$(1).inputs: $(LAYOUT_COMMON) flow/spb_top_corners.tcl flow/report_corners.tcl flow/settings/spb_top.tcl flow/settings/spb_top_closure.tcl flow/settings/spb_top_eco.tcl flow/spb_top_eco.tcl flow/spb_top_direct_nets.tcl $(TOP_SDC) $(TOP_BLOCK_VIEWS) $(2) $(TOP_DIR)/8_eco$(1)_find.edits layout-force
 	$$(layout_stamp)
 $(TOP_DIR)/8_eco$(1).odb: $(TOP_DIR)/8_eco$(1).inputs
 	$$(call layout_stage,spb_top,ECO $(1),spb_top_eco,IN_DB=$(2) SDC=$(TOP_SDC) EDITS=$(TOP_DIR)/8_eco$(1)_find.edits SPEF=$(TOP_DIR)/8_eco$(1)_find.spef $(TOP_BLOCK))
 endef
 $(eval $(call top_eco_round,1,$(TOP_DIR)/7_route.odb))
-$(eval $(call top_eco_round,2,$(TOP_DIR)/8_eco1.odb))
-TOP_ROUTED_DB := $(TOP_DIR)/8_eco2.odb
+TOP_ROUTED_DB := $(TOP_DIR)/8_eco1.odb
 
 $(TOP_DIR)/final.inputs: $(LAYOUT_COMMON) flow/settings/spb_top.tcl flow/final.tcl $(TOP_SDC) $(TOP_BLOCK_VIEWS) $(TOP_ROUTED_DB) layout-force
 	$(layout_stamp)
@@ -188,6 +222,10 @@ doc/images/spb_top_$(REV)_routed.png: $(TOP_DIR)/final.def flow/spb_top_routed_p
 	  openroad -no_splash -exit flow/spb_top_routed_picture.tcl > $(TOP_DIR)/routed_picture.log 2>&1 \
 	  || { tail -20 $(TOP_DIR)/routed_picture.log; exit 1; }
 
+# The routed pictures of the documents are of a0. Make a b0 picture by its
+# own name, such as doc/images/spb_slice_b0_routed.png.
+routed_picture = $(if $(filter a0,$(REV)),doc/images/$(1)_$(REV)_routed.png)
+
 .PHONY: floorplan-slice place-slice cts-slice route-slice final-slice abstract-slice place-top cts-top route-top final-top \
   ci-place-slice layout-images \
   check-floorplan check-floorplan-slice check-floorplan-top
@@ -196,12 +234,12 @@ place-slice: $(SLICE_DIR)/5_place.odb
 cts-slice: $(SLICE_DIR)/6_cts.odb
 route-slice: $(SLICE_DIR)/7_route.odb
 final-slice: $(SLICE_DIR)/final.def $(SLICE_DIR)/final.gds $(SLICE_DIR)/final.lef \
-  $(foreach corner,SS TT FF,$(SLICE_DIR)/final_$(corner).lib) doc/images/spb_slice_$(REV)_routed.png
+  $(foreach corner,SS TT FF,$(SLICE_DIR)/final_$(corner).lib) $(call routed_picture,spb_slice)
 abstract-slice: $(SLICE_LEF) $(foreach corner,SS TT FF,$(subst CORNER,$(corner),$(SLICE_LIB)))
 place-top: abstract-slice $(TOP_DIR)/5_place.odb
 cts-top: $(TOP_DIR)/6_cts.odb
 route-top: $(TOP_DIR)/7_route.odb
-final-top: $(TOP_DIR)/final.def $(TOP_DIR)/final.v $(TOP_DIR)/final.gds doc/images/spb_top_$(REV)_routed.png
+final-top: $(TOP_DIR)/final.def $(TOP_DIR)/final.v $(TOP_DIR)/final.gds $(call routed_picture,spb_top)
 ci-place-slice: $(SLICE_DIR)/4_gplace.odb
 layout-images: doc/images/spb_slice_$(REV)_placed.png doc/images/spb_top_$(REV)_placed.png
 
@@ -210,11 +248,11 @@ LAYOUT_REFERENCE = $(if $(filter b0,$(REV)),--reference build/layout/a0/$(1)/5_p
 
 check-floorplan-slice: $(SLICE_DIR)/5_place.odb
 	python3 scripts/check_floorplan.py --level spb_slice --rev $(REV) --def $(SLICE_DIR)/5_place.def \
-	  --settings flow/settings/spb_slice.tcl --platform $(PLATFORM_DIR) $(call LAYOUT_REFERENCE,spb_slice)
+	  --settings flow/settings/spb_slice.tcl --platform $(PLATFORM_DIR) --stage placed $(call LAYOUT_REFERENCE,spb_slice)
 
 check-floorplan-top: $(TOP_DIR)/5_place.odb
 	python3 scripts/check_floorplan.py --level spb_top --rev $(REV) --def $(TOP_DIR)/5_place.def \
-	  --settings flow/settings/spb_top.tcl --platform $(PLATFORM_DIR) --block-lef $(SLICE_LEF) \
+	  --settings flow/settings/spb_top.tcl --platform $(PLATFORM_DIR) --block-lef $(SLICE_LEF) --stage placed \
 	  $(call LAYOUT_REFERENCE,spb_top)
 
 check-floorplan: check-floorplan-slice check-floorplan-top

@@ -1,0 +1,16 @@
+# Top ECO settings, beside the closure settings
+
+# Setup repair on the routed layout. Run 41 routed at -49.3 ps of setup at
+# SS, on admission's prefix sums, whose registers the crowded centre of the
+# spine pulls up to 90 um from their logic, and on up_tdata, whose lane
+# registers launch about 100 ps after the capture reference once the 5% OCV
+# is taken on a 680 ps tree. The ECO repairs setup on the extracted wires,
+# with pins and gates left as they are.
+set eco_repair_setup 1
+set eco_setup_margin 5
+
+# A hold buffer on a MAC port input runs its net down M7 across the
+# partition and back, so from run 42 on the ECO takes only inputs within
+# 5 ps of hold, in place of the 10 ps of the first hold ECO. Run 41 had one
+# input at +8.1 ps.
+set eco_hold_margin 5
