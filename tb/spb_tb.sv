@@ -10,7 +10,7 @@ module spb_tb;
   localparam int ORDER_WINDOW = 128;
   localparam int RESET_GRACE = 5;
   localparam int MGMT_GRACE = 3;
-  localparam int WATCHDOG_CYCLES = 60000;
+  localparam int WATCHDOG_CYCLES = 80000;
   localparam int MAX_ERRORS = 25;
 
   // frame states
@@ -129,6 +129,8 @@ module spb_tb;
   bit f_error [PORTS][MAX_FRAMES];
   int f_state [PORTS][MAX_FRAMES];
   int f_done [PORTS][MAX_FRAMES];
+  logic [31:0] f_stall_mask [PORTS][MAX_FRAMES];
+  int f_stall_hold [PORTS][MAX_FRAMES];
 
   // port drivers
   typedef struct packed {
@@ -139,6 +141,8 @@ module spb_tb;
     logic [2:0] pcp;
     logic [15:0] gap;
     logic [1:0] outcome;
+    logic [31:0] stall_mask;
+    logic [3:0] stall_hold;
   } frame_request_t;
   frame_request_t frame_requests [$];
   int frame_count [PORTS];
@@ -176,7 +180,18 @@ module spb_tb;
   logic [21:0] up_user_held;
   logic up_last_held;
   int up_beats;
+  int up_frames;
   int up_allow;
+  bit up_planned;
+  int stall_left;
+  int stall_port;
+  int stall_seq;
+  int stall_beat;
+  int ready_cycles;
+  int ready_idle;
+  int end_beats;
+  int end_ready;
+  int end_idle;
   bit marker_due;
   int markers;
   int cut_port;
@@ -276,7 +291,13 @@ module spb_tb;
 
   // Frames are queued as requests and entered by the port drivers, so the entry code exists once.
   function automatic void add_frame(int p, int stated, int beats, bit vlan, int pcp, int gap, int outcome);
-    frame_requests.push_back({4'(p), 16'(stated), 16'(beats), vlan, 3'(pcp), 16'(gap), 2'(outcome)});
+    add_stalled_frame(p, stated, beats, vlan, pcp, gap, outcome, 0, 0);
+  endfunction
+
+  // a frame whose uplink beats marked in mask are each stalled for hold cycles when first offered
+  function automatic void add_stalled_frame(int p, int stated, int beats, bit vlan, int pcp, int gap, int outcome,
+                                            logic [31:0] mask, int hold);
+    frame_requests.push_back({4'(p), 16'(stated), 16'(beats), vlan, 3'(pcp), 16'(gap), 2'(outcome), mask, 4'(hold)});
   endfunction
 
   // enter a frame at its port
@@ -307,6 +328,8 @@ module spb_tb;
     f_state[p][f] = F_WAITING;
     f_done[p][f] = 0;
     f_outcome[p][f] = int'(request.outcome);
+    f_stall_mask[p][f] = request.stall_mask;
+    f_stall_hold[p][f] = int'(request.stall_hold);
     stated_beats = (stated + 3) / 4;
     if (stated < 64 || stated > 2048) begin
       f_outcome[p][f] = NEVER;
@@ -543,15 +566,53 @@ module spb_tb;
       end
     end
     up_beat++;
-    if (up_tlast || last) up_in_frame = 0;
+    if (up_tlast || last) begin
+      up_in_frame = 0;
+      up_frames++;
+      end_beats = up_beats;
+      end_ready = ready_cycles;
+      end_idle = ready_idle;
+    end
+  endfunction
+
+  // Stall the beat on offer if its frame's plan marks it and it has not been stalled yet. The beat is
+  // known from the monitor's state, so the plan holds whatever order the frames leave in.
+  function automatic bit planned_ready();
+    int p;
+    int s;
+    int b;
+    if (stall_left > 0) begin
+      stall_left--;
+      return 0;
+    end
+    if (up_tvalid !== 1'b1 || up_tkeep === '0) return 1;
+    if (up_in_frame) begin
+      p = up_port;
+      s = up_seq;
+      b = up_beat;
+    end else begin
+      p = int'(up_tuser[17:14]);
+      s = int'({up_tdata[11:8], up_tdata[7:0]});
+      b = 0;
+    end
+    if (s >= frame_count[p] || b >= 32 || !f_stall_mask[p][s][b]) return 1;
+    if (p == stall_port && s == stall_seq && b == stall_beat) return 1;
+    stall_port = p;
+    stall_seq = s;
+    stall_beat = b;
+    stall_left = f_stall_hold[p][s] - 1;
+    return 0;
   endfunction
 
   // uplink ready, monitor and reset checks
   always @(negedge clk_core) begin
     if (up_duty >= 100) up_tready = up_fixed;
     else up_tready = int'(next_random(uplink_seed) % 100) < up_duty;
+    if (up_planned) up_tready = planned_ready();
     if (up_allow == 0) up_tready = 0;
     if (checks_on && !core_in_reset) begin
+      if (up_tready) ready_cycles++;
+      if (up_tready && !up_tvalid) ready_idle++;
       // the marker's up_tdata is undefined, so only its sideband must hold
       if (up_was_stalled && (!up_tvalid || (up_keep_held !== '0 && up_tdata !== up_data_held) ||
                              up_tkeep !== up_keep_held || up_tuser !== up_user_held || up_tlast !== up_last_held)) begin
@@ -1037,6 +1098,7 @@ module spb_tb;
     up_duty = 100;
     up_fixed = 1;
     up_allow = -1;
+    up_planned = 0;
     quiet = 0;
     while (quiet < 300) begin
       @(negedge clk_core);
@@ -2079,6 +2141,7 @@ module spb_tb;
     up_duty = 100;
     up_fixed = 1;
     up_allow = -1;
+    up_planned = 0;
     quiet = 0;
     while (quiet < 100 && cycle < WATCHDOG_CYCLES - 10) begin
       @(negedge clk_core);
@@ -2464,12 +2527,273 @@ module spb_tb;
     if (f_state[9][next] != F_RECEIVED) error($sformatf("frame 9/%0d behind the marker is %s", next, state_name(f_state[9][next])));
   endtask
 
+  // Wait until count more uplink frames have ended, or give up after limit cycles.
+  task automatic wait_uplink_frames(int count, int limit);
+    int target;
+    int start;
+    target = up_frames + count;
+    start = cycle;
+    while (up_frames < target && cycle - start < limit && cycle < WATCHDOG_CYCLES - 10) @(negedge clk_core);
+    if (up_frames < target) error($sformatf("only %0d of %0d frames left the uplink", count - (target - up_frames), count));
+  endtask
+
+  // Queue the stall plans of one frame length: one stall before each beat, two stalls on neighbouring
+  // beats, and a stall before every beat, each with a hold of one cycle and of several.
+  function automatic int add_stall_plans(input int cells, input int length, ref int port, input int first_port,
+                                         input int last_port, input int cls, input int gap);
+    int holds [2];
+    int frames;
+    logic [31:0] all;
+    holds = '{1, 4};
+    frames = 0;
+    all = 32'((64'd1 << cells) - 64'd1);
+    for (int h = 0; h < 2; h++) begin
+      for (int k = 0; k < cells; k++) begin
+        add_stalled_frame(port, length, (length + 3) / 4, 1, cls, gap, MUST, 32'd1 << k, holds[h]);
+        port = port == last_port ? first_port : port + 1;
+        frames++;
+      end
+      for (int k = 0; k + 1 < cells; k++) begin
+        add_stalled_frame(port, length, (length + 3) / 4, 1, cls, gap, MUST, 32'd3 << k, holds[h]);
+        port = port == last_port ? first_port : port + 1;
+        frames++;
+      end
+      add_stalled_frame(port, length, (length + 3) / 4, 1, cls, gap, MUST, all, holds[h]);
+      port = port == last_port ? first_port : port + 1;
+      frames++;
+    end
+    return frames;
+  endfunction
+
+  // Stall the uplink before every beat position of frames of several lengths, first with a backlog
+  // queued, where every cycle with up_tready high must move a beat, then with frames that arrive one at a
+  // time, so a stall also meets a lane that is filling or running dry.
+  task automatic run_stall_sweep();
+    int lengths [6];
+    int sparse [4];
+    int port;
+    int frames;
+    int beats0;
+    int ready0;
+    int idle0;
+    int t0;
+    real ready_use;
+    lengths = '{1, 2, 3, 5, 8, 13};
+    sparse = '{1, 2, 3, 5};
+    settle();
+
+    // queue the backlog with the uplink held, sixteen stalled one-cell strict frames of one port first
+    set_reg('h271, 'h100);
+    up_fixed = 0;
+    frames = 0;
+    for (int i = 0; i < 16; i++) begin
+      add_stalled_frame(15, 64, 16, 1, 7, 0, MUST, 32'd1, 1 + i % 3);
+      frames++;
+    end
+    port = 0;
+    for (int i = 0; i < 6; i++) frames += add_stall_plans(lengths[i], 64 * lengths[i], port, 0, 14, i % 7, 0);
+    wait_ports_idle();
+    wait_cycles(100);
+
+    // release the plan and count the cycles with up_tready high until the last frame has left
+    $display("[%0d] stall sweep over %0d queued frames", cycle, frames);
+    beats0 = up_beats;
+    ready0 = ready_cycles;
+    idle0 = ready_idle;
+    t0 = cycle;
+    up_planned = 1;
+    wait_uplink_frames(frames, 6000);
+    ready_use = 100.0 * (end_beats - beats0) / (end_ready - ready0);
+    $display("[%0d] %0d beats in %0d cycles, %0d of them with up_tready high", cycle, end_beats - beats0, cycle - t0,
+             end_ready - ready0);
+    $display("FIGURE stall_sweep_ready_pct %0.2f", ready_use);
+    if (end_idle != idle0) error($sformatf("up_tvalid low in %0d cycles with up_tready high and frames queued", end_idle - idle0));
+
+    // one port, a frame at a time, the last cell part-filled
+    frames = 0;
+    port = 3;
+    for (int i = 0; i < 4; i++) begin
+      frames += add_stall_plans(sparse[i], sparse[i] == 1 ? 64 : 64 * sparse[i] - 20, port, 3, 3, 2, 40);
+    end
+    $display("[%0d] stall sweep over %0d frames arriving one at a time", cycle, frames);
+    wait_uplink_frames(frames, 12000);
+    up_planned = 0;
+    up_fixed = 1;
+    set_reg('h271, 1);
+  endtask
+
+  // Random up_tready at several duty cycles over a long workload of every length, class and port. The
+  // buffer fills and admission drops frames, so every frame may be dropped, but each admitted frame must
+  // leave whole, and the frame counters are reconciled at the end.
+  task automatic run_ready_random();
+    int duties [5];
+    int total;
+    int length;
+    int beats0;
+    int ready0;
+    int t0;
+    real rate;
+    real ready_use;
+    duties = '{50, 90, 70, 30, 10};
+    settle();
+
+    // class 6 strict, the others weighted 1 to 4
+    set_reg('h261, 'h100);
+    for (int c = 0; c < 6; c++) set_reg('h201 + 16 * c, 1 + c % 4);
+    for (int i = 0; i < 5; i++) begin
+      up_duty = duties[i];
+      for (int p = 0; p < ports; p++) begin
+        total = 0;
+        while (total < 1000) begin
+          length = 64 + stimulus_random(1985);
+          add_frame(p, length, (length + 3) / 4, stimulus_random(4) != 0, stimulus_random(8), stimulus_random(3), MAY);
+          total += (length + 3) / 4;
+        end
+      end
+      wait_cycles(i == 0 ? 400 : 100);
+      beats0 = up_beats;
+      ready0 = ready_cycles;
+      t0 = cycle;
+      wait_ports_idle();
+      rate = 100.0 * (up_beats - beats0) / (cycle - t0);
+      ready_use = 100.0 * (up_beats - beats0) / (ready_cycles - ready0);
+      $display("[%0d] up_tready at %0d%%: %0d beats in %0d cycles, %0d with up_tready high", cycle, duties[i],
+               up_beats - beats0, cycle - t0, ready_cycles - ready0);
+      $display("FIGURE ready_random_%0d_pct %0.2f", duties[i], rate);
+      $display("FIGURE ready_random_%0d_ready_pct %0.2f", duties[i], ready_use);
+      if (ready_use < 99.0) error($sformatf("%0.2f%% of the cycles with up_tready high moved a beat at a duty of %0d%%", ready_use, duties[i]));
+    end
+    up_duty = 100;
+    set_reg('h261, 1);
+    for (int c = 0; c < 6; c++) set_reg('h201 + 16 * c, 1);
+  endtask
+
+  // long stalls, the stall sweep and random up_tready in one run
+  task automatic run_uplink();
+    run_stalls();
+    run_stall_sweep();
+    run_ready_random();
+  endtask
+
+  // Fill the memory to its last cell through every port's reserve of 128 cells, with the uplink held,
+  // in frames of up to most cells.
+  task automatic fill_to_last_cell(int most);
+    int n;
+    int cells;
+    for (int p = 0; p < ports; p++) begin
+      cells = 0;
+      while (cells < 128) begin
+        n = 1 + stimulus_random(most);
+        if (n > 128 - cells) n = 128 - cells;
+        add_cells(p, n, (p + cells) % 8, 0, MUST);
+        cells += n;
+      end
+    end
+    wait_ports_idle();
+    wait_cycles(60);
+
+    // the uplink lanes hold cells that have left the memory, so top their ports up again
+    counters(1, 1);
+    for (int p = 0; p < ports; p++) begin
+      if (m_q[p] < 128) add_cells(p, 128 - m_q[p], p % 8, 0, MUST);
+    end
+    wait_ports_idle();
+    wait_cycles(60);
+    expect_reg('h0001, 0);
+    $display("[%0d] memory full", cycle);
+  endtask
+
+  // Fill the memory to its last cell with class 5 strict, then free three cells at a time by uplink
+  // bursts and refill them from ports 4, 6 and 8 through reserves raised by one cell. Partition 0 wrote
+  // class 5 one cell a transpose frame, so the three cells freed lie in neighbouring banks, and the
+  // refill cells of partitions 2 to 4 are written in three cycles in a row, each into a bank with one
+  // free row. The memory is then drained and filled to the last cell again, so every row of every bank
+  // has held a cell twice.
+  task automatic run_full_buffer();
+    int fill_ports [11];
+    int refill_ports [3];
+    int share;
+    int n;
+    int cells;
+    fill_ports = '{2, 3, 5, 7, 9, 10, 11, 12, 13, 14, 15};
+    refill_ports = '{4, 6, 8};
+    settle();
+    for (int c = 0; c < classes; c++) begin
+      set_reg('h200 + 16 * c, 3);
+      set_reg('h201 + 16 * c, c == 5 ? 'h100 : 1);
+    end
+    for (int p = 0; p < ports; p++) set_reg('h101 + 16 * p, 3);
+    up_fixed = 0;
+
+    // class 5 from both ports of partition 0
+    for (int i = 0; i < 32; i++) begin
+      add_cells(0, 1, 5, 0, MUST);
+      add_cells(1, 1, 5, 0, MUST);
+    end
+    wait_ports_idle();
+    wait_cycles(60);
+
+    // the rest through the reserves of eleven ports
+    counters(1, 1);
+    share = m_uncommitted / 11;
+    for (int i = 10; i >= 0; i--) set_reg('h100 + 16 * fill_ports[i], i == 0 ? m_uncommitted - 10 * share : share);
+    for (int i = 0; i < 11; i++) begin
+      cells = 0;
+      while (cells < sh_reserve[fill_ports[i]]) begin
+        n = 1 + stimulus_random(8);
+        if (n > sh_reserve[fill_ports[i]] - cells) n = sh_reserve[fill_ports[i]] - cells;
+        add_cells(fill_ports[i], n, (i + cells) % 5, 0, MUST);
+        cells += n;
+      end
+    end
+    wait_ports_idle();
+    wait_cycles(60);
+    counters(1, 1);
+    if (m_uncommitted > 0) begin
+      set_reg('h120, sh_reserve[2] + m_uncommitted);
+      add_cells(2, m_uncommitted, 0, 0, MUST);
+      wait_ports_idle();
+      wait_cycles(60);
+    end
+    expect_reg('h0001, 0);
+    $display("[%0d] memory full", cycle);
+
+    // bursts of three beats, each refilled by three ports
+    for (int burst = 0; burst < 16; burst++) begin
+      up_allow = 3;
+      up_fixed = 1;
+      wait_cycles(20);
+      for (int i = 0; i < 3; i++) set_reg('h100 + 16 * refill_ports[i], burst + 1);
+      for (int i = 0; i < 3; i++) add_cells(refill_ports[i], 1, 6 + i % 2, 0, MUST);
+      wait_ports_idle();
+      wait_cycles(40);
+    end
+    up_allow = -1;
+    settle();
+    for (int p = 0; p < ports; p++) set_reg('h100 + 16 * p, 0);
+    expect_reg('h0001, CELLS);
+    $display("[%0d] memory empty after the bursts", cycle);
+
+    // every port to a reserve of 128 cells
+    for (int p = 0; p < ports; p++) set_reg('h100 + 16 * p, 128);
+    up_fixed = 0;
+    fill_to_last_cell(8);
+    settle();
+    for (int p = 0; p < ports; p++) set_reg('h100 + 16 * p, 0);
+    for (int c = 0; c < classes; c++) begin
+      set_reg('h200 + 16 * c, 0);
+      set_reg('h201 + 16 * c, 1);
+    end
+    for (int p = 0; p < ports; p++) set_reg('h101 + 16 * p, 0);
+  endtask
+
   // every directed case in one run
   task automatic run_directed();
     run_cfg_cut();
     run_cfg_cross();
     run_candidates();
     run_refill();
+    run_full_buffer();
     run_uplink_cut();
   endtask
 
@@ -2518,7 +2842,18 @@ module spb_tb;
     up_user_held = '0;
     up_last_held = 0;
     up_beats = 0;
+    up_frames = 0;
     up_allow = -1;
+    up_planned = 0;
+    stall_left = 0;
+    stall_port = -1;
+    stall_seq = -1;
+    stall_beat = -1;
+    ready_cycles = 0;
+    ready_idle = 0;
+    end_beats = 0;
+    end_ready = 0;
+    end_idle = 0;
     marker_due = 1;
     markers = 0;
     cut_port = -1;
@@ -2566,6 +2901,8 @@ module spb_tb;
         f_error[p][f] = 0;
         f_state[p][f] = F_WAITING;
         f_done[p][f] = 0;
+        f_stall_mask[p][f] = '0;
+        f_stall_hold[p][f] = 0;
       end
     end
     shadow_reset();
@@ -2600,6 +2937,10 @@ module spb_tb;
       "cfg_cut": run_cfg_cut();
       "cfg_cross": run_cfg_cross();
       "uplink_cut": run_uplink_cut();
+      "stall_sweep": run_stall_sweep();
+      "ready_random": run_ready_random();
+      "uplink": run_uplink();
+      "full_buffer": run_full_buffer();
       "directed": run_directed();
       default: error($sformatf("unknown run %s", test_name));
     endcase
