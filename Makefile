@@ -11,16 +11,21 @@ include mk/synth.mk
 include mk/layout.mk
 include mk/checks.mk
 
-.PHONY: ci model-test bench-runs bench-check early-check floorplan-check-ci equiv-placed model signoff
+.PHONY: ci model-test lane-proof bench-runs bench-check early-check floorplan-check-ci equiv-placed model signoff
 
 # Test command of the README, and what continuous integration runs
-ci: model-test bench-runs bench-check place-slice floorplan-check-ci equiv-placed early-check
+ci: model-test lane-proof bench-runs bench-check place-slice floorplan-check-ci equiv-placed early-check
 	@echo "ci: every step passed"
 
 # reference model
 model-test:
 	@echo "ci: reference model"
 	python3 -m pytest -q tests
+
+# uplink lane against the lane that takes up_tready straight
+lane-proof:
+	@echo "ci: proof of the uplink lane"
+	bash tests/lane/run_proof.sh build/checks/lane
 
 # every testbench run on its own, with the checks that look inside the design
 bench-runs:
@@ -38,7 +43,7 @@ bench-check:
 floorplan-check-ci: place-slice
 	@echo "ci: floorplan check of the placed partition"
 	python3 scripts/check_floorplan.py --level spb_slice --rev $(REV) --def $(SLICE_DIR)/5_place.def \
-	  --settings flow/settings/spb_slice.tcl --platform $(PLATFORM_DIR)
+	  --settings flow/settings/spb_slice.tcl --platform $(PLATFORM_DIR) --stage placed
 
 # constraints and taps of every level before routing
 early-check: place-slice synth-top
@@ -54,26 +59,33 @@ model:
 # Every level from a clean checkout to GDS, the sign-off of each, and the project's own checks.
 # The top's constraint audit outlasts the default time-out, so its four checks run again alone with
 # the time-outs five times as long. The whole run keeps the default, because with longer time-outs its RTL
-# check reads the RTL to an 8.4 GB gate list and runs the machine out of memory.
-# The three sign-off runs go side by side: the top's whole run, the partition's, and the audit,
-# which traces on one thread. The start and length of each step go to build/signoff/times-REV.txt.
+# check reads the RTL to an 8.4 GB gate list and runs the machine out of memory. The three sign-off runs
+# go side by side, and the top's whole run needs more memory than the machine has for about ten minutes,
+# which the memory step provides (as root) with a swap file. The start and length of each step go to
+# build/signoff/times-REV.txt.
 SIGNOFF_TIMES = build/signoff/times-$(REV).txt
 SLICE_SIGNOFF_CORES ?= 5
 TOP_SIGNOFF_CORES ?= 6
 AUDIT_CORES ?= 2
+SIGNOFF_MEMORY_GB ?= 80
 timed = ( start=$$(date +%s); $(2); rc=$$?; \
   echo "$(1): started $$(date -u -d @$$start +%FT%TZ), $$(( ($$(date +%s) - start + 30) / 60 )) min, exit $$rc" \
   >> $(SIGNOFF_TIMES); exit $$rc )
 
-.PHONY: signoff-top signoff-slice signoff-top-audit
+.PHONY: memory signoff-top signoff-slice signoff-top-audit
 signoff:
 	@mkdir -p build/signoff; rm -f $(SIGNOFF_TIMES)
+	@$(call timed,memory,$(MAKE) --no-print-directory memory)
 	@$(call timed,layout spb_slice,$(MAKE) --no-print-directory final-slice)
 	@$(call timed,layout spb_top,$(MAKE) --no-print-directory final-top)
 	@failed=0; \
 	$(MAKE) --no-print-directory -k -j3 signoff-top signoff-slice signoff-top-audit || failed=1; \
 	$(call timed,checks,$(MAKE) --no-print-directory -k checks) || failed=1; \
 	cat $(SIGNOFF_TIMES); exit $$failed
+
+# memory and swap for the top's sign-off, adding a swap file for the shortfall
+memory:
+	bash scripts/ensure_memory.sh $(SIGNOFF_MEMORY_GB)
 
 signoff-top: final-top
 	@$(call timed,sign-off spb_top,signoff run signoff/spb_top.toml -D rev=$(REV) \
@@ -95,25 +107,48 @@ equiv-placed: place-slice
 
 # Hand-off views of both levels for chip integration
 HANDOFF_DIR := build/handoff/$(REV)
+HANDOFF_WORK := build/handoff/work-$(REV)
+HANDOFF_CORNERS := SS TT FF
 
-# The last routed database of each level
-ROUTED_DB_spb_slice := $(SLICE_DIR)/7_route.odb
-ROUTED_DB_spb_top := $(TOP_ROUTED_DB)
+# Write the top's timing views one corner a session, as the partition's.
+# Sign-off reads no Liberty of the top, so they are made for the hand-off.
+$(HANDOFF_WORK)/spb_top_%.lib: $(TOP_DIR)/final.def $(SLICE_DIR)/final_%.lib flow/final_view.tcl
+	@mkdir -p $(dir $@)
+	$(call layout_stage,spb_top,timing view $*,final_view,IN_DB=$(TOP_ROUTED_DB) SDC=$(TOP_SDC) CORNER=$* $(TOP_BLOCK))
 
-.SECONDEXPANSION:
-$(LAYOUT_DIR)/%/final.spef: $$(ROUTED_DB_$$*) flow/spef.tcl
-	@echo "handoff: parasitics of $*"
-	@DESIGN=$* REV=$(REV) PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=flow OUT=$(basename $@) \
-	  IN_DB=$< SDC=constraints/$*.func.sdc $(ROUTER) flow/spef.tcl > $(basename $@).spef.log 2>&1 \
-	  || { tail -20 $(basename $@).spef.log; exit 1; }
+# Give the hash of a layout that a sign-off run read, from its report
+signoff_input = python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["inputs"][sys.argv[2]])'
 
+# Collect every view, and fail on any that is missing. The parasitics are
+# those that the level's sign-off extracted and timed, which flat timing
+# reads too, so that run must have read the current layout.
 .PHONY: handoff
-handoff: final-slice final-top $(LAYOUT_DIR)/spb_slice/final.spef $(LAYOUT_DIR)/spb_top/final.spef
+handoff: $(foreach level,spb_slice spb_top,$(LAYOUT_DIR)/$(level)/final.def $(LAYOUT_DIR)/$(level)/final.gds) \
+  $(foreach corner,$(HANDOFF_CORNERS),$(SLICE_DIR)/final_$(corner).lib $(HANDOFF_WORK)/spb_top_$(corner).lib)
+	@rm -rf $(HANDOFF_DIR)
 	@mkdir -p $(HANDOFF_DIR)
-	@for level in spb_slice spb_top; do \
-	  for view in final.gds final.lef final.v final.spef final_SS.lib final_TT.lib final_FF.lib; do \
-	    if [ -f $(LAYOUT_DIR)/$$level/$$view ]; then name=$${view#final}; cp $(LAYOUT_DIR)/$$level/$$view $(HANDOFF_DIR)/$$level.$${name#[._]}; fi; \
+	@failed=0; \
+	collect() { \
+	  if [ -f "$$1" ]; then cp "$$1" $(HANDOFF_DIR)/$$2; echo "handoff: $$2 from $$1"; \
+	  else echo "handoff: $$2 is missing, no $$1"; failed=1; fi; \
+	}; \
+	for level in spb_slice spb_top; do \
+	  layout=$(LAYOUT_DIR)/$$level; \
+	  signoff=build/signoff/$$level-$(REV); \
+	  collect $$layout/final.gds $$level.gds; \
+	  collect $$layout/final.lef $$level.lef; \
+	  collect $$layout/final.v $$level.v; \
+	  for corner in $(HANDOFF_CORNERS); do \
+	    if [ $$level = spb_top ]; then lib=$(HANDOFF_WORK)/spb_top_$$corner.lib; else lib=$$layout/final_$$corner.lib; fi; \
+	    collect $$lib $$level.$$corner.lib; \
 	  done; \
-	  cp constraints/$$level.func.sdc constraints/$$level.shift.sdc $(HANDOFF_DIR)/; \
-	done
-	@ls $(HANDOFF_DIR)
+	  timed=$$($(signoff_input) $$signoff/report.json $$layout/final.def 2>/dev/null); \
+	  if [ -f $$layout/final.def ] && [ "$$timed" = "$$(sha256sum < $$layout/final.def | cut -d' ' -f1)" ]; then \
+	    for corner in $(HANDOFF_CORNERS); do collect $$signoff/parasitics/$$corner.spef $$level.$$corner.spef; done; \
+	  else \
+	    echo "handoff: $$level.*.spef are missing, $$signoff has not timed the current $$layout/final.def"; failed=1; \
+	  fi; \
+	  for mode in func shift; do collect constraints/$$level.$$mode.sdc $$level.$$mode.sdc; done; \
+	done; \
+	if [ $$failed -ne 0 ]; then echo "HANDOFF FAIL ($(REV)), views in $(HANDOFF_DIR) are incomplete"; exit 1; fi; \
+	echo "HANDOFF PASS ($(REV)), views in $(HANDOFF_DIR)"

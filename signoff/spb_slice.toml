@@ -1,6 +1,6 @@
 # Partition sign-off, revision set by -D rev=a0 or rev=b0
 
-include = "signoff/spb_slice.limits.toml"
+include = ["signoff/spb_slice.limits.toml", "signoff/spb_slice_$rev.toml"]
 name = "spb_slice-$rev"
 design = "designs/spb_slice.json"
 
@@ -75,3 +75,10 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 what = "unread_input"
 names = ["test_mode"]
 reason = "the partition's reset comes registered from the spine and it has no reset synchronizer, so test_mode has no load inside it"
+
+# The partition alone, for the send scheduler's descriptor timing and short
+# resets, which the spine never shows at the top's ports
+[[extra_bench]]
+top = "spb_slice_tb"
+files = ["tb/spb_slice_tb.sv"]
+plusargs = ["+test=traffic", "+test=resets"]

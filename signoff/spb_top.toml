@@ -1,6 +1,6 @@
 # Top sign-off, revision set by -D rev=a0 or rev=b0
 
-include = "signoff/spb_top.limits.toml"
+include = ["signoff/spb_top.limits.toml", "signoff/spb_top_$rev.toml"]
 name = "spb_top-$rev"
 design = "design.json"
 
