@@ -178,27 +178,68 @@ the design as it stood).
 Status
 ------
 
-On the frozen RTL (commit 8abf59c) every testbench run named above passes, and the store assertion never
-fires. Both Murphi models pass (see the specification's model check). The runs below are in runs/.
+The table below names, for each finding, the test or run on the final design that covers it: the RTL of
+commit bbefb6d, the testbench of commit f22d4a1, and the layouts of runs 39 (partition) and 42 (top) in the
+final outline. Every testbench run passes on that RTL (`tb/run_bench.sh`, 22 of 22, 32 s), and the store
+assertion never fires. Both Murphi models passed on the queue manager, whose RTL has not changed since.
+Runs are in runs/.
 
-* DR-4 and DR-13: the routed top (run 25) meets setup at SS by 10.8 ps in the flow's extracted timing, and
-  its sign-off (runs 26 and 33) reads +11.4 ps in the functional mode; flat timing with every partition's
-  netlist and wires reads +13.6 ps. Its worst paths are up_tready into the far lanes' counts, whose clock
-  comes two buffers after the rest of the lane, and the admission rooms after them. That delay puts 32 of
-  those registers up to 64.5 ps from the mean clock arrival at SS, against 50 ps in the sign-off clocks
-  check (run 31), which stays open. Run 34's layout, with the slew repair in the ECO, reads +12.4 ps in
-  the flow and +11.2 ps flat.
-* DR-12: the partition has 10,810 cells and the spine 94,637 logic cells, against the specification's
-  ceiling of 54,000, which stays open.
-* DR-14: the partition's abstract has 112 lane pins (56 out, 56 in), and the top holds 448 lane registers.
-* DR-15: the partition's sign-off reads 20.0 mW of power at TT, 0.28% of static drop and +9.9 ps of hold at
-  FF (runs 22 and 33). The top's sign-off (runs 26 and 33) reads 199.9 mW at TT for the whole block with the partitions'
-  own figures, a static drop of 1.20% on VDD and 1.27% on VSS, and +13.4 ps of hold at FF in the
-  functional mode and +12.7 ps in scan shift.
-* DR-16 to DR-20: the directed runs pass on the frozen RTL, and the sign-off crossing check of the routed top
-  passes with the reset chains of DR-19 listed.
-* DR-16 and DR-19: the faults check of the top's configuration, alone and in the whole run 33, shows both
-  checks failing on a planted fault. With prefix sums that reach only three ports back, port 5's head in ``candidates`` fits
-  and is admitted. With the upper half of a write cleared by the unretimed core-half reset, ``cfg_cross``
-  reads a torn class map. The ``candidates`` fill leaves port 5 and its class empty, because their own
-  thresholds would otherwise drop that head as well.
+.. list-table::
+   :header-rows: 1
+   :widths: 8 50 42
+
+   * - ID
+     - On the final design
+     - Result
+   * - DR-1, DR-2
+     - Pipeline model; testbench runs ``backlog`` and ``full_buffer``; store assertion in every run
+     - pass
+   * - DR-3, DR-5
+     - Testbench run ``admission``; committed-cell assertion
+     - pass
+   * - DR-4
+     - Routed timing of the admission paths at SS (run 42)
+     - open: the prefix sums miss setup by up to 44.8 ps in the flow, -36.1 ps flat
+   * - DR-6
+     - Testbench runs ``xoff`` and ``xoff_reset``
+     - pass
+   * - DR-7, DR-11
+     - Testbench runs ``resets`` and ``frames``; the partition's ``slice_resets``
+     - pass
+   * - DR-8
+     - Testbench run ``phase``
+     - pass
+   * - DR-9, DR-10
+     - Testbench runs ``workload`` (100.00%) and ``rate``
+     - pass
+   * - DR-12
+     - Sign-off size check of the top (run 42): 97,240 logic cells against 1.5 times the planned 100,000;
+       partition 10,810 against 1.5 times 12,000 (run 39)
+     - pass
+   * - DR-13
+     - Routed timing of up_tready and up_tdata at SS (run 42): each lane takes up_tready through one gate
+       into its own register, so up_tready no longer binds; up_tdata's output budget misses by up to 32.9 ps
+     - open (the output budget)
+   * - DR-14
+     - The partition's abstract has 112 lane pins (56 out, 56 in) and the top holds 448 lane registers
+       (run 42)
+     - pass
+   * - DR-15
+     - Partition sign-off (run 39): 19.8 mW at TT, 0.29% static drop, +2.9 ps hold at FF; the top's power
+       and drop come from its whole run, which had not ended at the landing
+     - partition pass, top not measured
+   * - DR-16
+     - Testbench run ``candidates``; reference model test; the faults check of the top's configuration
+     - pass (faults check in the top's whole run)
+   * - DR-17
+     - Testbench runs ``refill`` (100.00%), ``stall_sweep`` and ``ready_random``
+     - pass
+   * - DR-18
+     - Testbench run ``cfg_cut``
+     - pass
+   * - DR-19
+     - Testbench run ``cfg_cross``; sign-off crossing check of the routed top (run 42, 9 of 9)
+     - pass
+   * - DR-20
+     - Testbench run ``uplink_cut``
+     - pass

@@ -231,7 +231,11 @@ in which the dequeue issues a read (its read and link commands are on the partit
   strict flag or weight takes effect one cycle after the register is written.
 * A read issues only when the uplink lane's occupancy plus the reads in flight is below six, the lane depth
   that covers the read round trip. Each lane keeps its cells in a six-entry store and sends the oldest
-  through a multiplexer, so up_tready moves only each lane's read pointer, count and valid flag.
+  through a multiplexer. up_tready passes one gate (with the lane's valid flag) into a register of each
+  lane that holds the last cycle's pop. The lane keeps its read pointer and count as they were before that
+  pop, reads the head at the kept pointer and at the next one, and the pop selects between them. The lane
+  so moves a beat in the same cycle as up_tready, with no added latency, while no lane register has more
+  than one gate behind up_tready, and every lane register takes the clock of the rest of the spine.
 
 Partition port budgets
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -326,30 +330,34 @@ Levels and floorplan
      - M1 to M7, power on M8 and M9
      - 2.0% of the supply
 
-The block is 942.2 x 152.6 um in a0 (6.2:1, against the requirement's about 7:1). The eight partitions, each
-112.32 x 107.19 um in a0 and 112.32 x 101.52 um in b0, stand in a row against the north edge on a pitch of
-117.312 um, each right under the pins of its two ports, with channels of 4.99 um. The spine fills the south
-43.2 um. The plan's 35 um overflowed in global routing with the spine's measured 95,000 cells, and the
-narrower partitions follow from their measured area at 50% utilization. Its height is set by its horizontal wires (the 448 lane wires, the commands and the read data),
-because over the partitions the top routes only on M7, which runs north and south. The configuration decoder
-sits at the west end of the spine, admission, queue manager, free pool and scheduler at its centre, and each
-uplink lane under its partition next to its up_tdata pins. Each partition's class-map writes pass a register
-of their own beside the lane, because the register block lies up to 750 um from a partition's pins, so a
-write reaches the class map one cycle later than it would directly.
+The block is 1025.136 x 147.690 um in a0 (6.94:1, 151,402 um2) and 1025.136 x 142.020 um in b0 (7.22:1).
+The eight partitions, each 122.688 x 102.330 um in a0 and 122.688 x 96.660 um in b0, stand in a row against
+the north edge on a pitch of 127.680 um, each right under the pins of its two ports, with channels of
+4.992 um. The spine fills the south 43.2 um. Its height is set by its horizontal wires (the 448 lane wires,
+the commands and the read data), because over the partitions the top routes only on M7, which runs north and
+south, and the plan's 35 um overflowed in global routing with the spine's measured 95,000 cells. The
+configuration decoder sits at the west end of the spine, admission, queue manager, free pool and scheduler at
+its centre, and each uplink lane under its partition next to its up_tdata pins. Each partition's class-map
+writes pass a register of their own beside the lane, because the register block lies up to 800 um from a
+partition's pins, so a write reaches the class map one cycle later than it would directly.
 
 Inside a partition the staging FIFOs, class map and segmenter fill the north band. The eight data macros
 stand in two rows of four, as mirrored pairs whose pin edges face a shared channel that holds their input and
-output registers. The link macro stands at the south edge near the spine. Macros are placed from the south
-edge, so the b0 strip (about 5% of the partition's height, taken for the MAC cluster) comes out of the north
-band alone. Utilization is the standard-cell area over the core area outside the macros, 50% in a0 and 56%
-in b0.
+output registers. The link macro stands at the south edge near the spine, east of the data macros. Macros are
+placed from the south edge, so the b0 strip (21 rows, 5.67 um, 5.5% of the partition's height, taken for the
+MAC cluster) comes out of the north band alone and moves no macro. South pins are placed from the south-west
+corner and north pins by x, so both keep their x in b0. Utilization is the standard-cell area, fill left out,
+over the core area outside the macros, 50% in a0 and 56% in b0, as routed.
 
-The routed a0 partition holds 3,174 um2 of standard cells, fill left out, which is 54.4% of the 5,835 um2
-outside its macros in the outline above, because the clock tree, hold buffers and repair added 10% to the
-placed area. The outline that brings it to 50% is 112.32 x 111.78 um (410 rows in the core). Taking a north
-strip of 23 rows (6.21 um) off it gives b0 at 112.32 x 105.57 um and 56.1%. The block then follows at 942.2 x
-157.1 um in a0 (6.0:1) and 942.2 x 150.9 um in b0 (6.2:1). This pass of both levels was laid out in the
-earlier outline, and the next layout of each revision takes these.
+The partition's outline follows from its routed cell area. The routed partition of the earlier outline
+(112.32 x 107.19 um) held 3,168 um2 of standard cells, 54.3% of the 5,835 um2 outside its macros, because the
+clock tree, hold buffers and repair add about 10% to the placed area. 50% needs 6,344 um2 outside the macros,
+12,313 um2 of core with the macros' 5,969 um2. The partition is made wide and low, so that eight of them in a
+row over the spine give a block of about 7:1: 122.688 um (71 steps of 1.728 um, a whole number of placement
+sites and of M4 to M7 tracks) by 102.330 um (379 rows), 12,555 um2. The 21 rows of the b0 strip take 690 um2
+of core away, which brings the same cells to 56%. The macros need 87.9 um of height from the south edge and
+104.4 um of width, so they fit with a north band of 13.9 um in a0 and 8.2 um in b0, and a column of 17.2 um
+east of the link macro.
 
 clk_core enters at the south centre and runs along the spine on a balanced trunk to the clock pin at the
 middle of each partition's south edge. Each partition builds its own tree, and the top balances its own
@@ -444,13 +452,55 @@ accepted value, which brings the partition nearest to 25,000 cells. Nothing was 
 The spine is over three times the estimate. The queue manager takes about 46,000 cells and 13,300 flops (the
 free-cell bitmaps, the 72-entry pending-link store with its lookup, the port chains, the class head and tail
 registers and eight uplink lanes six cells deep), and admission about 44,000 cells, most of them in the
-sixteen prefix sums and the per-port and per-class comparisons of the two-step judgement. The figure is
-reported as it is, and it stands as an open item against the specification's cell limit.
+sixteen prefix sums and the per-port and per-class comparisons of the two-step judgement.
+
+The planned sizes are these first figures, rounded up: 12,000 cells for the partition and 100,000 for the
+spine. Sign-off holds each level's netlist to 1.5 times its planned size, buffers and ties aside. The
+requirements' estimate of about 218,000 cells for the block (18,000 for the spine and 25,000 for each
+partition) was made before any synthesis. The planned block is 196,000 cells (100,000 plus eight times
+12,000), because the partitions came out at less than half their estimate and the spine at over five times
+its own. No function was cut or padded to meet either estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Planned cells
+     - First synthesis
+     - Requirements' estimate
+   * - spb_slice
+     - 12,000
+     - 10,991
+     - about 25,000
+   * - spb_top, spine logic only
+     - 100,000
+     - 97,750
+     - about 18,000
+   * - Block (spine and eight partitions)
+     - 196,000
+     - 185,678
+     - about 218,000
 
 RTL freeze
 ----------
 
-The RTL is frozen at commit 8abf59c, after the fixes of the second review (DR-16 to DR-20), the registered
-configuration bus and the lane counts prepared ahead of up_tready. Both levels of a0 were laid out and
-went through the whole sign-off on it (runs 19 and 21 in runs/). From this commit on, every change to rtl/ must give, with the
-change, the report, review finding or failing test that calls for it.
+The RTL was frozen at commit 8abf59c, after the fixes of the second review (DR-16 to DR-20), the registered
+configuration bus and the lane counts prepared ahead of up_tready. Both levels of a0 were laid out and went
+through the whole sign-off on it (runs 19 to 35 in runs/). Every later change to rtl/ gives, with the change,
+the report, review finding or failing test that calls for it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - Change
+     - Reason
+   * - bbefb6d
+     - The uplink lane takes up_tready through one gate into a register of its own (the last cycle's pop),
+       keeps its pointer and count from before that pop and reads the head at both pointers. The ports keep
+       the same handshake, with no ready latency (interface description, Uplink), and the lane's clock delay
+       buffers are gone.
+     - The sign-off constraint audit of run 31 found 32 lane registers clocked up to 64.5 ps from the mean
+       arrival at SS, against 50 ps. They were the lanes' count and valid registers, which the layout clocked
+       two buffers late so that up_tready, arriving at 500 ps from the centre pin, could reach them. A proof
+       of the new lane against the old one (make lane-proof) matches every port and register.

@@ -415,3 +415,124 @@ standard-cell area of the level (partitions and macros left out at the top).
      - 0 (sign-off DRC)
      - 19,661 um2
      - 008_audit_eco_make_signoff.rst
+   * - 36
+     - spb_slice a0
+     - routed in the wide outline (122.688 x 102.330 um), MAC input hold margin 20 ps
+     - 10,810 cells
+     - +20.1 (routed)
+     - 0
+     - +4.4 (routed)
+     - none
+     - 0 router markers
+     - 49.2% utilization
+     - 009_final_outline.rst
+   * - 37
+     - spb_top a0
+     - routed on run 36 with the lanes' ready register (first form); stopped before the ECO
+     - 95,326 cells
+     - -56.5 (routed)
+     - -7.23
+     - -26.5 (routed)
+     - none
+     - 0 router markers
+     - not kept
+     - 009_final_outline.rst
+   * - 38
+     - spb_top a0
+     - routing on run 36 with the second lane form; 187 MAC inputs hold-buffered, router stalled at about 690 violations (622 M7 shorts); stopped
+     - 97,419 cells
+     - -78.5 (global route)
+     - -1.19
+     - +4.1 (global route)
+     - none
+     - about 690
+     - not kept
+     - 009_final_outline.rst
+   * - 39
+     - spb_slice a0
+     - routed with 40 ps of MAC input hold margin; the layout of the flow
+     - 10,810 cells
+     - +18.3 (routed)
+     - 0
+     - +2.7 (routed)
+     - none
+     - 0 router markers
+     - 49.6% utilization
+     - 009_final_outline.rst
+   * - 40
+     - spb_top a0
+     - routing on run 39 with the MAC port nets held at the clock tree stage only; three port nets still buffered at routing, router stalled at about 690; stopped
+     - 97,419 cells
+     - -121.8 (global route)
+     - -6.68
+     - +8.6 (global route)
+     - none
+     - about 690
+     - not kept
+     - 009_final_outline.rst
+   * - 41
+     - spb_top a0
+     - routed on run 39 with the port nets held at every stage; the ECO stopped on the held net of a port input within 10 ps of hold
+     - 97,419 cells
+     - -49.3 (routed)
+     - -1.51
+     - +8.1 (routed)
+     - none
+     - 0 router markers
+     - not kept
+     - 009_final_outline.rst
+   * - 39
+     - spb_slice a0
+     - whole sign-off on run 39's layout: SIGNOFF PASS, 29 checks
+     - 10,810 cells
+     - +20.5 (sign-off)
+     - 0
+     - +2.9 (sign-off)
+     - none
+     - 0 (sign-off DRC)
+     - 3,051 um2
+     - 009_final_outline.rst
+   * - 42
+     - spb_top a0
+     - one ECO round with setup repair on run 41; whole sign-off (below)
+     - 97,419 cells
+     - -44.8 (routed)
+     - -0.93
+     - +7.1 (routed)
+     - none
+     - 0 router markers
+     - see sign-off
+     - 009_final_outline.rst
+   * - 43
+     - spb_top a0
+     - trial: both heads registered in each lane; stopped at routing
+     - 99,694 cells
+     - -210.2 (global route)
+     - -24.1
+     - +12.2 (global route)
+     - none
+     - not routed
+     - not kept
+     - 009_final_outline.rst
+   * - 44
+     - spb_slice b0, spb_top b0
+     - partition b0 from run 39's netlist routed clean; top b0 failed global routing (14% of the die over its tracks)
+     - 10,810 cells
+     - +21.8 (partition, routed)
+     - 0
+     - +9.6 (partition, routed)
+     - top: up to 150% near x = 180 um
+     - 0 (partition)
+     - 55.4% utilization (partition)
+     - 009_final_outline.rst
+   * - 42
+     - spb_top a0
+     - whole sign-off started on run 42's layout, stopped at the landing after 7 checks: lock, design, size, structure, crossings, equiv and placement pass, rtl open under its row
+     - 97,419 cells
+     - -44.8 (flow), -36.1 (flat)
+     - -0.93
+     - +7.1 (flow), +4.6 (flat)
+     - none
+     - not reached
+     - not recorded
+     - 009_final_outline.rst

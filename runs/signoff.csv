@@ -4,9 +4,9 @@ spb_slice-a0,bench_refill_uplink_pct,100
 spb_slice-a0,bench_throughput_pct,100
 spb_slice-a0,bench_window_end_ns,4545
 spb_slice-a0,bench_window_start_ns,945
-spb_slice-a0,cell_area_um2,3074.63
-spb_slice-a0,core_area_um2,11803.7
-spb_slice-a0,die_area_um2,12039.6
+spb_slice-a0,cell_area_um2,3051.23
+spb_slice-a0,core_area_um2,12312.8
+spb_slice-a0,die_area_um2,12554.7
 spb_slice-a0,excepted_endpoints,8
 spb_slice-a0,exceptions,6
 spb_slice-a0,hold_slack_ns,0.009866
