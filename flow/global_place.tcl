@@ -13,8 +13,16 @@ global_placement -density $place_density
 source $flow_dir/scan_stitch.tcl
 global_connect
 
-# Place again, driven by timing, from the first result
-global_placement -timing_driven -incremental -density $place_density
+# Place again, driven by timing, from the first result. Where a level asks
+# for it, the pass is driven by routability too: it spreads cells where the
+# global routing estimate runs over capacity, with the routing stage's layer
+# adjustment.
+set place_options {}
+if {[info exists place_routability] && $place_routability} {
+  set_global_routing_layer_adjustment $signal_layers $route_adjustment
+  lappend place_options -routability_driven
+}
+global_placement -timing_driven {*}$place_options -incremental -density $place_density
 
 # Check the grid as a floorplan, since the cells are not yet on their rows
 set grid_check_options -floorplanning

@@ -86,6 +86,8 @@ set scan_out_buffer BUFx2_ASAP7_75t_R
 set signal_layers M2-M7
 set clock_layers M4-M7
 set place_density 0.65
+# Runs 41 and 42 asked up to 132% of the tracks at x = 350 to 500 um in global routing
+set place_routability 1
 set macro_orientations {R0}
 set lane_register_tolerance 0.10
 set max_wire_length 100
