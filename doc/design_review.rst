@@ -179,7 +179,7 @@ Status
 ------
 
 The table below names, for each finding, the test or run on the final design that covers it: the RTL of
-commit bbefb6d, the testbench of commit f22d4a1, and the layouts of runs 39 (partition) and 42 (top) in the
+commit cd166a2, the testbench of commit 6d3d107, and the layouts of runs 39 (partition) and 42 (top) in the
 final outline. Every testbench run passes on that RTL (`tb/run_bench.sh`, 22 of 22, 32 s), and the store
 assertion never fires. Both Murphi models passed on the queue manager, whose RTL has not changed since.
 Runs are in runs/.

@@ -495,7 +495,7 @@ the report, review finding or failing test that calls for it.
    * - Commit
      - Change
      - Reason
-   * - bbefb6d
+   * - cd166a2
      - The uplink lane takes up_tready through one gate into a register of its own (the last cycle's pop),
        keeps its pointer and count from before that pop and reads the head at both pointers. The ports keep
        the same handshake, with no ready latency (interface description, Uplink), and the lane's clock delay

@@ -19,7 +19,7 @@ ended at this landing. In b0 the partition is routed and the top is not. See [St
 
 ## Targets and results
 
-Figures are from the runs named in the last column (records in `runs/`). The RTL is that of commit bbefb6d
+Figures are from the runs named in the last column (records in `runs/`). The RTL is that of commit cd166a2
 (the uplink lane restructured after the freeze, see the specification's RTL freeze). The layouts are those
 that commit 2579580 builds: run 39 for the partition and run 42 for the top, both in the specification's
 final outline. Figures that rest on the SRAM macros' typical-only views are estimates.
@@ -28,7 +28,7 @@ final outline. Figures that rest on the SRAM macros' typical-only views are esti
 |---|---|---|---|
 | clk_core setup at SS (0.63 V, 100 C) | 1.0 ns, 30 ps uncertainty, 5% OCV | partition +20.5 ps (sign-off); top -44.8 ps (flow, extracted), flat across both levels -36.1 ps (open) | runs 39, 42 |
 | Hold at FF, 8 ps uncertainty | no violation | partition +2.9 ps (sign-off); top +7.1 ps (flow), flat +4.6 ps in both modes | runs 39, 42 |
-| Throughput, whole-cell frames on every port | at least 99.9% | 100.0% (`workload`); 100.0% after a stall has filled the buffer (`refill`); every cycle with up_tready high and a frame queued moves a beat (`stall_sweep`, and `ready_random` at 10 to 90%) | testbench runs on commit f22d4a1 |
+| Throughput, whole-cell frames on every port | at least 99.9% | 100.0% (`workload`); 100.0% after a stall has filled the buffer (`refill`); every cycle with up_tready high and a frame queued moves a beat (`stall_sweep`, and `ready_random` at 10 to 90%) | testbench runs on commit 6d3d107 |
 | Partition cells | at most 1.5 x 12,000 | 10,810 | run 39 |
 | Top (spine) cells | at most 1.5 x 100,000 | 97,240 logic cells (sign-off size check) | run 42 |
 | Partition utilization outside the macros | 50% a0, 56% b0 | a0 49.6%, b0 55.4% (routed) | runs 39, 44 |
