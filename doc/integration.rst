@@ -11,9 +11,8 @@ interface description.
 
 Coordinates are in um from the lower-left corner of the block, or of the partition where the text says so.
 The partition's figures are measured on the routed partitions of a0 and b0. The block's figures for a0 are
-measured on the placed top of a0, which has its final outline, pins and power grid, and they are marked as
-placed wherever they appear. The routed top of a0 in this outline is not measured here. The top of b0 has not
-been laid out, so its figures follow from the layout settings and the pin rules, and they are marked as such.
+measured on the routed top of a0 (run 46) and those for b0 on the routed top of b0 (run 47). Routing moves no
+pin, strap or partition, so these figures are those of the placed tops as well.
 
 Outline
 -------
@@ -23,8 +22,8 @@ Outline
    :widths: 34 33 33
 
    * - Figure
-     - a0, placed
-     - b0, from the settings
+     - a0, routed
+     - b0, routed
    * - die
      - 1025.136 x 147.690 um
      - 1025.136 x 142.020 um
@@ -82,7 +81,7 @@ Every signal pin is a rectangle 0.024 um wide along its edge and 0.084 um deep, 
 The pins of the north and south edges are on M5 and those of the west and east edges on M4. Both layers have
 tracks every 0.048 um.
 
-.. list-table:: Block pins by edge (a0, placed)
+.. list-table:: Block pins by edge (a0, routed)
    :header-rows: 1
    :widths: 10 40 6 28 16
 
@@ -181,7 +180,7 @@ it from west to east:
      - 56.208
      - 1
 
-.. list-table:: North pins of the block by port (a0, placed)
+.. list-table:: North pins of the block by port (a0, routed)
    :header-rows: 1
    :widths: 15 20 65
 
@@ -237,7 +236,7 @@ it from west to east:
      - u_slice7
      - 961.980 to 1018.188
 
-The rule holds for all 800 north pins of the placed top of a0, and the generated table in `Pin tables`_
+The rule holds for all 800 north pins of the routed top of a0, and the generated table in `Pin tables`_
 gives every group. The top's pin script places each MAC pin above its partition pin by query, so b0 follows
 the same rule.
 
@@ -248,7 +247,7 @@ In b0 every pin of the west, east and south edges keeps its coordinates, at both
 their order and their x positions and move down with the edge by 5.670 um, to y = 142.020 at the block and
 y = 96.660 at the partition. The routed partitions of a0 and b0 match this for all 474 signal pins. The block
 of b0 is held to it by ``make pin-compare``, which fails on any pin of b0 that is away from its place in
-a0.
+a0, and which passes on the routed tops of runs 46 and 47 for all 1,559 signal pins.
 
 B0 strip and north boundary
 ---------------------------
@@ -258,8 +257,8 @@ B0 strip and north boundary
    :widths: 40 30 30
 
    * - Figure
-     - a0 (top placed)
-     - b0 (top from the settings)
+     - a0 (top routed)
+     - b0 (top routed)
    * - north edge of the block
      - y 147.690
      - y 142.020
@@ -310,7 +309,7 @@ The spine has its own rails and M5 and M6 straps. The top joins them through M7 
 block's supply pins are its M9 straps. Signals use M1 to M6 inside the partitions and M1 to M7 at the top, so
 M8 and M9 over the block carry only the power mesh.
 
-.. list-table:: Supply straps of a0 (partition routed, top placed)
+.. list-table:: Supply straps of a0 (both levels routed)
    :header-rows: 1
    :widths: 8 14 12 10 10 46
 
@@ -355,9 +354,8 @@ Along the north edge
 No strap crosses the north edge, and the block has no supply pin on it. The M9 straps run north and south over
 the whole block and stop 0.531 um short of the north edge. The M8 straps run parallel to the edge, and in a0
 the northmost one, VDD at y 144.290, lies in the strip. The top of b0 builds its grid from the same origin
-in a core that ends at y 141.480, so by the settings that strap is gone, the M9 straps stop at y 141.489, and
-the northmost M8 strap is VSS at y 131.790. The top of b0 has not been laid out, so these three figures are
-not measured.
+in a core that ends at y 141.480. On the routed top of b0 (run 47) that strap is gone, the M9 straps stop at
+y 141.489, and the northmost M8 strap lies at y 131.790.
 
 The MAC cluster and the block share the chip's M8 and M9 mesh, and the MAC cluster connects to it outside the
 block's outline. If you put the MAC cluster's M9 straps on the same x positions (VSS at 13.040 + 50 k, VDD at
@@ -381,7 +379,7 @@ Clocks
 
    * - Clock
      - Frequency
-     - Pin (a0, placed)
+     - Pin (a0, routed)
      - Requirement
    * - clk_core
      - 1.0 GHz
@@ -405,7 +403,7 @@ Resets
 
 Each clock domain has its own active-low reset, asserted asynchronously and released through a synchronizer
 in the block. rst_core_n is on the south edge at x 509.964 and rst_mgmt_n on the west edge at y 21.852 (a0,
-placed). Hold each reset low for at least four cycles of its own clock with both clocks running, because the
+routed). Hold each reset low for at least four cycles of its own clock with both clocks running, because the
 flops behind the synchronizers are reset synchronously and the crossing's core half is reset on clk_core.
 
 .. list-table::
@@ -516,7 +514,7 @@ tester controls both resets. Clock gates take scan_en on their test enable. No c
      - spine chain of the configuration decoder and the crossing's management half
      - mgmt_clk
 
-The scan ports of the block are on the east edge (a0, placed): scan_en at y 2.220, test_mode at y 2.700,
+The scan ports of the block are on the east edge (a0, routed): scan_en at y 2.220, test_mode at y 2.700,
 scan_in[40:0] from y 3.180 to 21.852 and scan_out[40:0] from y 22.284 to 40.956, bit 0 lowest. Each
 partition has scan_en, test_mode, scan_in[3:0] and scan_out[3:0] on its south edge. The chains are stitched
 in the layout flow, so scan_out is 0 in an RTL simulation.

@@ -141,3 +141,28 @@ east, 603 south and 72 west unmoved; 800 north in a0's order, moved down by the 
 keeps its width and loses the strip from its height (partition 122.688 x 96.660 um, top 1025.136 x
 142.020 um, 7.22:1, 145,590 um2). The routed floorplan check, port buffers and Vt share pass on b0
 (SLVT 1.0% in the partition, 17.4% in the top).
+
+Run 48: sign-off runs on the final layouts
+------------------------------------------
+
+Partition a0
+~~~~~~~~~~~~
+
+``make signoff-slice`` (five jobs), 13:05 to 14:43 UTC, beside the layout runs: SIGNOFF PASS, 29 checks,
++20.5 ps of setup at SS, +2.9 ps of hold at FF, 19.8 mW at TT; the same figures as run 39, on the same
+final DEF (excerpt in runs/signoff/spb_slice-a0.txt).
+
+The top's whole run with five times the time-outs (issue of the audit and the RTL read)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/spb_top_audit.toml -D rev=a0 --record -j 8`` on run 46's layout, the whole run with
+``patience = 5``, was started at 13:55 UTC, one hour into the session, beside the partition runs of both
+revisions and the layout of the top of b0. Its RTL read ran for about 35 minutes (yosys up to 22 GB), and
+loading the gate list then took the sign-off process past 40 GB resident and 48 GB in all; with the mutant
+check's model (15.6 GB) beside it, memory and swap ran down to 2 GB free at 14:42, and a second swap file of
+24 GB was added by hand (``make memory`` had provided 34 GB, 80 GB in all). By 15:25 it had passed lock,
+design, size, structure, crossings (9 of 9), equiv, placement and lvs; rtl had not ended, and extraction,
+timing and the constraint audit had not started. In run 33 the audit began only after extraction, some 75
+minutes into the run, and the audit alone takes 3 h 21 min beside other runs (run 31), so this run could not
+have ended before about 19:30 UTC. It was stopped at 15:25 so that the layouts could be timed and the work
+could land. The rtl and audit rows stay, with this attempt in their reasons.

@@ -536,3 +536,36 @@ standard-cell area of the level (partitions and macros left out at the top).
      - not reached
      - not recorded
      - 009_final_outline.rst
+   * - 45
+     - spb_slice a0, spb_top a0
+     - the flow of run 42 rebuilt on a fresh machine: the same partition (final DEF of run 39) and the same top at every stage to routing
+     - 97,419 cells
+     - -342.4 (global route), -121.8 (repaired), -49.3 (routed)
+     - -1.51 (routed)
+     - +8.1 (routed)
+     - 3,827 gcell edges over capacity, at x = 350 to 500 um
+     - 0 router markers
+     - not kept
+     - 010_routability_closure.rst
+   * - 46
+     - spb_top a0
+     - second placement pass driven by routability as well as timing; routed, one ECO round, GDS
+     - 97,419 cells
+     - -86.3 (global route, repaired), +5.9 (routed and after the ECO)
+     - 0
+     - +10.4 (routed and after the ECO)
+     - 3,862 gcell edges over capacity at global route
+     - 0 router markers after routing and after the ECO
+     - 1025.136 x 147.690 um, 151,402 um2
+     - 010_routability_closure.rst
+   * - 47
+     - spb_slice b0, spb_top b0
+     - b0 from run 46's netlist; the top placed twice as a0; both routed, the top's ECO round, GDS; pin comparison passes at both levels
+     - a0's netlists, buffers taken out
+     - +18.8 (partition), +7.8 (top after the ECO)
+     - 0
+     - +9.4 (partition), +11.7 (top)
+     - top: 4,132 gcell edges over capacity at global route (repaired)
+     - 0 router markers
+     - partition 55.6%; top 1025.136 x 142.020 um, 145,590 um2
+     - 010_routability_closure.rst
