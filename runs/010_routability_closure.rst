@@ -166,3 +166,57 @@ timing and the constraint audit had not started. In run 33 the audit began only 
 minutes into the run, and the audit alone takes 3 h 21 min beside other runs (run 31), so this run could not
 have ended before about 19:30 UTC. It was stopped at 15:25 so that the layouts could be timed and the work
 could land. The rtl and audit rows stay, with this attempt in their reasons.
+
+Mutants of the top on the final RTL
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/spb_top.toml -D rev=a0 --only mutants -j 4`` (15:52 to 16:19 UTC, a partial run):
+93.3% of all mutants caught (28 of 30) and 100% of the control mutants (20 of 20), against 85% and 70%
+(excerpt in runs/signoff/spb_top-a0-mutants.txt). The check's own equivalence tries on the survivors ran
+out of time. The two survivors invert one address bit at a memory macro's address pin
+(rtl/spb_sram_256x64.sv:23 in u_slice4.u_data1, and rtl/spb_sram_256x32.sv:23 in u_slice5.u_link). Each
+wrapper drives the macro's only address pin, which serves reads and writes alike, so the inversion moves
+every word to another row and reads it back from there: no port can tell the difference, and the two are
+equivalent mutants by this argument (not by a proof run here).
+
+Checks of the routed tops that ended (runs of some checks only)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Once the whole run was stopped, ``signoff run signoff/spb_top.toml -D rev=REV --only
+parasitics,slack,corners,electrical,power,ir,grid,macros,routing -j 6`` ran on the routed tops of both
+revisions side by side, 15:27 to 17:00 UTC (excerpts in runs/signoff/spb_top-a0-partial.txt and
+spb_top-b0-partial.txt). These are no sign-off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Top a0 (run 46)
+     - Top b0 (run 47)
+   * - worst setup, every mode and corner
+     - +3.6 ps at SS (up_tready to u_qm.g_lane[0].u_lane.popped_q)
+     - +0.5 ps at SS
+   * - worst hold
+     - +7.2 ps at FF
+     - +10.0 ps at FF
+   * - worst slew (limit 0.32 ns)
+     - 0.306 ns at SS
+     - 0.315 ns at SS
+   * - static drop, VDD and VSS (top's share 2%)
+     - 1.28%, 1.23%
+     - 1.49%, 1.25%
+   * - power at TT, block with partitions
+     - 201 mW
+     - 200 mW
+   * - checks passed
+     - parasitics, corners, power, ir, grid, macros, routing
+     - the same
+
+In both runs slack failed only on the three pending rows of run 42's setup misses, under which nothing
+failed any more, and those rows are removed; electrical failed only on its port buffer item (806 MAC port
+bits in a0 and 804 in b0 counted as unbuffered), a fault of the command under its row.
+
+Flat timing across both levels, with each partition's own netlist and the parasitics of these runs, passes
+in both modes at SS and FF: a0 +7.3 ps setup at SS and +5.8 ps hold at FF, b0 +4.1 ps and +9.3 ps. ``make
+ir-share`` passes for both revisions (a0: 1.56% on VDD and 1.52% on VSS for the two levels together, b0:
+1.77% and 1.50%, against 3%). ``make handoff REV=a0`` and ``REV=b0`` collected every view.

@@ -569,3 +569,14 @@ standard-cell area of the level (partitions and macros left out at the top).
      - 0 router markers
      - partition 55.6%; top 1025.136 x 142.020 um, 145,590 um2
      - 010_routability_closure.rst
+   * - 48
+     - spb_slice a0 and b0, spb_top a0 and b0
+     - sign-off runs: partition a0 SIGNOFF PASS; partition b0 29 checks pass and record fails (no b0 row yet); the top's whole run with five times the time-outs stopped before extraction; runs of some checks only on both tops pass slack, ir, routing and the rest but port buffers
+     - as runs 46 and 47
+     - top a0 +3.6, b0 +0.5 (sign-off timing, partial)
+     - 0
+     - top a0 +7.2, b0 +10.0 (sign-off timing, partial)
+     - none
+     - routing check passes
+     - as runs 46 and 47
+     - 010_routability_closure.rst
