@@ -179,9 +179,9 @@ Status
 ------
 
 The table below names, for each finding, the test or run on the final design that covers it: the RTL of
-commit cd166a2, the testbench of commit 6d3d107, and the layouts of runs 39 (partition) and 42 (top) in the
-final outline. Every testbench run passes on that RTL (`tb/run_bench.sh`, 22 of 22, 32 s), and the store
-assertion never fires. Both Murphi models passed on the queue manager, whose RTL has not changed since.
+commit cd166a2, the testbench of commit 6d3d107, and the layouts of runs 39 and 48 (partition) and 46 (top)
+in the final outline. Every testbench run passes on that RTL (`tb/run_bench.sh`, 22 of 22, 32 s; again 22 of
+22 in this pass, 25.5 s of simulation), and the store assertion never fires. Both Murphi models passed on the queue manager, whose RTL has not changed since.
 Runs are in runs/.
 
 .. list-table::
@@ -198,8 +198,9 @@ Runs are in runs/.
      - Testbench run ``admission``; committed-cell assertion
      - pass
    * - DR-4
-     - Routed timing of the admission paths at SS (run 42)
-     - open: the prefix sums miss setup by up to 44.8 ps in the flow, -36.1 ps flat
+     - Routed timing of the admission paths at SS (run 46): sign-off's timing of the routed top
+       (run 48, partial) and flat timing with the partitions' netlists (+7.3 ps at SS)
+     - pass: in sign-off's timing at SS (partial run) the worst admission paths, from the prefix sums' registers to the judge stage, have +12.7 ps; the worst of the block is +3.6 ps, up_tready to a lane's pop register
    * - DR-6
      - Testbench runs ``xoff`` and ``xoff_reset``
      - pass
@@ -213,21 +214,22 @@ Runs are in runs/.
      - Testbench runs ``workload`` (100.00%) and ``rate``
      - pass
    * - DR-12
-     - Sign-off size check of the top (run 42): 97,240 logic cells against 1.5 times the planned 100,000;
-       partition 10,810 against 1.5 times 12,000 (run 39)
+     - Sign-off size check of the top (run 48, on run 46's layout): 97,240 logic cells against 1.5 times the
+       planned 100,000; partition 10,810 against 1.5 times 12,000 (run 48)
      - pass
    * - DR-13
-     - Routed timing of up_tready and up_tdata at SS (run 42): each lane takes up_tready through one gate
-       into its own register, so up_tready no longer binds; up_tdata's output budget misses by up to 32.9 ps
-     - open (the output budget)
+     - Routed timing of up_tready and up_tdata at SS (run 46): each lane takes up_tready through one gate
+       into its own register; in sign-off's timing of run 48 up_tready to a lane's pop register is the
+       worst setup path, at +3.6 ps, and up_tdata meets its output budget
+     - pass (sign-off timing, partial run 48)
    * - DR-14
      - The partition's abstract has 112 lane pins (56 out, 56 in) and the top holds 448 lane registers
-       (run 42)
+       (run 46)
      - pass
    * - DR-15
-     - Partition sign-off (run 39): 19.8 mW at TT, 0.29% static drop, +2.9 ps hold at FF; the top's power
-       and drop come from its whole run, which had not ended at the landing
-     - partition pass, top not measured
+     - Partition sign-off (run 48): 19.8 mW at TT, 0.29% static drop, +2.9 ps hold at FF; the top's power
+       and drop from sign-off's power and ir checks on run 46's layout (run 48, partial): static drop 1.28% on VDD and 1.23% on VSS against the top's 2% share, 1.57% with the partition's against 3%
+     - pass (the top's figures from a partial run)
    * - DR-16
      - Testbench run ``candidates``; reference model test; the faults check of the top's configuration
      - pass (faults check in the top's whole run)
@@ -238,7 +240,8 @@ Runs are in runs/.
      - Testbench run ``cfg_cut``
      - pass
    * - DR-19
-     - Testbench run ``cfg_cross``; sign-off crossing check of the routed top (run 42, 9 of 9)
+     - Testbench run ``cfg_cross``; sign-off crossing check of the routed top (run 48 on run 46's layout,
+       9 of 9)
      - pass
    * - DR-20
      - Testbench run ``uplink_cut``

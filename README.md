@@ -9,9 +9,11 @@ queues, and sends frames out over one 512-bit AXI4-Stream uplink by strict prior
 Configuration packets arrive on their own 312.5 MHz clock. The block is 1025.136 x 147.690 um in a0 (6.94:1)
 and 1025.136 x 142.020 um in b0, where the MAC cluster takes a strip off the north edge.
 
-Revision a0 of the partition is signed off in the final outline (SIGNOFF PASS, run 39). The top is **not
-signed off**: it misses setup at SS by up to 44.8 ps, and its whole sign-off on the final layout had not
-ended at this landing. In b0 the partition is routed and the top is not. See [Status](#status).
+Revision a0 of the partition is signed off in the final outline (SIGNOFF PASS, runs 39 and 48). The top is
+**not signed off**: its layout of run 46 routes clean and meets setup and hold in sign-off's timing at every
+corner (the checks that ended are listed under [Status](#status)), but no whole sign-off run of the top has
+ended on it. Revision b0 of both levels is routed and keeps a0's pins (`make pin-compare`); its partition's
+whole run is in [Status](#status), and its top has no whole run.
 
 ![Routed top, a0](doc/images/spb_top_a0_routed.png)
 
@@ -19,31 +21,35 @@ ended at this landing. In b0 the partition is routed and the top is not. See [St
 
 ## Targets and results
 
-Figures are from the runs named in the last column (records in `runs/`). The RTL is that of commit cd166a2
-(the uplink lane restructured after the freeze, see the specification's RTL freeze). The layouts are those
-that commit 2579580 builds: run 39 for the partition and run 42 for the top, both in the specification's
-final outline. Figures that rest on the SRAM macros' typical-only views are estimates.
+Figures are from the runs named in the last column (records in `runs/`, run 45 on in
+runs/010_routability_closure.rst). The RTL is that of commit cd166a2 (the uplink lane restructured after the
+freeze, see the specification's RTL freeze). The layouts are those that commit c5cb2f6 and later build: run
+39 for the partition (rebuilt identically in run 48), run 46 for the top of a0 and run 47 for b0, all in the
+specification's final outline. Figures that rest on the SRAM macros' typical-only views are estimates.
+"Sign-off, partial" marks a `signoff run --only` on the named layout, which is no sign-off.
 
-| Target | Specification | Measured, a0 | Run |
-|---|---|---|---|
-| clk_core setup at SS (0.63 V, 100 C) | 1.0 ns, 30 ps uncertainty, 5% OCV | partition +20.5 ps (sign-off); top -44.8 ps (flow, extracted), flat across both levels -36.1 ps (open) | runs 39, 42 |
-| Hold at FF, 8 ps uncertainty | no violation | partition +2.9 ps (sign-off); top +7.1 ps (flow), flat +4.6 ps in both modes | runs 39, 42 |
-| Throughput, whole-cell frames on every port | at least 99.9% | 100.0% (`workload`); 100.0% after a stall has filled the buffer (`refill`); every cycle with up_tready high and a frame queued moves a beat (`stall_sweep`, and `ready_random` at 10 to 90%) | testbench runs on commit 6d3d107 |
-| Partition cells | at most 1.5 x 12,000 | 10,810 | run 39 |
-| Top (spine) cells | at most 1.5 x 100,000 | 97,240 logic cells (sign-off size check) | run 42 |
-| Partition utilization outside the macros | 50% a0, 56% b0 | a0 49.6%, b0 55.4% (routed) | runs 39, 44 |
-| Partition outline | at most 12,700 um2 | 122.688 x 102.330 um, 12,555 um2 | run 39 |
-| Block outline | about 7:1, at most 152,000 um2 | 1025.136 x 147.690 um, 6.94:1, 151,402 um2 | run 42 |
-| Channels between partitions | at most 10 um | 4.992 um | run 42 |
-| Register clocks at ports | within 50 ps of the mean arrival | the lane registers take the spine's clock: every lane's registers lie within -25 and +31 ps of the mean at SS in the flow's timing of run 41; the sign-off audit has not ended on this layout | run 41 |
-| A buffer at every port | sign-off's electrical check | partition met; top: every one of the 1,559 port bits meets a buffer first, 753 in the top and 806 in the partitions (`make port-buffers`) | runs 39, 42 |
-| SLVT share of cells | at most 25% | partition 1.2%, top 15.0% (routed netlists) | runs 39, 42 |
-| Static IR drop | 1% partition and 2% top, 3% in all | partition 0.29% (sign-off); top not measured: the whole run had not reached it | runs 39, 42 |
-| Power at TT, workload | none given | 19.8 mW a partition (sign-off estimate); top not measured | runs 39, 42 |
-| Equivalence, routed top with its RTL | proof | EQUIVALENT (`make equiv-routed-top`) | run 42 |
-| Partition sign-off, a0 | SIGNOFF PASS | SIGNOFF PASS, 29 checks (runs/signoff/spb_slice-a0.txt) | run 39 |
-| Top sign-off, a0 | SIGNOFF PASS | not reached: the whole run on this layout had not ended at the landing (see Status); setup at SS is missed, with rows in `signoff/pending` | run 42 |
-| Revision b0 | every a0 target | partition routed at 55.4%, +21.8 ps setup, +9.6 ps hold, frozen logic and pins against a0; top failed global routing | run 44 |
+| Target | Specification | Measured, a0 | Measured, b0 | Run |
+|---|---|---|---|---|
+| clk_core setup at SS (0.63 V, 100 C) | 1.0 ns, 30 ps uncertainty, 5% OCV | partition +20.5 ps (sign-off); top +3.6 ps (sign-off timing, partial); flat across both levels +7.3 ps | partition +19.1 ps (sign-off); top +0.5 ps (sign-off timing, partial); flat +4.1 ps | 46, 47, 48 |
+| Hold at FF, 8 ps uncertainty | no violation | partition +2.9 ps (sign-off); top +7.2 ps (sign-off timing, partial); flat +5.8 ps | partition +9.6 ps (sign-off); top +10.0 ps (sign-off timing, partial); flat +9.3 ps | 46, 47, 48 |
+| Slew and load | Liberty's limits, 0.32 ns slew | partition met (sign-off); top no pin over a limit at any corner in either mode (sign-off, partial); worst slew 0.306 ns at SS | partition met (sign-off); top no pin over a limit (sign-off, partial); worst slew 0.315 ns at SS | 48 |
+| Throughput, whole-cell frames on every port | at least 99.9% | 100.0% (`workload`); 100.0% after a stall has filled the buffer (`refill`); every cycle with up_tready high and a frame queued moves a beat (`stall_sweep`, and `ready_random` at 10 to 90%) | the same netlist | testbench runs, 22 of 22 on commit 6d3d107 and again in this pass |
+| Partition cells | at most 1.5 x 12,000 | 10,810 | a0's netlist | 48 |
+| Top (spine) cells | at most 1.5 x 100,000 | 97,240 logic cells (sign-off size check) | a0's netlist | 48 |
+| Partition utilization outside the macros | 50% a0, 56% b0 | 49.6% (routed) | 55.6% (routed) | 47, 48 |
+| Partition outline | at most 12,700 um2 | 122.688 x 102.330 um, 12,555 um2 | 122.688 x 96.660 um, 11,859 um2 | 47, 48 |
+| Block outline | about 7:1, at most 152,000 um2 | 1025.136 x 147.690 um, 6.94:1, 151,402 um2 | 1025.136 x 142.020 um, 7.22:1, 145,590 um2 | 46, 47 |
+| Channels between partitions | at most 10 um | 4.992 um | 4.992 um | 46, 47 |
+| b0 pins against a0 | E, W, S unmoved; N moved by the strip, in order | | both levels pass (`make pin-compare`) | 47 |
+| Register clocks at ports | within 50 ps of the mean arrival | the lane registers take the spine's clock; the constraint audit that judges this has not run on run 46's layout | not run | 46 |
+| A buffer at every port | sign-off's electrical check | partition met; top: every one of the 1,559 port bits meets a buffer first (`make port-buffers`) | the same (`make port-buffers REV=b0`) | 46, 47 |
+| SLVT share of cells | at most 25% | partition 4.8%, top 17.1% (routed netlists) | partition 1.0%, top 17.4% | 46, 47 |
+| Static IR drop | 1% partition and 2% top, 3% in all | partition 0.29% (sign-off); top 1.28% on VDD, 1.23% on VSS (sign-off, partial); 1.57% for both levels together | partition 0.28% (sign-off); top 1.49% on VDD, 1.25% on VSS (sign-off, partial) | 48 |
+| Power at TT, workload | none given | 19.8 mW a partition (sign-off estimate); top 201 mW for the block with its partitions (sign-off, partial) | partition 19.7 mW; block 200 mW (sign-off, partial) | 48 |
+| Equivalence, routed top with its RTL | proof | EQUIVALENT (`make equiv-routed-top`) | EQUIVALENT | 46, 47 |
+| Scan shift through every chain | every chain | both levels pass | both levels pass | 46, 47 |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks (runs/signoff/spb_slice-a0.txt) | 29 checks pass; record failed for want of a b0 row (see Status) | 48 |
+| Top sign-off | SIGNOFF PASS | not signed off: no whole run has ended on run 46's layout (see Status) | not run | 48 |
 
 ## Building
 
@@ -64,21 +70,24 @@ versions and steps.
 | `make signoff` | the memory step, every level from synthesis to GDS, the whole sign-off of each level, the top's constraint audit again alone with five times the time-outs, and the project's own checks |
 | `make handoff` | the GDS, LEF, Liberty and SPEF of each corner, netlist and SDC of each mode of each level in build/handoff/REV; it fails on any view that is missing |
 
-`build/` holds every result and is never committed. `make signoff` has not been run on these layouts as one command. Its steps were run one
-by one in this pass (UTC on 2026-12-21, beside other runs):
+`build/` holds every result and is never committed. `make signoff` has not been run as one command on these
+layouts. Its steps were run one by one in this pass, on a fresh machine of the same kind (15 cores, 47 GB,
+UTC on 2026-12-21, beside other runs):
 
-    layout spb_slice           2 min     synthesis to GDS and timing views, eight router threads
-    layout spb_top            about 75 min, of which the ECO round took 39 (run 42)
-    sign-off spb_slice       117 min     five jobs, SIGNOFF PASS (run 39)
-    sign-off spb_top         started 09:54, had not ended at the landing (see Status)
-    constraint audit spb_top started 09:54, had not ended at the landing
-    project checks            about 20 min, run one by one
+    memory                   seconds     make memory added a 34 GB swap file (80 GB in all)
+    layout spb_slice          2 min      synthesis of both levels, then the partition to GDS and timing views
+    layout spb_top           about 33 min, eight router threads: routing 19.5 min, the ECO round 6 min (run 46)
+    sign-off spb_slice       98 min      five jobs, SIGNOFF PASS (run 48)
+    sign-off spb_top         not run as in make signoff; see Status
+    project checks           run one by one: scan shift and the others 13 min, equivalence 2 min, flat timing
 
 The earlier outline's `make signoff` took 4 hours 10 minutes from a clean clone (run 33). The top's whole
 run needs more than this machine's 47 GB for about ten minutes, when the RTL check's read meets the mutant
 check's model. `make memory`, the first step of `make signoff`, adds a swap file under /var/cache for the
-shortfall when memory and swap together hold less than 80 GB, which needs root; on this machine it found a
-40 GB swap file in place.
+shortfall when memory and swap together hold less than 80 GB, which needs root. In this pass more ran side
+by side than `make signoff` starts (the top's whole run with five times the time-outs, both partitions'
+whole runs and the layout of b0), and a second swap file of 24 GB was added by hand when memory and swap ran
+down to 2 GB free (run 48).
 
 ## Documents
 
@@ -86,47 +95,53 @@ shortfall when memory and swap together hold less than 80 GB, which needs root; 
 - `doc/interface.rst`: ports, registers, configuration packets, resets and collisions
 - `doc/integration.rst`: both revisions' outline, pins, the b0 boundary, clocks, scan, power and hand-off views
 - `doc/design_review.rst`: the review findings and the tests that cover them
+- `doc/release.rst`: what release 1.0 is to contain, how to rebuild it, and what stands between it and the release
 - `runs/`: the table of runs and a record of each run that decided something; `runs/signoff/` holds short
   excerpts of the sign-off reports
 
 ## Status
 
-The partition is signed off in a0 in the final outline (run 39, SIGNOFF PASS, 29 checks). The top is not
-signed off. Its layout in the final outline (run 42) routes clean and proves equal to its RTL, and every
-project check passes on it except flat timing at SS. Its whole sign-off started at 09:54 UTC and had not
-ended at this landing, which stops it; by then lock, design, size, structure, crossings, equiv and placement had passed, and rtl stood open under its row (the lines are in runs/009). Every open item stands in `signoff/pending` with its
-figure and cause, or below:
+Signed off: the partition of a0 in the final outline (SIGNOFF PASS, 29 checks, runs 39 and 48). Nothing
+else is signed off. What each open item needs, with its figure, is here and in `signoff/pending`:
 
-- Setup at SS. The top misses by 44.8 ps in the flow (-36.1 ps flat with the partitions' netlists) on
-  admission's prefix sums, whose candidate registers the crowded centre of the spine places 70 to 90 um
-  from their logic, and by 32.9 ps on up_tdata's output budget, since the lanes' registers launch about
-  100 ps after the capture reference once 5% OCV is taken on a 680 ps tree. The ECO's setup repair gained
-  4.5 ps. A trial with both lane heads registered placed worse at the spine's centre (run 43). Placing
-  admission and the queue manager on purpose is the next step (runs/009).
-- Constraint audit and port clocks. The audit that clocks, sdc, constrained and exceptions share outlasts the
-  whole run's time-out (rows marked as a fault of the command), and its own run with five times the
-  time-outs had not ended at the landing. So the sign-off has not yet confirmed that the lane registers now
-  sit within 50 ps of the mean clock arrival; the flow's timing of run 41 puts every lane's registers within
-  -25 and +31 ps at SS.
-- The top's whole run with the time-outs that the audit and the RTL read need (five times) was not tried:
-  it could not have ended within this session once the layout was ready.
-- RTL check at the top: a fault of the command (row in `signoff/pending`). `make equiv-routed-top` stands in
-  and proves run 42's routed netlist equal to the RTL.
+- Top a0, whole run. No whole sign-off run of the top has ended on run 46's layout. The whole run with five
+  times the time-outs (to let the RTL check and the constraint audit end) was tried once from 13:55 UTC; it
+  passed lock, design, size, structure, crossings (9 of 9), equiv, placement and lvs, and was stopped at
+  15:25 before extraction, since its audit alone takes over three hours and the run could not have ended
+  within the session (run 48, runs/010). Its RTL read took 35 minutes and the sign-off process then held
+  over 40 GB; memory and swap ran down to 2 GB free beside the other runs, and a second swap file was added
+  by hand.
+- Top a0, the checks that ended on run 46's layout (run 48, `signoff run --only`, partial): slack at every corner in both modes (worst setup +3.6 ps at SS, up_tready to lane 0's pop register; worst hold +7.2 ps at FF), corners, parasitics, power (201 mW), ir (1.28% on VDD, 1.23% on VSS), grid, macros and routing pass, and electrical passes but for its port buffer item (a fault of the command, below); slack had failed only on three pending rows that nothing failed under, which are removed (runs/signoff/spb_top-a0-partial.txt).
+- Project checks on run 46's layout: flat timing across both levels with the partitions' netlists passes in
+  both modes (func: +7.3 ps setup at SS, +5.8 ps hold at FF; shift: +20.4 ps hold at SS, +5.8 ps at FF), scan shift through all 41
+  chains, four-state reset, Vt share, the routed floorplan (outline, die area, aspect 6.94:1, channels
+  4.992 um), clock report, port buffers and equivalence with the RTL (EQUIVALENT) pass. The IR share of both levels passes: 1.56% on VDD and 1.52% on VSS against 3% (`make ir-share`).
+- Constraint audit (clocks, sdc, constrained, exceptions): a fault of the command in the whole run (rows in
+  `signoff/pending`). Its stand-in, the same four checks alone with five times the time-outs, takes about
+  3 h 20 min and has not been run on run 46's layout, so sign-off has not confirmed on this layout that
+  the lane registers lie within 50 ps of the mean clock arrival (run 31 found 32 of them up to 64.5 ps off,
+  the cause that the RTL change of commit cd166a2 removed).
+- RTL check at the top: a fault of the command (row in `signoff/pending`); `make equiv-routed-top` stands in
+  and proves run 46's routed netlist equal to the RTL.
 - Port buffers: the electrical check counts the MAC port bits, which meet only partition pins, as
-  unbuffered (row marked as a fault of the command). `make port-buffers` stands in and passes on run 42.
-- Slew and load: after the ECO the flow still counts 7 pins over a limit on 5 nets, which a second ECO round
-  would have repaired; the sign-off electrical check had not run on it by the landing.
-- Revision b0: the partition is routed and its frozen check passes, but the top of b0 fails global routing
-  (run 44), so neither b0 sign-off, nor `make pin-compare` for the top, nor `make handoff REV=b0` has run.
-  `make handoff REV=a0` needs the top's sign-off parasitics of this layout and has not run.
+  unbuffered (row marked as a fault of the command). `make port-buffers` stands in and passes on run 46.
+- Top mutants on the final RTL: 93.3% of all mutants and 100% of the control mutants caught (run 48, `--only mutants`, runs/signoff/spb_top-a0-mutants.txt); the two survivors invert one address bit at a memory macro's only address pin, which moves each word to another row for reads and writes alike, so no port can see them (argued in runs/010, not proved).
+- Revision b0. Both levels are routed with GDS (run 47) and `make pin-compare` passes at both. The
+  partition's whole run passed 29 checks and failed only record, since runs/signoff.csv had no row for
+  spb_slice-b0 (run 48); a run with --record then wrote its figures, and the next whole run must pass it.
+  The top of b0 has had no whole run; the checks that ended on it: slack (worst setup +0.5 ps at SS, worst hold +10.0 ps at FF), corners, parasitics, power (200 mW), ir (1.49% on VDD; 1.77% with the partition), grid, macros and routing pass, and electrical but for its port buffer item (runs/signoff/spb_top-b0-partial.txt). Flat timing (+4.1 ps setup at SS, +9.3 ps hold at FF), scan shift, the routed floorplan, port buffers and equivalence pass on b0 too.
+- Hand-off: `make handoff REV=a0` and `REV=b0` collect every view of both levels (HANDOFF PASS for each), with the SPEF of the partial sign-off runs above for the tops.
+- Release 1.0 (doc/release.rst) is not made: it needs both levels of both revisions signed off and one clean
+  `make signoff` of the release commit for each revision.
 - `make signoff` has not been run as one command on these layouts.
-- Mutants. The partition's own testbench (an extra bench of its sign-off) leaves only three survivors, each
-  shown equivalent at the ports (runs/009). The top's two
-  free-pool survivors fail `full_buffer` when applied by hand; the top's mutant check on the final RTL
-  had not ended by the landing.
-- Weaknesses found by the new testbench runs: the interface description does not say whether a one-cycle
+- runs/signoff.csv still holds the top's figures from run 33's layout (the record check compares a run's
+  figures with it); the next whole run of the top on run 46's or 47's layout must be run with `--record`.
+- Weaknesses found by the testbench runs: the interface description does not say whether a one-cycle
   partition reset is allowed (the spine never makes one); the `full_buffer` run reaches the free-pool
   hazard only under the present bank rule; and `refill`'s 95% bound would pass a lane that loses one cycle
   in twenty, which the new runs' exact checks would catch.
 - The edge probe of `cfg_cross` looks inside the design, so it runs in `make ci` but not in the sign-off
   bench.
+- Mutants of the partition: its own testbench (an extra bench of its sign-off) leaves three survivors, each
+  shown equivalent at the ports (runs/009); run 48 caught 93% of all and 95% of the control mutants, in a0 and in
+  b0 alike.
