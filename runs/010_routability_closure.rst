@@ -156,7 +156,7 @@ The top's whole run with five times the time-outs (issue of the audit and the RT
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``signoff run signoff/spb_top_audit.toml -D rev=a0 --record -j 8`` on run 46's layout, the whole run with
-``patience = 5``, was started at 13:55 UTC, one hour into the session, beside the partition runs of both
+``patience = 5``, was started at 13:55 UTC, early in the working day, beside the partition runs of both
 revisions and the layout of the top of b0. Its RTL read ran for about 35 minutes (yosys up to 22 GB), and
 loading the gate list then took the sign-off process past 40 GB resident and 48 GB in all; with the mutant
 check's model (15.6 GB) beside it, memory and swap ran down to 2 GB free at 14:42, and a second swap file of

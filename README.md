@@ -108,7 +108,7 @@ else is signed off. What each open item needs, with its figure, is here and in `
   times the time-outs (to let the RTL check and the constraint audit end) was tried once from 13:55 UTC; it
   passed lock, design, size, structure, crossings (9 of 9), equiv, placement and lvs, and was stopped at
   15:25 before extraction, since its audit alone takes over three hours and the run could not have ended
-  within the session (run 48, runs/010). Its RTL read took 35 minutes and the sign-off process then held
+  within the time available (run 48, runs/010). Its RTL read took 35 minutes and the sign-off process then held
   over 40 GB; memory and swap ran down to 2 GB free beside the other runs, and a second swap file was added
   by hand.
 - Top a0, the checks that ended on run 46's layout (run 48, `signoff run --only`, partial): slack at every corner in both modes (worst setup +3.6 ps at SS, up_tready to lane 0's pop register; worst hold +7.2 ps at FF), corners, parasitics, power (201 mW), ir (1.28% on VDD, 1.23% on VSS), grid, macros and routing pass, and electrical passes but for its port buffer item (a fault of the command, below); slack had failed only on three pending rows that nothing failed under, which are removed (runs/signoff/spb_top-a0-partial.txt).
