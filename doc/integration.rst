@@ -394,6 +394,9 @@ Clocks
      - The clock of the configuration master. It needs no relation to clk_core, because the block crosses
        between the two itself.
 
+mgmt_clk may be stopped between packets, once the last response has been taken, and started again. clk_core
+must always run.
+
 The setup uncertainty is 3% of each period (30 ps and 96 ps), and the hold uncertainty 8 ps. In the shift mode
 both clock pins carry the 100 MHz scan clock. clk_core enters at the south centre and is balanced along the
 spine to each partition's clock pin, at partition x 61.356 on its south edge (block x 65.676 + 127.680 s,

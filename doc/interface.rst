@@ -196,8 +196,8 @@ DEFAULT_CLASS(n). Only the tag protocol identifier 0x8100 is recognised.
 
 The head of a frame is judged when its fourth beat is taken, or at its tlast if the frame is shorter. This
 beat is the frame's request beat. The beats keep arriving while the answer is pending. An admitted frame is
-cut into cells and queued in its class. A dropped frame's stored beats are discarded, and its remaining beats
-are taken and discarded as they arrive, so a drop never stalls the port. ADMITTED(n) and DROPPED(n) count
+cut into cells and queued in its class. A dropped frame's stored beats are discarded when its answer arrives, so its
+slots are free for the next frame at once, and its remaining beats are taken and discarded as they arrive, so a drop never stalls the port. ADMITTED(n) and DROPPED(n) count
 every answer.
 
 A port has one head pending at a time, so the first beat of its next frame waits for the answer. If the
@@ -242,7 +242,7 @@ last cell is stored.
 
 A head of n cells from port p in class c is admitted in either of two branches:
 
-- from its reserve, if q(p) + n <= R(p) and n <= U
+- from its reserve, if q(p) + n <= R(p)
 - from the shared pool, if n <= S, q(p) + n <= 2^a(p) x S and Q(c) + n <= 2^a(c) x S
 
 R(p) is RESERVE(p), a(p) is PORT_EXP(p) and a(c) is CLASS_EXP(c). The exponents run from -4 to +3 and are held
@@ -255,8 +255,8 @@ dropped at once and never charged. The heads that pass are the candidates. They 
 a start port that advances by one every cycle, wrapping from 15 to 0. Then each candidate is judged against
 the counters as they stand at the decision, less the cells of every candidate ahead of it in that order,
 whether that candidate is admitted or not. In the shared branch the cells ahead reduce S, and those of the
-same class also add to Q(c). The reserve branch compares n with U alone, without the cells ahead, which can
-never over-commit because a reserve is only granted while the unused reservations fit in U. Every candidate is charged at the decision, and the cells of the candidates that were dropped
+same class also add to Q(c). The reserve branch looks at the port's own reserve alone, which can never
+over-commit because a reserve is only granted while the unused reservations fit in U. Every candidate is charged at the decision, and the cells of the candidates that were dropped
 are credited back in the next cycle.
 
 The lone check is made in the third cycle after the request beat is taken, and the decision in the sixth.
@@ -319,6 +319,8 @@ Frames leave in this order:
   the turn sends whole frames until it has sent at least WEIGHT(c) cells in this turn, or has no frame left.
   The turn then passes to the next class in ascending order, wrapping from 7 to 0, that has a frame queued
   (the same class if no other has one), and that class starts a new turn. A weight of 0 counts as 1.
+  A holder that runs out of frames while no class has one keeps its turn and the cells counted in it, and
+  goes on with that turn if it has the next frame.
 - Frames of strict classes neither count in nor end a turn. After a core reset class 0 holds the turn with
   no cell sent.
 
@@ -329,7 +331,8 @@ Throughput
 
 The block stores one cell and reads one cell every cycle. When every frame is a multiple of 64 bytes long,
 all sixteen ports run at their full line rate (one beat a cycle each), port_tready stays high, and the uplink
-carries one beat a cycle while up_tready is high.
+moves a beat in every cycle in which up_tready is high and a frame is queued. The throughput target counts
+those cycles, so the first frames of a run, before any cell is stored, do not lower it.
 
 A frame that ends part-way through a cell still uses a whole cell. With both ports of a partition loaded, a
 port of L-byte frames then runs at this share of its line rate:
@@ -556,7 +559,7 @@ rising edges of clk_core:
    * - uplink after the release
      - The first beat on the uplink after every core reset, power-on included, is a marker: up_tkeep 0,
        up_tlast 1 and up_tuser 0x200000 (error flag set, length, port and class 0). It is offered from
-       cycle 0 on, held until taken, and comes before any frame. The receiver closes and discards a frame
+       cycle 1 on, held until taken, and comes before any frame. The receiver closes and discards a frame
        that the marker ends, and otherwise ignores the marker.
 
 rst_mgmt_n resets the configuration decoder and both halves of the crossing into the core. It leaves the

@@ -253,7 +253,7 @@ each spine-to-partition cycle belongs to the spine's wire. Budgets count from th
    * - port_* (north)
      - 450 ps
      - 550 ps
-     - the block's 400 ps, plus 50 ps for its port buffer and the short wire to the partition
+     - the block's 400 ps, plus 50 ps for the wire from the block's pin to the partition's pin
    * - rst_core_n
      - 450 ps
      - 550 ps
