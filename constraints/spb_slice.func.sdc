@@ -32,8 +32,8 @@ set core [at_mean_arrival clk_core]
 
 # MAC ports, north edge
 # The block's own budget is 400 ps outside its pins. The partition sits
-# against the north edge, so 50 ps more covers the block's port buffer and
-# the short wire down to the partition pin. 550 ps stay inside.
+# against the north edge, and the top wires each block pin straight to the
+# partition pin, so 50 ps more covers that short wire. 550 ps stay inside.
 set mac_inputs [get_ports {port_tvalid* port_tlast* port_tdata* port_tuser*}]
 set mac_outputs [get_ports {port_tready* port_xoff*}]
 set_input_delay {*}$core -max 450 $mac_inputs

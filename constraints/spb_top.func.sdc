@@ -55,11 +55,10 @@ set_output_delay {*}$mgmt -min 0 $config_outputs
 
 # resets
 # Both resets are asserted asynchronously and released through a two-flop
-# synchronizer, so they carry no input delay. Each pin only has to reach the
-# registers within one period of its own clock.
+# synchronizer, so they carry no input delay. Outside test mode each pin
+# reaches only the reset pins of its own synchronizer, and is bounded by one
+# period of that synchronizer's clock.
 set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_core_n] -to [all_registers]
-# The management reset also closes cfg_in_tready at once, and the decoder's
-# accept logic behind that gate runs on mgmt_clk.
 set_max_delay 3200 -ignore_clock_latency -from [get_ports rst_mgmt_n] -to [all_registers]
 # The release may land anywhere in the cycle and the second synchronizer flop
 # absorbs a late removal, so no hold check applies at the pin.
