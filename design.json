@@ -70,6 +70,7 @@
    "+test=workload",
    "+test=resets",
    "+test=admission",
+   "+test=spacing",
    "+test=xoff",
    "+test=config",
    "+test=frames",

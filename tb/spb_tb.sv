@@ -228,6 +228,25 @@ module spb_tb;
   int m_queued [CLASSES];
   int m_uncommitted;
 
+  // heads of a spacing trial, and the counters each of its cycles may show
+  localparam int TRIAL_HEADS = 3;
+  localparam int TRIAL_SPAN = 40;
+  localparam int TRIAL_CLASS = 0;
+  int trial_heads;
+  int trial_port [TRIAL_HEADS];
+  int trial_cells [TRIAL_HEADS];
+  int trial_beat [TRIAL_HEADS];
+  bit trial_admit [TRIAL_HEADS];
+  int uncommitted_low [TRIAL_SPAN];
+  int uncommitted_high [TRIAL_SPAN];
+  int uncommitted_seen [TRIAL_SPAN];
+  int queued_low [TRIAL_SPAN];
+  int queued_high [TRIAL_SPAN];
+  int queued_seen [TRIAL_SPAN];
+  int pool_low [TRIAL_SPAN];
+  int pool_high [TRIAL_SPAN];
+  int pool_seen [TRIAL_SPAN];
+
   // case files
   logic [35:0] cfg_request_case [0:1023];
   logic [35:0] cfg_response_case [0:1023];
@@ -2274,6 +2293,298 @@ module spb_tb;
     up_fixed = 1;
   endtask
 
+  // Check a head behind candidates of ahead cells in the shared branch. The heads of a trial are all in one
+  // class, so every cell ahead is also of its class. The reserve branch ignores the cells ahead.
+  function automatic bit fits_behind(int p, int n, int ahead);
+    int pool;
+    if (m_q[p] + n <= sh_reserve[p] && n <= m_uncommitted) return 1;
+    pool = shared_pool() - ahead;
+    return n <= pool && m_q[p] + n <= scale(pool, sh_port_exp[p]) &&
+           m_queued[TRIAL_CLASS] + ahead + n <= scale(pool, sh_class_exp[TRIAL_CLASS]);
+  endfunction
+
+  function automatic int not_below_zero(int value);
+    return value < 0 ? 0 : value;
+  endfunction
+
+  // Judge the heads of a trial on the counter model, one cycle at a time from cycle first. The high and
+  // low bounds of each cycle are its counters with and without the candidates dropped a cycle earlier,
+  // whose credit lands in this cycle.
+  function automatic void judge_trial(int first);
+    bit candidate [TRIAL_HEADS];
+    int decided [TRIAL_HEADS];
+    int ahead;
+    int start;
+    int y;
+    for (int h = 0; h < trial_heads; h++) begin
+      candidate[h] = 0;
+      decided[h] = -1;
+      trial_admit[h] = 0;
+    end
+    for (int i = 0; i < TRIAL_SPAN; i++) begin
+      y = first + i;
+      uncommitted_low[i] = m_uncommitted;
+      queued_high[i] = m_queued[TRIAL_CLASS];
+      pool_low[i] = not_below_zero(shared_pool());
+
+      // lone checks, three cycles after the request beat
+      for (int h = 0; h < trial_heads; h++) begin
+        if (trial_beat[h] + 3 == y) candidate[h] = fits_behind(trial_port[h], trial_cells[h], 0);
+      end
+
+      // decisions six cycles after it, in port order from (y - 6 + 4) mod 16
+      start = (y + 14) % PORTS;
+      ahead = 0;
+      for (int k = 0; k < PORTS; k++) begin
+        for (int h = 0; h < trial_heads; h++) begin
+          if (candidate[h] && trial_beat[h] + 6 == y && trial_port[h] == (start + k) % PORTS) begin
+            trial_admit[h] = fits_behind(trial_port[h], trial_cells[h], ahead);
+            ahead += trial_cells[h];
+            decided[h] = y;
+          end
+        end
+      end
+
+      // credit last cycle's drops, then charge every candidate of this cycle
+      for (int h = 0; h < trial_heads; h++) begin
+        if (decided[h] == y - 1 && !trial_admit[h]) charge(trial_port[h], TRIAL_CLASS, -trial_cells[h]);
+      end
+      uncommitted_high[i] = m_uncommitted;
+      queued_low[i] = m_queued[TRIAL_CLASS];
+      pool_high[i] = not_below_zero(shared_pool());
+      for (int h = 0; h < trial_heads; h++) begin
+        if (decided[h] == y) charge(trial_port[h], TRIAL_CLASS, trial_cells[h]);
+      end
+    end
+  endfunction
+
+  // Return the lag of 0 to 3 cycles at which a probe stays within the model's bounds, or -1.
+  function automatic int trace_lag(int seen [TRIAL_SPAN], int low [TRIAL_SPAN], int high [TRIAL_SPAN]);
+    bit inside_bounds;
+    int j;
+    for (int lag = 0; lag <= 3; lag++) begin
+      inside_bounds = 1;
+      for (int i = 0; i < TRIAL_SPAN; i++) begin
+        j = i < lag ? 0 : i - lag;
+        if (seen[i] < low[j] || seen[i] > high[j]) inside_bounds = 0;
+      end
+      if (inside_bounds) return lag;
+    end
+    return -1;
+  endfunction
+
+  function automatic string outcome_name(bit admitted);
+    if (admitted) return "admitted";
+    return "dropped";
+  endfunction
+
+  function automatic string trace_text(int values [TRIAL_SPAN]);
+    string text;
+    text = "";
+    for (int i = 0; i < 24; i++) text = {text, $sformatf(" %0d", values[i])};
+    return text;
+  endfunction
+
+  // Outcomes worked out by hand from the admission rules, which the model must reproduce.
+  function automatic bit listed_admit(int kind, int h, int d);
+    // Case 1: port 1's reserve head leaves S at 20, so port 2 fits at every d. At d = 0 port 2 is first
+    // in the order from port 2, and no cells are ahead of it.
+    if (kind == 1) return 1;
+
+    // Cases 2 and 3: port 1 is admitted and port 2 dropped, with port 1 ahead of it. Port 3 is dropped at
+    // d = 0, behind both in the order from port 1, at d = 1, decided in the cycle in which port 2 still
+    // counts, and at d = 4, checked alone in that cycle. At d = -2 and -1 it is decided first and fits.
+    // In case 3 S is 400 and the class limit decides: port 2 needs 32 cells in class 0 against 384/16, and
+    // port 3 behind port 1 reaches exactly 24 = 384/16, so any cell of port 2 left in Q(0) or S refuses it.
+    if (h < 2) return h == 0;
+    return !(d == 0 || d == 1 || d == 4);
+  endfunction
+
+  // Hold the uplink behind a 32-cell frame of port 15 from its reserve. The cells that move into the
+  // uplink lanes are released within that reserve, so S stays as it was.
+  task automatic hold_uplink();
+    int waited;
+    up_allow = 0;
+    add_frame(15, 2048, 512, 0, 0, 0, MUST);
+    wait_ports_idle();
+    waited = 0;
+    while (up_tvalid !== 1'b1 && waited < 300) begin
+      @(negedge clk_core);
+      waited++;
+    end
+    if (up_tvalid !== 1'b1) error("port 15's frame never reached the uplink");
+    wait_cycles(30);
+  endtask
+
+  // let every frame leave, so only the reserves hold the pool
+  task automatic release_uplink();
+    int quiet;
+    wait_ports_idle();
+    up_allow = -1;
+    quiet = 0;
+    while (quiet < 60 && cycle < WATCHDOG_CYCLES - 10) begin
+      @(negedge clk_core);
+      quiet = up_tvalid ? 0 : quiet + 1;
+    end
+  endtask
+
+  // One trial of a case, with the uplink held. Port 1's request beat is taken in cycle T, chosen with
+  // (T + 4) mod 16 = start, and the last head's request beat in T + d.
+  task automatic spacing_trial(int kind, int d, ref string probe_faults);
+    logic [31:0] value;
+    int start;
+    int now;
+    int t;
+    int first;
+    int i;
+    int pool;
+    int lag_uncommitted;
+    int lag_queued;
+    int lag_pool;
+    bit admitted;
+    string line;
+    string wrong;
+    string outside;
+
+    // load the model, with port 15's frame the only one committed
+    reg_read('h0001, 3);
+    m_uncommitted = int'(read_data[1]);
+    pool = int'(read_data[2]);
+    get_reg('h106 + 16 * 15, value);
+    for (int p = 0; p < ports; p++) m_q[p] = 0;
+    for (int c = 0; c < classes; c++) m_queued[c] = 0;
+    m_q[15] = int'(value);
+    m_queued[7] = m_q[15];
+    if (m_uncommitted + m_q[15] != CELLS || pool != shared_pool()) begin
+      error($sformatf("case %0d d=%0d: uncommitted %0d, shared pool %0d and port 15 at %0d before the heads", kind, d,
+                      m_uncommitted, pool, m_q[15]));
+    end
+
+    // heads of the case
+    start = kind == 1 ? 2 : 1;
+    @(posedge clk_core);
+    #(0.1);
+    now = cycle - ready_cycle;
+    t = now + 5;
+    t += ((start - 4 - t) % PORTS + PORTS) % PORTS;
+    if (kind == 1) begin
+      trial_heads = 2;
+      trial_port = '{1, 2, 0};
+      trial_cells = '{10, 20, 0};
+      trial_beat = '{t, t + d, 0};
+    end else begin
+      trial_heads = 3;
+      trial_port = '{1, 2, 3};
+      trial_cells = '{16, 16, 8};
+      trial_beat = '{t, t, t + d};
+    end
+    for (int h = 0; h < trial_heads; h++) add_cells(trial_port[h], trial_cells[h], TRIAL_CLASS, trial_beat[h] - 3 - now, MAY);
+    first = d < 0 ? t + d : t;
+    judge_trial(first);
+
+    // follow the counters through the decisions
+    while (cycle - ready_cycle < first + TRIAL_SPAN) begin
+      @(negedge clk_core);
+      i = cycle - ready_cycle - first;
+`ifdef INTERNAL_CHECKS
+      if (i >= 0 && i < TRIAL_SPAN) begin
+        uncommitted_seen[i] = int'(dut.uncommitted);
+        queued_seen[i] = int'(dut.committed_class[12 * TRIAL_CLASS +: 12]);
+        pool_seen[i] = int'(dut.shared_pool);
+      end
+`endif
+    end
+
+    // compare each head with the list and the model
+    line = $sformatf("[%0d] case %0d d=%0d (T = %0d):", cycle, kind, d, t);
+    wrong = "";
+    for (int h = 0; h < trial_heads; h++) begin
+      get_reg('h106 + 16 * trial_port[h], value);
+      admitted = int'(value) == trial_cells[h];
+      line = {line, $sformatf(" port %0d %s", trial_port[h], outcome_name(admitted))};
+      if (value != 0 && !admitted) wrong = {wrong, $sformatf(" port %0d holds %0d cells", trial_port[h], value)};
+      if (admitted != listed_admit(kind, h, d)) begin
+        wrong = {wrong, $sformatf(" port %0d %s, expected %s", trial_port[h], outcome_name(admitted),
+                                  outcome_name(listed_admit(kind, h, d)))};
+      end
+      if (trial_admit[h] != listed_admit(kind, h, d)) error($sformatf("bench model disagrees for port %0d", trial_port[h]));
+    end
+
+    // Each probe must stay within the counters allowed in each cycle, at one lag for the whole trial.
+`ifdef INTERNAL_CHECKS
+    lag_uncommitted = trace_lag(uncommitted_seen, uncommitted_low, uncommitted_high);
+    lag_queued = trace_lag(queued_seen, queued_low, queued_high);
+    lag_pool = trace_lag(pool_seen, pool_low, pool_high);
+    outside = "";
+    if (lag_uncommitted < 0) outside = {outside, " UNCOMMITTED"};
+    if (lag_queued < 0) outside = {outside, $sformatf(" QUEUED(%0d)", TRIAL_CLASS)};
+    if (lag_pool < 0) outside = {outside, " SHARED_POOL"};
+    if (outside != "") begin
+      line = {line, "; outside the model:", outside};
+    end else begin
+      line = {line, $sformatf("; counters follow the model, %0d/%0d/%0d cycles late", lag_uncommitted, lag_queued,
+                              lag_pool)};
+    end
+`endif
+    $display("%s", line);
+    if (wrong != "") error($sformatf("case %0d d=%0d:%s", kind, d, wrong));
+
+    // show the traces of the first trial of a case that leaves the model
+`ifdef INTERNAL_CHECKS
+    if (outside != "" && probe_faults == "") begin
+      $display("  counters from cycle %0d on, against the bounds of the model:", first);
+      $display("  UNCOMMITTED  %s", trace_text(uncommitted_seen));
+      $display("    low        %s", trace_text(uncommitted_low));
+      $display("    high       %s", trace_text(uncommitted_high));
+      $display("  QUEUED(%0d)    %s", TRIAL_CLASS, trace_text(queued_seen));
+      $display("    low        %s", trace_text(queued_low));
+      $display("    high       %s", trace_text(queued_high));
+      $display("  SHARED_POOL  %s", trace_text(pool_seen));
+      $display("    low        %s", trace_text(pool_low));
+      $display("    high       %s", trace_text(pool_high));
+    end
+    if (outside != "") probe_faults = {probe_faults, $sformatf(" %0d", d)};
+`endif
+    release_uplink();
+  endtask
+
+  // Three cases of heads at spacings d = -2 to +9, each d from the same counters: a reserve head ahead of
+  // a shared one, a dropped candidate ahead of a later head, and the same against a binding class limit.
+  task automatic run_spacing();
+    string probe_faults;
+    for (int kind = 1; kind <= 3; kind++) begin
+      assert_core_reset();
+      wait_cycles(12);
+      release_core_reset();
+      settle();
+
+      // reserves for S = 20, 24 or 400, class 0 at -4 in case 3
+      for (int c = 0; c < classes; c++) set_reg('h200 + 16 * c, (kind == 3 && c == 0) ? -4 : 3);
+      set_reg('h104 + 16 * 15, 7);
+      set_reg('h100 + 16 * 15, 32);
+      if (kind == 1) set_reg('h100 + 16 * 1, 48);
+      set_reg('h100 + 16 * 14, kind == 1 ? 1948 : kind == 2 ? 1992 : 1616);
+      case (kind)
+        1: $display("[%0d] case 1: port 1 from its reserve at T, port 2 at T + d, (T + 4) mod 16 = 2", cycle);
+        2: $display("[%0d] case 2: ports 1 and 2 at T, port 3 at T + d, (T + 4) mod 16 = 1", cycle);
+        default: $display("[%0d] case 3: as case 2 under the class limit S/16", cycle);
+      endcase
+
+      probe_faults = "";
+      for (int d = -2; d <= 9; d++) begin
+        hold_uplink();
+        spacing_trial(kind, d, probe_faults);
+      end
+`ifdef INTERNAL_CHECKS
+      if (probe_faults != "") begin
+        error($sformatf("case %0d: a counter left the allowed values at d =%s", kind, probe_faults));
+      end
+`else
+      $display("[%0d] case %0d: counters per cycle not checked without INTERNAL_CHECKS", cycle, kind);
+`endif
+    end
+  endtask
+
   // Stall the uplink until admission stops, with every class strict and partition p's ports in class p,
   // then measure the uplink while the ports keep sending 64-byte frames.
   task automatic run_refill();
@@ -2933,6 +3244,7 @@ module spb_tb;
       "rate": run_rate();
       "sched": run_sched();
       "candidates": run_candidates();
+      "spacing": run_spacing();
       "refill": run_refill();
       "cfg_cut": run_cfg_cut();
       "cfg_cross": run_cfg_cross();
