@@ -14,6 +14,7 @@
   "rtl/spb_admit_pool.sv",
   "rtl/spb_admit_prefix.sv",
   "rtl/spb_admit_stats.sv",
+  "rtl/spb_admit_total.sv",
   "rtl/spb_sync2.sv",
   "rtl/spb_class_queues.sv",
   "rtl/spb_dequeue.sv",

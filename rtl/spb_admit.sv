@@ -60,6 +60,8 @@ module spb_admit
   localparam int RESERVE_ROOM_W = 6;
   localparam int PORT_ROOM_W = 12;
   localparam int CLASS_ROOM_W = 14;
+  localparam int PORT_CREDIT_W = SUM_W + 3;
+  localparam int CLASS_CREDIT_W = SUM_W + 4;
 
   // A threshold count <= 2^exponent x pool is compared with both sides scaled, so that no division is
   // needed. A negative exponent shifts the count left, a positive one shifts the pool left.
@@ -83,23 +85,11 @@ module spb_admit
     return scaled;
   endfunction
 
-  // For the lone check the pool is scaled alone, rounding down, so that the head compares unscaled.
-  function automatic logic signed [CALC_W-1:0] scale_floor(input logic signed [CALC_W-1:0] value,
-                                                           input logic [2:0] exponent);
-    logic signed [CALC_W-1:0] scaled;
-    if (exponent[2]) begin
-      scaled = value >>> (3'd0 - exponent);
-    end else begin
-      scaled = value <<< exponent[1:0];
-    end
-    return scaled;
-  endfunction
-
   function automatic logic signed [CALC_W-1:0] widen(input logic [COUNT_BITS-1:0] value);
     return $signed(CALC_W'(value));
   endfunction
 
-  // Clip a room to what the largest term can ask for. Every term is at least 1, so a room of 0 refuses.
+  // clip the reserve room
   function automatic logic [CALC_W-1:0] clip(input logic signed [CALC_W-1:0] value, input int width);
     logic [CALC_W-1:0] clipped;
     clipped = value;
@@ -107,6 +97,19 @@ module spb_admit
       clipped = '0;
     end else if (value > $signed(CALC_W'((1 << width) - 1))) begin
       clipped = CALC_W'((1 << width) - 1);
+    end
+    return clipped;
+  endfunction
+
+  // Clip a room to what the largest term can ask for, and below to what the largest credit can give back
+  // (16 drops of 32 cells, scaled). Every term is at least 1, so a room and credit that sum to 0 refuse.
+  function automatic logic signed [CALC_W-1:0] clip_room(input logic signed [CALC_W-1:0] value, input int width);
+    logic signed [CALC_W-1:0] clipped;
+    clipped = value;
+    if (value < -$signed(CALC_W'(1 << width))) begin
+      clipped = -$signed(CALC_W'(1 << width));
+    end else if (value > $signed(CALC_W'((1 << width) - 1))) begin
+      clipped = $signed(CALC_W'((1 << width) - 1));
     end
     return clipped;
   endfunction
@@ -122,58 +125,139 @@ module spb_admit
 
   // Copy the exponents. The fold stage looks its class exponent up a stage early, so the class rooms read a
   // copy one cycle older, which keeps both sides of each compare on the same exponent.
+  // The lone check scales its head by the exponents that the rooms were built with, a cycle later.
   logic [2:0] port_exp_q [NUM_PORTS];
+  logic [2:0] port_exp_room [NUM_PORTS];
   logic [2:0] class_exp_q [NUM_CLASSES];
   logic [2:0] class_exp_d [NUM_CLASSES];
+  logic [2:0] class_exp_room [NUM_CLASSES];
 
   always_ff @(posedge clk) begin
     for (int p = 0; p < NUM_PORTS; p++) begin
       port_exp_q[p] <= port_exp[3*p +: 3];
+      port_exp_room[p] <= port_exp_q[p];
     end
     for (int c = 0; c < NUM_CLASSES; c++) begin
       class_exp_q[c] <= class_exp[3*c +: 3];
       class_exp_d[c] <= class_exp_q[c];
+      class_exp_room[c] <= class_exp_d[c];
     end
   end
 
   // ---------------------------------------------------------------------------------------------
   // Rooms
 
-  // Every room is the headroom left for the next decision. It is taken from the counters of this cycle
-  // less the cells charged at the end of it, so it is never larger than the headroom a cycle later.
-  logic [FREE_ROOM_W-1:0]    room_pool;
-  logic [RESERVE_ROOM_W-1:0] room_reserve [NUM_PORTS];
-  logic [PORT_ROOM_W-1:0]    room_port [NUM_PORTS];
-  logic [CLASS_ROOM_W-1:0]   room_class [NUM_CLASSES];
-  logic [LONE_W-1:0]        lone_room_port [NUM_PORTS];
-  logic [LONE_W-1:0]        lone_room_class [NUM_CLASSES];
+  // Every room is the headroom left for the next decision, less the drops of this one, which are not known
+  // in time. The decision and the lone check add them back from the credit registers.
+  logic signed [FREE_ROOM_W:0]    room_pool;
+  logic [RESERVE_ROOM_W-1:0]      room_reserve [NUM_PORTS];
+  logic signed [PORT_ROOM_W:0]    room_port [NUM_PORTS];
+  logic signed [CLASS_ROOM_W:0]   room_class [NUM_CLASSES];
 
   logic [SUM_W-1:0]         judge_total;
   logic [SUM_W-1:0]         judge_class_total [NUM_CLASSES];
+  logic [SUM_W-1:0]         class_drop_credit [NUM_CLASSES];
   logic signed [CALC_W-1:0] pool_left;
   logic signed [CALC_W-1:0] class_after [NUM_CLASSES];
 
   always_comb begin
-    pool_left = widen(pool) - $signed(CALC_W'(judge_total));
     for (int c = 0; c < NUM_CLASSES; c++) begin
-      class_after[c] = widen(class_count[c]) + $signed(CALC_W'(judge_class_total[c]));
+      class_after[c] = widen(class_count[c]) - $signed(CALC_W'(class_drop_credit[c]))
+                     + $signed(CALC_W'(judge_class_total[c]));
     end
   end
 
   // The rooms need no reset, because no head reaches them in the first cycle after reset.
   always_ff @(posedge clk) begin
-    room_pool <= FREE_ROOM_W'(clip(pool_left, FREE_ROOM_W));
+    room_pool <= (FREE_ROOM_W+1)'(clip_room(pool_left, FREE_ROOM_W));
     for (int p = 0; p < NUM_PORTS; p++) begin
       room_reserve[p] <= RESERVE_ROOM_W'(clip(widen(reserve_q[COUNT_BITS*p +: COUNT_BITS]) - widen(port_count[p]),
                                               RESERVE_ROOM_W));
-      room_port[p] <= PORT_ROOM_W'(clip(scale_pool(pool_left, port_exp_q[p])
-                                        - scale_count(widen(port_count[p]), port_exp_q[p]), PORT_ROOM_W));
-      lone_room_port[p] <= LONE_W'(clip(scale_floor(pool_left, port_exp_q[p]) - widen(port_count[p]), LONE_W));
+      room_port[p] <= (PORT_ROOM_W+1)'(clip_room(scale_pool(pool_left, port_exp_q[p])
+                                                 - scale_count(widen(port_count[p]), port_exp_q[p]), PORT_ROOM_W));
     end
     for (int c = 0; c < NUM_CLASSES; c++) begin
-      room_class[c] <= CLASS_ROOM_W'(clip(scale_pool(pool_left, class_exp_d[c])
-                                          - scale_count(class_after[c], class_exp_d[c]), CLASS_ROOM_W));
-      lone_room_class[c] <= LONE_W'(clip(scale_floor(pool_left, class_exp_q[c]) - class_after[c], LONE_W));
+      room_class[c] <= (CLASS_ROOM_W+1)'(clip_room(scale_pool(pool_left, class_exp_d[c])
+                                                   - scale_count(class_after[c], class_exp_d[c]), CLASS_ROOM_W));
+    end
+  end
+
+  // add the drops of the last decision, scaled for each compare
+  logic [SUM_W-1:0]               credit_pool;
+  logic [PORT_CREDIT_W-1:0]       credit_port [NUM_PORTS];
+  logic [CLASS_CREDIT_W-1:0]      credit_class [NUM_CLASSES];
+
+  always_comb begin
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      credit_port[p] = PORT_CREDIT_W'(scale_pool($signed(CALC_W'(credit_pool)), port_exp_room[p]));
+    end
+  end
+
+  logic signed [FREE_ROOM_W+1:0]  pool_total;
+  logic signed [PORT_ROOM_W+1:0]  port_total [NUM_PORTS];
+  logic signed [CLASS_ROOM_W+1:0] class_total [NUM_CLASSES];
+
+  spb_admit_total #(
+    .ROOM_W   (FREE_ROOM_W + 1),
+    .CREDIT_W (SUM_W)
+  ) u_pool_total (
+    .room   (room_pool),
+    .credit (credit_pool),
+    .total  (pool_total)
+  );
+
+  generate
+    for (genvar p = 0; p < NUM_PORTS; p++) begin : g_port_total
+      spb_admit_total #(
+        .ROOM_W   (PORT_ROOM_W + 1),
+        .CREDIT_W (PORT_CREDIT_W)
+      ) u_total (
+        .room   (room_port[p]),
+        .credit (credit_port[p]),
+        .total  (port_total[p])
+      );
+    end
+    for (genvar c = 0; c < NUM_CLASSES; c++) begin : g_class_total
+      spb_admit_total #(
+        .ROOM_W   (CLASS_ROOM_W + 1),
+        .CREDIT_W (CLASS_CREDIT_W)
+      ) u_total (
+        .room   (room_class[c]),
+        .credit (credit_class[c]),
+        .total  (class_total[c])
+      );
+    end
+  endgenerate
+
+  // The lone check compares its head unscaled, so turn each total into the largest head it takes. A
+  // negative exponent divides, rounding down, which keeps the compare exact.
+  function automatic logic [LONE_W-1:0] lone_limit(input logic signed [CALC_W-1:0] total, input logic [2:0] exponent);
+    logic signed [CALC_W-1:0] scaled;
+    logic [LONE_W-1:0]        limit;
+    scaled = total;
+    if (exponent[2]) begin
+      scaled = total >>> (3'd0 - exponent);
+    end
+    limit = LONE_W'(scaled);
+    if (scaled < 0) begin
+      limit = '0;
+    end else if (scaled > $signed(CALC_W'((1 << LONE_W) - 1))) begin
+      limit = '1;
+    end
+    return limit;
+  endfunction
+
+  logic [LONE_W-1:0] lone_room_pool;
+  logic [LONE_W-1:0] lone_room_port [NUM_PORTS];
+  logic [LONE_W-1:0] lone_room_class [NUM_CLASSES];
+
+  always_comb begin
+    lone_room_pool = lone_limit(CALC_W'(pool_total), 3'd0);
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      lone_room_port[p] = lone_limit(CALC_W'(port_total[p]), port_exp_room[p]);
+    end
+    for (int c = 0; c < NUM_CLASSES; c++) begin
+      lone_room_class[c] = lone_limit(CALC_W'(class_total[c]), class_exp_room[c]);
     end
   end
 
@@ -215,7 +299,7 @@ module spb_admit
 
       lone_fits_reserve[p] = head_need[p] <= room_reserve[p];
 
-      lone_fits_shared[p] = (FREE_ROOM_W'(head_need[p]) <= room_pool)
+      lone_fits_shared[p] = (head_need[p] <= lone_room_pool)
                           && (head_need[p] <= lone_room_port[p])
                           && (head_need[p] <= lone_room_class[head_class[p]]);
 
@@ -281,11 +365,24 @@ module spb_admit
     .ahead_class      (ahead_class)
   );
 
+  // Take each candidate's share, the cells by which it would raise its port's claim past the reserve.
+  logic [CELL_W-1:0] cand_share [NUM_PORTS];
+
+  always_comb begin
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      cand_share[p] = '0;
+      if (cand[p] && (cand_cells[CELL_W*p +: CELL_W] > CELL_W'(room_reserve[p]))) begin
+        cand_share[p] = cand_cells[CELL_W*p +: CELL_W] - CELL_W'(room_reserve[p]);
+      end
+    end
+  end
+
   logic [NUM_PORTS-1:0] sum_valid;
   logic [NUM_PORTS-1:0] sum_cand;
   logic [2:0]           sum_class [NUM_PORTS];
   logic [2:0]           sum_class_exp [NUM_PORTS];
   logic [CELL_W-1:0]    sum_cells [NUM_PORTS];
+  logic [CELL_W-1:0]    sum_share [NUM_PORTS];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -302,6 +399,7 @@ module spb_admit
       sum_class[p] <= cand_class[3*p +: 3];
       sum_class_exp[p] <= class_exp_q[cand_class[3*p +: 3]];
       sum_cells[p] <= cand_cells[CELL_W*p +: CELL_W];
+      sum_share[p] <= cand_share[p];
     end
   end
 
@@ -314,6 +412,7 @@ module spb_admit
   logic signed [CALC_W-1:0] fold_class_term [NUM_PORTS];
   logic [CELL_W-1:0]        fold_charge [NUM_PORTS];
   logic [SUM_W-1:0]         fold_total;
+  logic [SUM_W-1:0]         fold_share_total;
   logic [SUM_W-1:0]         fold_class_total [NUM_CLASSES];
 
   always_comb begin
@@ -331,8 +430,10 @@ module spb_admit
     end
 
     fold_total = '0;
+    fold_share_total = '0;
     for (int p = 0; p < NUM_PORTS; p++) begin
       fold_total = fold_total + SUM_W'(fold_charge[p]);
+      fold_share_total = fold_share_total + SUM_W'(sum_share[p]);
     end
 
     for (int c = 0; c < NUM_CLASSES; c++) begin
@@ -348,6 +449,7 @@ module spb_admit
   logic [NUM_PORTS-1:0]     judge_cand;
   logic [2:0]               judge_class [NUM_PORTS];
   logic [CELL_W-1:0]        judge_cells [NUM_PORTS];
+  logic [SUM_W-1:0]         judge_share_total;
   logic [FREE_ROOM_W-1:0]   judge_draw [NUM_PORTS];
   logic [PORT_ROOM_W-1:0]   judge_port_term [NUM_PORTS];
   logic [CLASS_ROOM_W-1:0]  judge_class_term [NUM_PORTS];
@@ -357,6 +459,7 @@ module spb_admit
       judge_valid <= '0;
       judge_cand <= '0;
       judge_total <= '0;
+      judge_share_total <= '0;
       for (int c = 0; c < NUM_CLASSES; c++) begin
         judge_class_total[c] <= '0;
       end
@@ -364,6 +467,7 @@ module spb_admit
       judge_valid <= sum_valid;
       judge_cand <= sum_cand;
       judge_total <= fold_total;
+      judge_share_total <= fold_share_total;
       for (int c = 0; c < NUM_CLASSES; c++) begin
         judge_class_total[c] <= fold_class_total[c];
       end
@@ -380,9 +484,9 @@ module spb_admit
     end
   end
 
-  // Judge every candidate against the rooms. A reserve head looks at its own reserve alone, because the
-  // reserves left unused never exceed the uncommitted cells, and the free count still carries the charge
-  // of candidates dropped a cycle earlier. The shared branch counts every candidate ahead, dropped or not.
+  // Judge every candidate against the rooms and the credits. A reserve head looks at its own reserve alone,
+  // because the reserves left unused never exceed the uncommitted cells. The shared branch counts every
+  // candidate ahead, dropped or not.
   logic [RESERVE_ROOM_W-1:0] judge_need [NUM_PORTS];
   logic [NUM_PORTS-1:0]     judge_fits_reserve;
   logic [NUM_PORTS-1:0]     judge_fits_shared;
@@ -395,9 +499,9 @@ module spb_admit
       judge_fits_reserve[p] = judge_need[p] <= room_reserve[p];
 
       judge_fits_shared[p] = !freeze
-                           && (judge_draw[p] <= room_pool)
-                           && (judge_port_term[p] <= room_port[p])
-                           && (judge_class_term[p] <= room_class[judge_class[p]]);
+                           && ($signed((FREE_ROOM_W+2)'(judge_draw[p])) <= pool_total)
+                           && ($signed((PORT_ROOM_W+2)'(judge_port_term[p])) <= port_total[p])
+                           && ($signed((CLASS_ROOM_W+2)'(judge_class_term[p])) <= class_total[judge_class[p]]);
 
       admit[p] = judge_cand[p] && (judge_fits_reserve[p] || judge_fits_shared[p]);
     end
@@ -430,8 +534,12 @@ module spb_admit
   // ---------------------------------------------------------------------------------------------
   // Credits
 
-  // sum the cells of admitted and dropped candidates
+  // Sum the cells of admitted and dropped candidates, and the shares of the dropped ones. A dropped share
+  // is taken again from its port's reserve room. A release since the charge can only lower it, and a
+  // reserve write falls within the freeze.
   logic [CELL_W-1:0] drop_credit [NUM_PORTS];
+  logic [CELL_W-1:0] drop_share [NUM_PORTS];
+  logic [SUM_W-1:0]  drop_share_total;
   logic [SUM_W-1:0]  drop_total;
   logic [SUM_W-1:0]  drop_class_total [NUM_CLASSES];
   logic [SUM_W-1:0]  accept_total;
@@ -439,10 +547,13 @@ module spb_admit
 
   always_comb begin
     drop_total = '0;
+    drop_share_total = '0;
     accept_total = '0;
     for (int p = 0; p < NUM_PORTS; p++) begin
       drop_credit[p] = answer_cells[p] & {CELL_W{drop_charged[p]}};
       drop_total = drop_total + SUM_W'(drop_credit[p]);
+      drop_share[p] = (drop_credit[p] > CELL_W'(room_reserve[p])) ? drop_credit[p] - CELL_W'(room_reserve[p]) : '0;
+      drop_share_total = drop_share_total + SUM_W'(drop_share[p]);
       accept_total = accept_total + SUM_W'(answer_cells[p] & {CELL_W{adm_accept[p]}});
     end
     for (int c = 0; c < NUM_CLASSES; c++) begin
@@ -551,24 +662,45 @@ module spb_admit
   logic [CELL_W:0]   port_credit [NUM_PORTS];
   logic [SUM_W:0]    class_credit [NUM_CLASSES];
   logic [SUM_W+1:0]  free_credit;
+  logic [SUM_W-1:0]  free_drop_credit;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       free_credit <= '0;
+      free_drop_credit <= '0;
       for (int p = 0; p < NUM_PORTS; p++) begin
         port_credit[p] <= '0;
       end
       for (int c = 0; c < NUM_CLASSES; c++) begin
         class_credit[c] <= '0;
+        class_drop_credit[c] <= '0;
       end
     end else begin
-      free_credit <= (SUM_W+2)'(drop_total) + (SUM_W+2)'(unused_total_q) + (SUM_W+2)'(release_valid);
+      free_credit <= (SUM_W+2)'(unused_total_q) + (SUM_W+2)'(release_valid);
+      free_drop_credit <= drop_total;
       for (int p = 0; p < NUM_PORTS; p++) begin
         port_credit[p] <= (CELL_W+1)'(unused_port[p]) + (CELL_W+1)'(release_valid && (release_port == 4'(p)));
       end
       for (int c = 0; c < NUM_CLASSES; c++) begin
-        class_credit[c] <= (SUM_W+1)'(drop_class_total[c]) + (SUM_W+1)'(unused_class_q[c])
-                         + (SUM_W+1)'(release_valid && (release_class == 3'(c)));
+        class_credit[c] <= (SUM_W+1)'(unused_class_q[c]) + (SUM_W+1)'(release_valid && (release_class == 3'(c)));
+        class_drop_credit[c] <= drop_class_total[c];
+      end
+    end
+  end
+
+  // Scale the drops of the last decision for the next decision's compares, with the exponents that its
+  // rooms are built with.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      credit_pool <= '0;
+      for (int c = 0; c < NUM_CLASSES; c++) begin
+        credit_class[c] <= '0;
+      end
+    end else begin
+      credit_pool <= drop_share_total;
+      for (int c = 0; c < NUM_CLASSES; c++) begin
+        credit_class[c] <= CLASS_CREDIT_W'(scale_pool($signed(CALC_W'(drop_share_total)), class_exp_d[c])
+                                           + scale_count($signed(CALC_W'(drop_class_total[c])), class_exp_d[c]));
       end
     end
   end
@@ -576,8 +708,9 @@ module spb_admit
   // ---------------------------------------------------------------------------------------------
   // Counters
 
-  // Charge every candidate at the decision. A dropped candidate is credited back to its port in the
-  // next cycle and to its class and the buffer in the one after.
+  // Charge every candidate at the decision. A dropped candidate is credited back to its port in the next
+  // cycle, and to its class and the buffer a cycle later, with the status that they show settled by the
+  // credit in between.
   logic [CELL_W-1:0] port_charge [NUM_PORTS];
 
   always_comb begin
@@ -596,13 +729,15 @@ module spb_admit
         class_count[c] <= '0;
       end
     end else begin
-      free_count <= free_count - $signed(UNC_W'(judge_total)) + $signed(UNC_W'(free_credit));
+      free_count <= free_count - $signed(UNC_W'(judge_total)) + $signed(UNC_W'(free_drop_credit))
+                  + $signed(UNC_W'(free_credit));
       for (int p = 0; p < NUM_PORTS; p++) begin
         port_count[p] <= port_count[p] + COUNT_BITS'(port_charge[p]) - COUNT_BITS'(drop_credit[p])
                        - COUNT_BITS'(port_credit[p]);
       end
       for (int c = 0; c < NUM_CLASSES; c++) begin
-        class_count[c] <= class_count[c] + COUNT_BITS'(judge_class_total[c]) - COUNT_BITS'(class_credit[c]);
+        class_count[c] <= class_count[c] + COUNT_BITS'(judge_class_total[c]) - COUNT_BITS'(class_drop_credit[c])
+                        - COUNT_BITS'(class_credit[c]);
       end
     end
   end
@@ -618,7 +753,8 @@ module spb_admit
   end
 
   spb_admit_pool #(
-    .SUM_W (SUM_W)
+    .SUM_W  (SUM_W),
+    .POOL_W (CALC_W)
   ) u_pool (
     .clk                 (clk),
     .rst_n               (rst_n),
@@ -626,6 +762,8 @@ module spb_admit
     .settled             (settled_flat),
     .judge_total         (judge_total),
     .admitted_total      (admitted_total),
+    .share_total         (judge_share_total),
+    .credit_share        (credit_pool),
     .reserve_check_valid (reserve_check_valid),
     .reserve_check_port  (reserve_check_port),
     .reserve_check_value (reserve_check_value),
@@ -633,6 +771,7 @@ module spb_admit
     .reserve_ok          (reserve_ok),
     .reserve_q           (reserve_q),
     .pool                (pool),
+    .pool_left           (pool_left),
     .freeze              (freeze)
   );
 
@@ -651,12 +790,16 @@ module spb_admit
     end
   end
 
+  // show the counters with the drops of the decision before last credited
+  logic signed [UNC_W-1:0] free_settled;
+
   always_comb begin
     committed_port = settled_flat;
     for (int c = 0; c < NUM_CLASSES; c++) begin
-      committed_class[COUNT_BITS*c +: COUNT_BITS] = class_count[c];
+      committed_class[COUNT_BITS*c +: COUNT_BITS] = class_count[c] - COUNT_BITS'(class_drop_credit[c]);
     end
-    uncommitted = free_count[UNC_W-1] ? '0 : COUNT_BITS'(free_count);
+    free_settled = free_count + $signed(UNC_W'(free_drop_credit));
+    uncommitted = free_settled[UNC_W-1] ? '0 : COUNT_BITS'(free_settled);
     shared_pool = pool;
   end
 
@@ -720,6 +863,10 @@ module spb_admit
         sum_cand[p] |-> sum_class_exp[p] == class_exp_d[sum_class[p]]);
     end
   endgenerate
+
+  // The credit registers and the rooms' lower clips are sized for 16 drops of 32 cells.
+  drop_share_within_bound: assert property (@(posedge clk) disable iff (!checks_on || rst_n !== 1'b1)
+    drop_share_total <= SUM_W'(NUM_PORTS * MAX_FRAME_CELLS));
 
   start_mask_follows_port: assert property (@(posedge clk) disable iff (!checks_on || rst_n !== 1'b1)
     from_start == NUM_PORTS'({NUM_PORTS{1'b1}} << start_port));

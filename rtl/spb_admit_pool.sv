@@ -3,7 +3,8 @@
 module spb_admit_pool
   import spb_pkg::*;
 #(
-  parameter int SUM_W = 10
+  parameter int SUM_W = 10,
+  parameter int POOL_W = 19
 ) (
   input  logic                            clk,
   input  logic                            rst_n,
@@ -11,6 +12,8 @@ module spb_admit_pool
   input  logic [NUM_PORTS*COUNT_BITS-1:0] settled,
   input  logic [SUM_W-1:0]                judge_total,
   input  logic [SUM_W-1:0]                admitted_total,
+  input  logic [SUM_W-1:0]                share_total,
+  input  logic [SUM_W-1:0]                credit_share,
   input  logic                            reserve_check_valid,
   input  logic [3:0]                      reserve_check_port,
   input  logic [COUNT_BITS-1:0]           reserve_check_value,
@@ -18,13 +21,14 @@ module spb_admit_pool
   output logic                            reserve_ok,
   output logic [NUM_PORTS*COUNT_BITS-1:0] reserve_q,
   output logic [COUNT_BITS-1:0]           pool,
+  output logic signed [POOL_W-1:0]        pool_left,
   output logic                            freeze
 );
 
   localparam int CLAIM_W = 16;
-  localparam int POOL_W = 18;
   localparam int CHECK_STAGES = 5;
-  localparam int CHANGE_STAGES = 4;
+  localparam int CLAIM_STAGES = 4;
+  localparam int CHANGE_STAGES = 7;
 
   logic [COUNT_BITS-1:0] reserve_in [NUM_PORTS];
   logic [COUNT_BITS-1:0] reserve_copy [NUM_PORTS];
@@ -86,26 +90,62 @@ module spb_admit_pool
     end
   end
 
-  // The claim sum lags the port counts by three decisions. The oldest has its admitted cells known by
-  // now, the two later ones are taken off with every candidate's cells, so the pool never stands above
-  // its true value.
-  logic [SUM_W-1:0]         charge_last;
-  logic signed [POOL_W-1:0] pool_next;
-
-  always_comb begin
-    pool_next = POOL_W'(NUM_CELLS) - POOL_W'(claim_sum) - POOL_W'(admitted_total)
-              - POOL_W'(charge_last) - POOL_W'(judge_total);
-  end
+  // The claim sum lags the decisions by three cycles. The shares of every candidate charged since are
+  // taken off it and those of the candidates dropped since are given back, each share being the growth of
+  // its port's claim, so a frame within its reserve leaves the pool alone. The drops of the last decision
+  // are not in yet, and the decision adds them itself.
+  logic [SUM_W-1:0]         share_last;
+  logic [SUM_W-1:0]         share_older;
+  logic signed [POOL_W-1:0] pool_base;
+  logic signed [POOL_W-1:0] pool_shown;
 
   // Restart the pool at the whole buffer, because reset clears every count here and every reserve in the
   // register block.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      share_last <= '0;
+      share_older <= '0;
+      pool_base <= POOL_W'(NUM_CELLS);
+      pool_shown <= POOL_W'(NUM_CELLS);
+    end else begin
+      share_last <= share_total;
+      share_older <= share_last;
+      pool_base <= POOL_W'(NUM_CELLS) - POOL_W'(claim_sum) - POOL_W'(share_total) - POOL_W'(share_last)
+                 - POOL_W'(share_older) + POOL_W'(credit_share);
+      pool_shown <= pool_left;
+    end
+  end
+
+  always_comb begin
+    pool_left = pool_base + $signed(POOL_W'(credit_share)) - $signed(POOL_W'(share_total));
+  end
+
+  // show the pool with the drops of the decision before last given back
+  logic signed [POOL_W-1:0] pool_settled;
+
+  always_comb begin
+    pool_settled = pool_shown + $signed(POOL_W'(credit_share));
+    pool = pool_settled[POOL_W-1] ? '0 : COUNT_BITS'(pool_settled);
+  end
+
+  // The reserve check reads a pool that takes off every cell charged since the claim sum, with no share
+  // and no drop credit, which never stands above the true pool whatever the reserves did meanwhile.
+  logic [SUM_W-1:0]         charge_last;
+  logic signed [POOL_W-1:0] check_next;
+  logic [COUNT_BITS-1:0]    check_base;
+
+  always_comb begin
+    check_next = POOL_W'(NUM_CELLS) - POOL_W'(claim_sum) - POOL_W'(admitted_total)
+               - POOL_W'(charge_last) - POOL_W'(judge_total);
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
       charge_last <= '0;
-      pool <= COUNT_BITS'(NUM_CELLS);
+      check_base <= COUNT_BITS'(NUM_CELLS);
     end else begin
       charge_last <= judge_total;
-      pool <= pool_next[POOL_W-1] ? '0 : COUNT_BITS'(pool_next);
+      check_base <= check_next[POOL_W-1] ? '0 : COUNT_BITS'(check_next);
     end
   end
 
@@ -134,12 +174,12 @@ module spb_admit_pool
   always_ff @(posedge clk) begin
     check_port[1] <= reserve_check_port;
     check_value[1] <= reserve_check_value;
-    check_first_busy <= (|check_stage[CHECK_STAGES-1:1]) || (|change_stage) || reserve_changed;
+    check_first_busy <= (|check_stage[CHECK_STAGES-1:1]) || (|change_stage[CLAIM_STAGES:1]) || reserve_changed;
 
     check_port[2] <= check_port[1];
     check_value[2] <= check_value[1];
     check_busy[2] <= check_first_busy;
-    check_pool[2] <= pool;
+    check_pool[2] <= check_base;
 
     check_port[3] <= check_port[2];
     check_value[3] <= check_value[2];
@@ -167,8 +207,9 @@ module spb_admit_pool
     end
   end
 
-  // Hold shared admissions from a check until the rooms have seen the new reserve. The rooms take in a
-  // new reserve copy four cycles late, and a write lands at most one cycle after the answer.
+  // Hold shared admissions from a check until the rooms have seen the new reserve. The claims take in a
+  // new reserve copy four cycles late, and a share taken from the old copy stands in the rooms for three
+  // cycles more. A write lands at most one cycle after the answer.
   assign freeze = (|check_stage) || (|change_stage);
 
 endmodule

@@ -22,6 +22,7 @@ rtl/spb_qm.sv
 rtl/spb_admit_pool.sv
 rtl/spb_admit_prefix.sv
 rtl/spb_admit_stats.sv
+rtl/spb_admit_total.sv
 rtl/spb_admit.sv
 rtl/spb_cfg_decoder.sv
 rtl/spb_cfg_cross.sv
