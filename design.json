@@ -70,8 +70,7 @@
   "plusargs": [
    "+test=workload",
    "+test=resets",
-   "+test=admission",
-   "+test=spacing",
+   "+test=admission_spacing",
    "+test=xoff",
    "+test=config",
    "+test=frames",

@@ -3234,6 +3234,10 @@ module spb_tb;
       "workload": run_workload();
       "resets": run_resets();
       "admission": run_admission();
+      "admission_spacing": begin
+        run_admission();
+        run_spacing();
+      end
       "xoff": run_xoff();
       "xoff_reset": run_xoff_reset();
       "config": run_config();
