@@ -504,3 +504,15 @@ the report, review finding or failing test that calls for it.
        arrival at SS, against 50 ps. They were the lanes' count and valid registers, which the layout clocked
        two buffers late so that up_tready, arriving at 500 ps from the centre pin, could reach them. A proof
        of the new lane against the old one (make lane-proof) matches every port and register.
+   * - 59d9a15
+     - The shared pool takes each candidate's share, the cells by which it raises its port's claim past
+       the reserve, so a frame admitted from its reserve leaves S as it was. The drops of a decision reach
+       the next decision and lone check through credit registers added to the rooms, and QUEUED,
+       UNCOMMITTED and SHARED_POOL show them credited from the second cycle after the decision. Shared
+       admissions are held for seven cycles after a RESERVE write in place of four.
+     - Two cases of frames lost near the shared-pool limit, with the same cause in the admission counters.
+       A frame admitted from its reserve lowered S by its cells for seven cycles, so a shared head that
+       fitted was dropped at spacings 1 to 7 behind it. A dropped candidate counted against S and Q(c) for
+       two cycles after its credit was due, so a later head was dropped at spacings 1 to 6 where only 1 and
+       4 may drop it. The testbench's spacing test covers both cases and a binding class limit at every
+       spacing from -2 to +9. It fails on the RTL before this change and passes after it.
