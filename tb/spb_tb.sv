@@ -2396,7 +2396,10 @@ module spb_tb;
     // counts, and at d = 4, checked alone in that cycle. At d = -2 and -1 it is decided first and fits.
     // In case 3 S is 400 and the class limit decides: port 2 needs 32 cells in class 0 against 384/16, and
     // port 3 behind port 1 reaches exactly 24 = 384/16, so any cell of port 2 left in Q(0) or S refuses it.
+    // Case 4: port 10 is admitted and port 11 dropped by the class limit of S/4. Two cycles later port 12's
+    // room and credit are 100 and 30, a sum that carries across 128 in the adder, and its head fits.
     if (h < 2) return h == 0;
+    if (kind == 4) return 1;
     return !(d == 0 || d == 1 || d == 4);
   endfunction
 
@@ -2461,7 +2464,7 @@ module spb_tb;
     end
 
     // heads of the case
-    start = kind == 1 ? 2 : 1;
+    start = kind == 1 ? 2 : kind == 4 ? 10 : 1;
     @(posedge clk_core);
     #(0.1);
     now = cycle - ready_cycle;
@@ -2472,6 +2475,11 @@ module spb_tb;
       trial_port = '{1, 2, 0};
       trial_cells = '{10, 20, 0};
       trial_beat = '{t, t + d, 0};
+    end else if (kind == 4) begin
+      trial_heads = 3;
+      trial_port = '{10, 11, 12};
+      trial_cells = '{16, 30, 8};
+      trial_beat = '{t, t, t + d};
     end else begin
       trial_heads = 3;
       trial_port = '{1, 2, 3};
@@ -2549,29 +2557,34 @@ module spb_tb;
   endtask
 
   // Three cases of heads at spacings d = -2 to +9, each d from the same counters: a reserve head ahead of
-  // a shared one, a dropped candidate ahead of a later head, and the same against a binding class limit.
+  // a shared one, a dropped candidate ahead of a later head, and the same against a binding class limit. A
+  // fourth case, at d = 2 alone, gives port 12 a room and credit whose sum carries across 128.
   task automatic run_spacing();
     string probe_faults;
-    for (int kind = 1; kind <= 3; kind++) begin
+    for (int kind = 1; kind <= 4; kind++) begin
       assert_core_reset();
       wait_cycles(12);
       release_core_reset();
       settle();
 
-      // reserves for S = 20, 24 or 400, class 0 at -4 in case 3
-      for (int c = 0; c < classes; c++) set_reg('h200 + 16 * c, (kind == 3 && c == 0) ? -4 : 3);
+      // reserves for S = 20, 24, 400 or 146, class 0 at -4 in case 3 and -2 in case 4, port 12 at 0
+      for (int c = 0; c < classes; c++) begin
+        set_reg('h200 + 16 * c, (kind == 3 && c == 0) ? -4 : (kind == 4 && c == 0) ? -2 : 3);
+      end
       set_reg('h104 + 16 * 15, 7);
       set_reg('h100 + 16 * 15, 32);
       if (kind == 1) set_reg('h100 + 16 * 1, 48);
-      set_reg('h100 + 16 * 14, kind == 1 ? 1948 : kind == 2 ? 1992 : 1616);
+      if (kind == 4) set_reg('h101 + 16 * 12, 0);
+      set_reg('h100 + 16 * 14, kind == 1 ? 1948 : kind == 2 ? 1992 : kind == 3 ? 1616 : 1870);
       case (kind)
         1: $display("[%0d] case 1: port 1 from its reserve at T, port 2 at T + d, (T + 4) mod 16 = 2", cycle);
         2: $display("[%0d] case 2: ports 1 and 2 at T, port 3 at T + d, (T + 4) mod 16 = 1", cycle);
-        default: $display("[%0d] case 3: as case 2 under the class limit S/16", cycle);
+        3: $display("[%0d] case 3: as case 2 under the class limit S/16", cycle);
+        default: $display("[%0d] case 4: ports 10 and 11 at T, port 12 at T + 2, (T + 4) mod 16 = 10", cycle);
       endcase
 
       probe_faults = "";
-      for (int d = -2; d <= 9; d++) begin
+      for (int d = (kind == 4 ? 2 : -2); d <= (kind == 4 ? 2 : 9); d++) begin
         hold_uplink();
         spacing_trial(kind, d, probe_faults);
       end
