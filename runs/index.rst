@@ -580,3 +580,17 @@ standard-cell area of the level (partitions and macros left out at the top).
      - routing check passes
      - as runs 46 and 47
      - 010_routability_closure.rst
+   * - 49 to 59
+     - spb_top a0
+     - placement to global route, eleven placements of the mended admission (five RTL structures, four
+       placement settings, one start from run 46's placement); none routed (run 59 stopped in detailed
+       routing at 1,035 violations)
+     - 103,275 cells (commit 59d9a15's structure in run 52), against 97,419
+     - best -256.2 (run 59, global route, repaired); -361.7 (run 52)
+     - -83.6 (run 52, global route, repaired)
+     - +24.6 (run 52)
+     - 12% to 19% of the die over 115% of its tracks; 27,566 tracks of horizontal overflow (run 52) against
+       3,244 (run 46)
+     - not routed
+     - 1025.136 x 147.690 um, 151,402 um2
+     - 011_admission_mend_layout.rst

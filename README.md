@@ -10,10 +10,12 @@ Configuration packets arrive on their own 312.5 MHz clock. The block is 1025.136
 and 1025.136 x 142.020 um in b0, where the MAC cluster takes a strip off the north edge.
 
 Revision a0 of the partition is signed off in the final outline (SIGNOFF PASS, runs 39 and 48). The top is
-**not signed off**: its layout of run 46 routes clean and meets setup and hold in sign-off's timing at every
-corner (the checks that ended are listed under [Status](#status)), but no whole sign-off run of the top has
-ended on it. Revision b0 of both levels is routed and keeps a0's pins (`make pin-compare`); its partition's
-whole run is in [Status](#status), and its top has no whole run.
+**not signed off**. The admission counters were mended after the top's layouts (commit 59d9a15, so that a
+reserve admission leaves the shared pool alone and a dropped candidate is credited in the next cycle), and
+the mended top **does not route yet**: every placement of it crowds global routing at the centre of the
+spine far beyond the layout of run 46 (runs 49 to 59, runs/011_admission_mend_layout.rst). The layouts of
+runs 46 (a0) and 47 (b0), which route clean and meet setup and hold in sign-off's timing, are of the RTL
+before the mend. Revision b0 of both levels keeps a0's pins (`make pin-compare`).
 
 ![Routed top, a0](doc/images/spb_top_a0_routed.png)
 
@@ -22,10 +24,11 @@ whole run is in [Status](#status), and its top has no whole run.
 ## Targets and results
 
 Figures are from the runs named in the last column (records in `runs/`, run 45 on in
-runs/010_routability_closure.rst). The RTL is that of commit cd166a2 (the uplink lane restructured after the
-freeze, see the specification's RTL freeze). The layouts are those that commit c5cb2f6 and later build: run
-39 for the partition (rebuilt identically in run 48), run 46 for the top of a0 and run 47 for b0, all in the
-specification's final outline. Figures that rest on the SRAM macros' typical-only views are estimates.
+runs/010_routability_closure.rst and runs/011_admission_mend_layout.rst). The partition's RTL is unchanged
+since commit cd166a2. The top's layout figures (runs 46 to 48) are of the RTL of commit cd166a2, before the
+admission mend of commit 59d9a15 (see the specification's RTL freeze); the testbench figures are of the
+mended RTL. The layouts are those that commit c5cb2f6 builds: run 39 for the partition (rebuilt identically
+in runs 48 and 60), run 46 for the top of a0 and run 47 for b0, all in the specification's final outline. Figures that rest on the SRAM macros' typical-only views are estimates.
 "Sign-off, partial" marks a `signoff run --only` on the named layout, which is no sign-off.
 
 | Target | Specification | Measured, a0 | Measured, b0 | Run |
@@ -33,9 +36,9 @@ specification's final outline. Figures that rest on the SRAM macros' typical-onl
 | clk_core setup at SS (0.63 V, 100 C) | 1.0 ns, 30 ps uncertainty, 5% OCV | partition +20.5 ps (sign-off); top +3.6 ps (sign-off timing, partial); flat across both levels +7.3 ps | partition +19.1 ps (sign-off); top +0.5 ps (sign-off timing, partial); flat +4.1 ps | 46, 47, 48 |
 | Hold at FF, 8 ps uncertainty | no violation | partition +2.9 ps (sign-off); top +7.2 ps (sign-off timing, partial); flat +5.8 ps | partition +9.6 ps (sign-off); top +10.0 ps (sign-off timing, partial); flat +9.3 ps | 46, 47, 48 |
 | Slew and load | Liberty's limits, 0.32 ns slew | partition met (sign-off); top no pin over a limit at any corner in either mode (sign-off, partial); worst slew 0.306 ns at SS | partition met (sign-off); top no pin over a limit (sign-off, partial); worst slew 0.315 ns at SS | 48 |
-| Throughput, whole-cell frames on every port | at least 99.9% of the cycles with up_tready high and a frame queued | 100.0% (`workload`); 100.0% after a stall has filled the buffer (`refill`); every cycle with up_tready high and a frame queued moves a beat (`stall_sweep`, and `ready_random` at 10 to 90%) | the same netlist | testbench runs, 22 of 22 on commit 6d3d107 and again in this pass |
+| Throughput, whole-cell frames on every port | at least 99.9% of the cycles with up_tready high and a frame queued | 100.0% (`workload`); 100.0% after a stall has filled the buffer (`refill`); every cycle with up_tready high and a frame queued moves a beat (`stall_sweep`, and `ready_random` at 10 to 90%) | the same netlist | testbench runs, 23 of 23 on commit 59d9a15 |
 | Partition cells | at most 1.5 x 12,000 | 10,810 | a0's netlist | 48 |
-| Top (spine) cells | at most 1.5 x 100,000 | 97,240 logic cells (sign-off size check) | a0's netlist | 48 |
+| Top (spine) cells | at most 1.5 x 100,000 | 97,240 logic cells before the mend (sign-off size check); 102,470 cells from synthesis of the mended RTL | a0's netlist | 48, synthesis of 59d9a15 |
 | Partition utilization outside the macros | 50% a0, 56% b0 | 49.6% (routed) | 55.6% (routed) | 47, 48 |
 | Partition outline | at most 12,700 um2 | 122.688 x 102.330 um, 12,555 um2 | 122.688 x 96.660 um, 11,859 um2 | 47, 48 |
 | Block outline | about 7:1, at most 152,000 um2 | 1025.136 x 147.690 um, 6.94:1, 151,402 um2 | 1025.136 x 142.020 um, 7.22:1, 145,590 um2 | 46, 47 |
@@ -104,6 +107,23 @@ down to 2 GB free (run 48).
 Signed off: the partition of a0 in the final outline (SIGNOFF PASS, 29 checks, runs 39 and 48). Nothing
 else is signed off. What each open item needs, with its figure, is here and in `signoff/pending`:
 
+- Top layout of the mended admission (commit 59d9a15). Eleven placements of the mended top (runs 49 to 59)
+  crowded global routing at x = 250 to 450 um, the centre of the spine, with 12% to 19% of the die over
+  115% of its tracks (27,566 tracks of horizontal overflow in run 52 against 3,244 in run 46); the best
+  reached -256 ps of setup at SS after repair on the global routes (run 59), against -86 ps in run 46, and
+  its detailed routing still had 1,035 violations after 42 minutes. None reached a routed layout, so
+  `make final-top` at this commit builds a top that does not close, and every top figure below is of the
+  RTL before the mend. The mend adds about 5,000 cells to the spine's centre
+  (synthesis: 102,470 cells against 97,419), where the outline (151,402 of 152,000 um2) and the top layer
+  (M7) leave no spare tracks. On the mended RTL: the testbench (23 of 23 runs, the new `spacing` run
+  included, on commit 5a1967a), sign-off's design, bench, coverage and mutant checks (run 60, runs/signoff/spb_top-a0-ci.txt:
+  96.7% of all and 100% of the control mutants caught), the equivalence of the synthesized top with its RTL
+  (EQUIVALENT), early sign-off of its netlist and the four-state reset check pass.
+- Mutant survivor of the mended RTL: bit 0 of the upper half of port 12's room-plus-credit sum, used when
+  the lower half carries, inverted (run 60). A fourth case of the `spacing` test (commit 5a1967a) brings a
+  head of port 12 two cycles after a drop with its room and credit summing across 128; it passes on the
+  RTL and fails on that mutant, applied by hand to a copy of the RTL. Sign-off's mutant check has not been
+  run again with it.
 - Top a0, whole run. No whole sign-off run of the top has ended on run 46's layout. The whole run with five
   times the time-outs (to let the RTL check and the constraint audit end) was tried once from 13:55 UTC; it
   passed lock, design, size, structure, crossings (9 of 9), equiv, placement and lvs, and was stopped at
@@ -140,6 +160,11 @@ else is signed off. What each open item needs, with its figure, is here and in `
   partition reset is allowed (the spine never makes one); the `full_buffer` run reaches the free-pool
   hazard only under the present bank rule; and `refill`'s 95% bound would pass a lane that loses one cycle
   in twenty, which the new runs' exact checks would catch.
+- Weaknesses found with the spacing test: the specification's admission latency table puts the decision
+  in cycle H+2 of the partition pin, while the interface description, the RTL and the test put it in the
+  sixth cycle after the request beat (H+4); the table is not corrected here. The test's own model of the
+  rules still asks n <= U in the reserve branch, which the interface description no longer states; in its
+  cases U stays above 1,900, so the outcomes do not depend on it.
 - The edge probe of `cfg_cross` looks inside the design, so it runs in `make ci` but not in the sign-off
   bench.
 - Mutants of the partition: its own testbench (an extra bench of its sign-off) leaves three survivors, each
