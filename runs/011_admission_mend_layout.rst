@@ -138,6 +138,15 @@ test (commit 5a1967a) does: port 11 is dropped by a class limit of S/4, and two 
 and credit are 100 and 30. It passes on the mended RTL, and with the mutant applied by hand to a copy of the
 RTL it fails (port 12 dropped). The mutant check has not been run again with it.
 
+The partitions' whole runs (``make signoff-slice``, four jobs each, 02:50 to 04:14 UTC) ran on layouts whose
+DEF, LEF and timing views are identical to run 48's, with the mended RTL in their whole-design bench. b0
+passed 29 checks and failed record: runs/signoff.csv lacks four of its figures (excepted_endpoints,
+exceptions, timed_endpoints, wire_length_um), which only a whole run with ``--record`` writes. a0 passed 26
+and failed coverage, mutants and gate simulation, in the directed run, which for the length of that run
+held the spacing test and overran its watchdog (the state of the testbench that commit a67a446 undid). A
+second a0 run and a b0 run with ``--record``, from 04:16, were stopped in their gate simulation at the
+hand-in.
+
 ``make early-check`` passed on the mended top's netlist, ``make equiv-top`` proved the synthesized top
 equal to the RTL (EQUIVALENT), and ``make xprop`` passed.
 

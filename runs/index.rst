@@ -594,3 +594,17 @@ standard-cell area of the level (partitions and macros left out at the top).
      - not routed
      - 1025.136 x 147.690 um, 151,402 um2
      - 011_admission_mend_layout.rst
+   * - 60
+     - spb_top a0 (RTL checks), spb_slice a0 and b0
+     - sign-off runs on the mended RTL: the top's lock, design, bench, coverage and mutants pass (96.7% and
+       100%, one survivor); partition b0 29 checks pass and record fails (four figures missing from the
+       table); partition a0 26 pass, coverage, mutants and gate simulation fail on a testbench state since
+       undone
+     - commit 59d9a15; partitions as run 48
+     - partition a0 +20.5, b0 +19.1 (sign-off)
+     - 0
+     - partition a0 +2.9, b0 +9.6 (sign-off)
+     - none
+     - partition routing check passes
+     - as run 48
+     - 011_admission_mend_layout.rst

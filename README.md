@@ -51,7 +51,7 @@ in runs 48 and 60), run 46 for the top of a0 and run 47 for b0, all in the speci
 | Power at TT, workload | none given | 19.8 mW a partition (sign-off estimate); top 201 mW for the block with its partitions (sign-off, partial) | partition 19.7 mW; block 200 mW (sign-off, partial) | 48 |
 | Equivalence, routed top with its RTL | proof | EQUIVALENT (`make equiv-routed-top`) | EQUIVALENT | 46, 47 |
 | Scan shift through every chain | every chain | both levels pass | both levels pass | 46, 47 |
-| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks (runs/signoff/spb_slice-a0.txt) | 29 checks pass; record failed for want of a b0 row (see Status) | 48 |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks at commit 90f41bc (runs/signoff/spb_slice-a0.txt); not repeated on the mended RTL (see Status) | 29 checks pass on the mended RTL; record fails for four figures missing from runs/signoff.csv (see Status) | 48, 60 |
 | Top sign-off | SIGNOFF PASS | not signed off: no whole run has ended on run 46's layout (see Status) | not run | 48 |
 
 ## Building
@@ -104,8 +104,19 @@ down to 2 GB free (run 48).
 
 ## Status
 
-Signed off: the partition of a0 in the final outline (SIGNOFF PASS, 29 checks, runs 39 and 48). Nothing
+Signed off: the partition of a0 in the final outline (SIGNOFF PASS, 29 checks, runs 39 and 48, at commit
+90f41bc). Its sign-off bench, coverage, mutant and gate simulation checks run the whole design's
+testbench, so they must pass again on the mended RTL; at this commit they have not (run 60, below). Nothing
 else is signed off. What each open item needs, with its figure, is here and in `signoff/pending`:
+
+- Partition whole runs on the mended RTL (run 60, layouts identical to run 48's in DEF, LEF and timing
+  views). b0: 29 checks pass, coverage, mutants and gate simulation included; record fails, since
+  runs/signoff.csv lacks four of its figures (excepted_endpoints, exceptions, timed_endpoints,
+  wire_length_um) that only a whole run with `--record` writes. a0: 26 checks pass; coverage, mutants and
+  gate simulation failed because the testbench held, for the length of that run, a state in which the
+  spacing test ran inside the directed run and overran its watchdog (since undone, commit a67a446). A
+  second a0 run and a b0 run with `--record` were stopped unfinished at the hand-in, in their gate
+  simulation (runs/signoff/spb_slice-a0-run60.txt and spb_slice-b0-run60.txt).
 
 - Top layout of the mended admission (commit 59d9a15). Eleven placements of the mended top (runs 49 to 59)
   crowded global routing at x = 250 to 450 um, the centre of the spine, with 12% to 19% of the die over
