@@ -608,3 +608,36 @@ standard-cell area of the level (partitions and macros left out at the top).
      - partition routing check passes
      - as run 48
      - 011_admission_mend_layout.rst
+   * - 61
+     - spb_slice a0 and b0
+     - whole sign-off runs with --record on the mended RTL: SIGNOFF PASS (a0 28 checks, b0 29)
+     - commit 8a1f53f; partitions as run 48
+     - partition a0 +20.5, b0 +19.1 (sign-off)
+     - 0
+     - partition a0 +2.9, b0 +9.6 (sign-off)
+     - none
+     - partition routing check passes
+     - as run 48
+     - 012_partition_signoff_and_top_trials.rst
+   * - 62
+     - spb_top a0
+     - the admission held to a region at x = 60 to 460 um (not committed)
+     - commit 8a1f53f
+     - -1,521 (placement)
+     - -
+     - -
+     - routing estimate 11 times the target in the worst 1%
+     - stopped at placement
+     - 1025.136 x 147.690 um, 151,402 um2
+     - 012_partition_signoff_and_top_trials.rst
+   * - 63
+     - spb_top a0
+     - second placement pass by routability alone (not committed)
+     - commit 8a1f53f
+     - -343.8 (global route, repaired)
+     - -
+     - +13.9 (global route, repaired)
+     - 36,329 tracks of overflow
+     - stopped in detailed routing
+     - 1025.136 x 147.690 um, 151,402 um2
+     - 012_partition_signoff_and_top_trials.rst

@@ -9,11 +9,13 @@ queues, and sends frames out over one 512-bit AXI4-Stream uplink by strict prior
 Configuration packets arrive on their own 312.5 MHz clock. The block is 1025.136 x 147.690 um in a0 (6.94:1)
 and 1025.136 x 142.020 um in b0, where the MAC cluster takes a strip off the north edge.
 
-Revision a0 of the partition is signed off in the final outline (SIGNOFF PASS, runs 39 and 48). The top is
+Both revisions of the partition are signed off in the final outline, on the mended RTL (SIGNOFF PASS, run
+61). The top is
 **not signed off**. The admission counters were mended after the top's layouts (commit 59d9a15, so that a
 reserve admission leaves the shared pool alone and a dropped candidate is credited in the next cycle), and
 the mended top **does not route yet**: every placement of it crowds global routing at the centre of the
-spine far beyond the layout of run 46 (runs 49 to 59, runs/011_admission_mend_layout.rst). The layouts of
+spine far beyond the layout of run 46 (runs 49 to 63, runs/011_admission_mend_layout.rst and
+runs/012_partition_signoff_and_top_trials.rst). The layouts of
 runs 46 (a0) and 47 (b0), which route clean and meet setup and hold in sign-off's timing, are of the RTL
 before the mend. Revision b0 of both levels keeps a0's pins (`make pin-compare`).
 
@@ -24,7 +26,8 @@ before the mend. Revision b0 of both levels keeps a0's pins (`make pin-compare`)
 ## Targets and results
 
 Figures are from the runs named in the last column (records in `runs/`, run 45 on in
-runs/010_routability_closure.rst and runs/011_admission_mend_layout.rst). The partition's RTL is unchanged
+runs/010_routability_closure.rst, runs/011_admission_mend_layout.rst and
+runs/012_partition_signoff_and_top_trials.rst). The partition's RTL is unchanged
 since commit cd166a2. The top's layout figures (runs 46 to 48) are of the RTL of commit cd166a2, before the
 admission mend of commit 59d9a15 (see the specification's RTL freeze); the testbench figures are of the
 mended RTL. The layouts are those that commit c5cb2f6 builds: run 39 for the partition (rebuilt identically
@@ -51,7 +54,7 @@ in runs 48 and 60), run 46 for the top of a0 and run 47 for b0, all in the speci
 | Power at TT, workload | none given | 19.8 mW a partition (sign-off estimate); top 201 mW for the block with its partitions (sign-off, partial) | partition 19.7 mW; block 200 mW (sign-off, partial) | 48 |
 | Equivalence, routed top with its RTL | proof | EQUIVALENT (`make equiv-routed-top`) | EQUIVALENT | 46, 47 |
 | Scan shift through every chain | every chain | both levels pass | both levels pass | 46, 47 |
-| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks at commit 90f41bc (runs/signoff/spb_slice-a0.txt); not repeated on the mended RTL (see Status) | 29 checks pass on the mended RTL; record fails for four figures missing from runs/signoff.csv (see Status) | 48, 60 |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS on the mended RTL, 28 checks, record writing the table (runs/signoff/spb_slice-a0.txt) | SIGNOFF PASS on the mended RTL, 29 checks, record writing the table (runs/signoff/spb_slice-b0.txt) | 61 |
 | Top sign-off | SIGNOFF PASS | not signed off: no whole run has ended on run 46's layout (see Status) | not run | 48 |
 
 ## Building
@@ -104,25 +107,24 @@ down to 2 GB free (run 48).
 
 ## Status
 
-Signed off: the partition of a0 in the final outline (SIGNOFF PASS, 29 checks, runs 39 and 48, at commit
-90f41bc). Its sign-off bench, coverage, mutant and gate simulation checks run the whole design's
-testbench, so they must pass again on the mended RTL; at this commit they have not (run 60, below). Nothing
-else is signed off. What each open item needs, with its figure, is here and in `signoff/pending`:
+Signed off: the partition in both revisions, on the mended RTL with the layouts of run 48 (run 61:
+SIGNOFF PASS, a0 28 checks and b0 29, each a whole run with `--record`, which wrote the figures that
+runs/signoff.csv lacked). Nothing else is signed off. What each open item needs, with its figure, is here
+and in `signoff/pending`:
 
-- Partition whole runs on the mended RTL (run 60, layouts identical to run 48's in DEF, LEF and timing
-  views). b0: 29 checks pass, coverage, mutants and gate simulation included; record fails, since
-  runs/signoff.csv lacks four of its figures (excepted_endpoints, exceptions, timed_endpoints,
-  wire_length_um) that only a whole run with `--record` writes. a0: 26 checks pass; coverage, mutants and
-  gate simulation failed because the testbench held, for the length of that run, a state in which the
-  spacing test ran inside the directed run and overran its watchdog (since undone, commit a67a446). A
-  second a0 run and a b0 run with `--record` were stopped unfinished at the hand-in, in their gate
-  simulation (runs/signoff/spb_slice-a0-run60.txt and spb_slice-b0-run60.txt).
+- Partition mutants (run 61, both revisions): 96.7% of all mutants and 95% of the control mutants are
+  caught, and the check passes. The surviving control mutant holds bank_ce[1] of rtl/spb_slice.sv at 1; no
+  bench run tells a bank enabled without need from one enabled on purpose. It is listed here and has no new
+  test yet.
 
 - Top layout of the mended admission (commit 59d9a15). Eleven placements of the mended top (runs 49 to 59)
   crowded global routing at x = 250 to 450 um, the centre of the spine, with 12% to 19% of the die over
   115% of its tracks (27,566 tracks of horizontal overflow in run 52 against 3,244 in run 46); the best
   reached -256 ps of setup at SS after repair on the global routes (run 59), against -86 ps in run 46, and
-  its detailed routing still had 1,035 violations after 42 minutes. None reached a routed layout, so
+  its detailed routing still had 1,035 violations after 42 minutes. Two more trials (runs 62 and 63,
+  runs/012) held the admission in a region (far worse: 2.38 million um of wire) and left timing out of the
+  second placement pass (wire as run 46's, but 36,329 tracks of overflow at global route); neither is
+  committed. None reached a routed layout, so
   `make final-top` at this commit builds a top that does not close, and every top figure below is of the
   RTL before the mend. The mend adds about 5,000 cells to the spine's centre
   (synthesis: 102,470 cells against 97,419), where the outline (151,402 of 152,000 um2) and the top layer
@@ -133,8 +135,8 @@ else is signed off. What each open item needs, with its figure, is here and in `
 - Mutant survivor of the mended RTL: bit 0 of the upper half of port 12's room-plus-credit sum, used when
   the lower half carries, inverted (run 60). A fourth case of the `spacing` test (commit 5a1967a) brings a
   head of port 12 two cycles after a drop with its room and credit summing across 128; it passes on the
-  RTL and fails on that mutant, applied by hand to a copy of the RTL. Sign-off's mutant check has not been
-  run again with it.
+  RTL and fails on that mutant, applied by hand to a copy of the RTL. Sign-off's mutant check was started
+  again with it (run 64) and had not ended at this commit.
 - Top a0, whole run. No whole sign-off run of the top has ended on run 46's layout. The whole run with five
   times the time-outs (to let the RTL check and the constraint audit end) was tried once from 13:55 UTC; it
   passed lock, design, size, structure, crossings (9 of 9), equiv, placement and lvs, and was stopped at
