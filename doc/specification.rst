@@ -146,15 +146,16 @@ which the request is on the partition's pin.
    * - H
      - request on the partition pin, captured by the spine's input register at the end of the cycle
    * - H+1
-     - lone check of each head, prefix sums over the candidates
+     - lone check of each head
    * - H+2
-     - decision against the counters, counters charged
+     - prefix sums over the candidates
    * - H+3
-     - answer register at the centre of the spine, drop credit
+     - prefix sums folded into the terms of each compare
    * - H+4
-     - answer repeat register under the partition
+     - decision against the counters, counters charged
    * - H+5
-     - answer on the partition pin, captured at the end of the cycle
+     - answer register, whose output is on the partition pin and is captured at the end of the cycle, and drop
+       credit
    * - H+6
      - answer used by the partition
 

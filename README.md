@@ -173,11 +173,9 @@ and in `signoff/pending`:
   partition reset is allowed (the spine never makes one); the `full_buffer` run reaches the free-pool
   hazard only under the present bank rule; and `refill`'s 95% bound would pass a lane that loses one cycle
   in twenty, which the new runs' exact checks would catch.
-- Weaknesses found with the spacing test: the specification's admission latency table puts the decision
-  in cycle H+2 of the partition pin, while the interface description, the RTL and the test put it in the
-  sixth cycle after the request beat (H+4); the table is not corrected here. The test's own model of the
-  rules still asks n <= U in the reserve branch, which the interface description no longer states; in its
-  cases U stays above 1,900, so the outcomes do not depend on it.
+- Weakness found with the spacing test: the test's own model of the rules still asks n <= U in the
+  reserve branch, which the interface description no longer states; in its cases U stays above 1,900, so
+  the outcomes do not depend on it.
 - The edge probe of `cfg_cross` looks inside the design, so it runs in `make ci` but not in the sign-off
   bench.
 - Mutants of the partition: its own testbench (an extra bench of its sign-off) leaves three survivors, each
