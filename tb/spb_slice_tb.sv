@@ -8,6 +8,7 @@ module spb_slice_tb;
   localparam int WATCHDOG_CYCLES = 30000;
   localparam int MAX_ERRORS = 25;
   localparam logic [23:0] MAP_RESET = 24'hFAC688;
+  localparam int MEMORY_ROWS = 8;
 
   // partition ports
   logic [1:0]  port_tvalid;
@@ -166,6 +167,21 @@ module spb_slice_tb;
   int reset_delay;
   int high_cycles;
   logic [1:0] xoff_history [2];
+
+  // cell store: the words of each bank's rows in use, the word each macro last read, and the rd_data due
+  int unsigned memory_seed;
+  logic [55:0] xp_history [16];
+  logic [63:0] bank_word [8][MEMORY_ROWS];
+  bit bank_known [8][MEMORY_ROWS];
+  logic [63:0] held_word [8];
+  bit held_known [8];
+  int read_due [$];
+  int read_bank [$];
+  bit read_idle [$];
+  logic [63:0] read_word [$];
+  int words_written;
+  int words_read;
+  int idle_checks;
 
   // report an error
   function automatic void error(string text);
@@ -489,6 +505,113 @@ module spb_slice_tb;
     end
   endfunction
 
+  // Commands to the cell store draw from a stream of their own, so the frame traffic does not depend on them.
+  function automatic int memory_random(int range);
+    memory_seed = memory_seed ^ (memory_seed << 13);
+    memory_seed = memory_seed ^ (memory_seed >> 17);
+    memory_seed = memory_seed ^ (memory_seed << 5);
+    return int'(memory_seed % range);
+  endfunction
+
+  function automatic logic [7:0] memory_row(int index);
+    return 8'(33 * index);
+  endfunction
+
+  // the word of source partition i collected in frame F, bytes 0 to 7 from xp_in in F+2 to F+9
+  function automatic logic [63:0] collected_word(int frame, int source);
+    int lane;
+    logic [63:0] word;
+    lane = (SLICE - 1 - source + 8) % 8;
+    for (int t = 0; t < 8; t++) word[8*t +: 8] = xp_history[(frame + 2 + t) % 16][8*lane +: 8];
+    return word;
+  endfunction
+
+  // compare rd_data with the word due in this cycle
+  function automatic void check_read();
+    int bank;
+    logic [63:0] word;
+    bit idle;
+    while (read_due.size() > 0 && read_due[0] <= cycle) begin
+      bank = read_bank.pop_front();
+      word = read_word.pop_front();
+      idle = read_idle.pop_front();
+      if (read_due.pop_front() != cycle) continue;
+      // bank enabled without a command (specification, Memories)
+      if (rd_data !== word && idle) begin
+        error($sformatf("rd_data %h from bank %0d, which no command named, expected the word it last read %h",
+                        rd_data, bank, word));
+      end else if (rd_data !== word) begin
+        error($sformatf("rd_data %h read from bank %0d, expected %h", rd_data, bank, word));
+      end
+    end
+  endfunction
+
+  // A bank's macro is clocked by its own commands alone, so it keeps the word it last read until its next
+  // command. rd_data shows that word three cycles after any cycle whose rd_addr names the bank, read or not,
+  // and the bench judges it there although the interface description leaves rd_data undefined. A bank
+  // enabled without a command shows the word at rd_addr's row instead. A write leaves the word unknown,
+  // because macro models differ in what they return then.
+  function automatic void drive_memory();
+    int frame;
+    int source;
+    int write_bank;
+    int bank;
+    int row;
+    bit issue;
+    check_read();
+    xp_history[cycle % 16] = xp_in;
+    wr_valid = 0;
+    rd_valid = 0;
+    wr_addr = 11'(memory_random(2048));
+    wr_src = 3'(memory_random(8));
+    rd_addr = 11'(memory_random(2048));
+    write_bank = -1;
+
+    // Send no command from the first cycle of a reset to the first cycle after it, so every command
+    // sent reaches the macros.
+    issue = reset_age == 0 && high_cycles >= 2;
+
+    // write source i's word of frame F in F+10+i, as the spine does
+    source = ((cycle - strobe_first - 12) % 8 + 8) % 8;
+    frame = cycle - 10 - source;
+    if (issue && strobe_on && frame >= strobe_first + 2 && source != SLICE && memory_random(2) == 0) begin
+      write_bank = memory_random(8);
+      row = memory_random(MEMORY_ROWS);
+      wr_valid = 1;
+      wr_addr = {3'(write_bank), memory_row(row)};
+      wr_src = 3'(source);
+      bank_word[write_bank][row] = collected_word(frame, source);
+      bank_known[write_bank][row] = 1;
+      held_known[write_bank] = 0;
+      words_written++;
+    end
+
+    // read a row written before, in another bank than the write
+    bank = memory_random(8);
+    row = memory_random(MEMORY_ROWS);
+    if (issue && bank != write_bank && bank_known[bank][row] && memory_random(2) == 0) begin
+      rd_valid = 1;
+      rd_addr = {3'(bank), memory_row(row)};
+      held_word[bank] = bank_word[bank][row];
+      held_known[bank] = 1;
+      words_read++;
+      read_due.push_back(cycle + 3);
+      read_bank.push_back(bank);
+      read_idle.push_back(0);
+      read_word.push_back(bank_word[bank][row]);
+      return;
+    end
+
+    // without a read, name a bank and row that a stray enable would show
+    rd_addr = {3'(bank), memory_row(row)};
+    if (!held_known[bank]) return;
+    if (bank_known[bank][row] && bank_word[bank][row] != held_word[bank]) idle_checks++;
+    read_due.push_back(cycle + 3);
+    read_bank.push_back(bank);
+    read_idle.push_back(1);
+    read_word.push_back(held_word[bank]);
+  endfunction
+
   // One cycle of the bench, at the falling edge. A run that starts every variable at 1 sees a falling
   // edge at time 0, before the bench has set itself up, so that edge is skipped.
   always @(negedge clk_core) begin
@@ -506,6 +629,7 @@ module spb_slice_tb;
       drive_xoff();
       xp_in = {next_random(), 24'(next_random())};
       for (int j = 0; j < 2; j++) drive_port(j);
+      drive_memory();
     end
   end
 
@@ -710,6 +834,19 @@ module spb_slice_tb;
     cb_data = '0;
     xoff_req = '0;
     xoff_history = '{default: '0};
+    memory_seed = 32'h5A17_C3E9;
+    xp_history = '{default: '0};
+    for (int b = 0; b < 8; b++) begin
+      held_word[b] = '0;
+      held_known[b] = 0;
+      for (int r = 0; r < MEMORY_ROWS; r++) begin
+        bank_word[b][r] = '0;
+        bank_known[b][r] = 0;
+      end
+    end
+    words_written = 0;
+    words_read = 0;
+    idle_checks = 0;
     lane_busy = 0;
     cells_checked = 0;
     strobe_on = 0;
@@ -752,7 +889,10 @@ module spb_slice_tb;
     $display("[%0d] %0d frames sent, %0d cells checked, %0d frames dropped, %0d cells lost to resets", cycle,
              frames_sent[0] + frames_sent[1], cells_checked, frames_dropped[0] + frames_dropped[1],
              frames_lost[0] + frames_lost[1]);
+    $display("[%0d] %0d words written, %0d read, %0d idle banks named at a row holding another word", cycle,
+             words_written, words_read, idle_checks);
     if (cells_checked == 0) error("no cell was checked");
+    if (words_read == 0 || idle_checks == 0) error("the cell store was not exercised");
     $display("FIGURE cycles %0d", cycle);
     if (errors == 0) begin
       $display("BENCH PASS");
