@@ -655,8 +655,9 @@ response as the reference.
      - every head whose request beat is taken after the response. A head in judgement during the write can
        see either value, or the old one in its lone check and the new one at its decision.
    * - RESERVE
-     - In addition, while the write is checked and until S has been recomputed with the new reserve (about
-       ten clk_core cycles), heads that need the shared branch are dropped. Heads within their reserve are
+     - In addition, while the write is checked and until S has been recomputed with the new reserve, heads
+       that need the shared branch are dropped. This lasts twelve clk_core cycles from the first cycle of the
+       check, or five if the write is refused or leaves the value as it was. Heads within their reserve are
        judged as usual.
    * - PAUSE, RESUME
      - port_xoff follows the new levels before the response appears.

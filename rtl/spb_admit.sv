@@ -542,33 +542,21 @@ module spb_admit
   logic [SUM_W-1:0]  drop_share_total;
   logic [SUM_W-1:0]  drop_total;
   logic [SUM_W-1:0]  drop_class_total [NUM_CLASSES];
-  logic [SUM_W-1:0]  accept_total;
-  logic [SUM_W-1:0]  admitted_total;
 
   always_comb begin
     drop_total = '0;
     drop_share_total = '0;
-    accept_total = '0;
     for (int p = 0; p < NUM_PORTS; p++) begin
       drop_credit[p] = answer_cells[p] & {CELL_W{drop_charged[p]}};
       drop_total = drop_total + SUM_W'(drop_credit[p]);
       drop_share[p] = (drop_credit[p] > CELL_W'(room_reserve[p])) ? drop_credit[p] - CELL_W'(room_reserve[p]) : '0;
       drop_share_total = drop_share_total + SUM_W'(drop_share[p]);
-      accept_total = accept_total + SUM_W'(answer_cells[p] & {CELL_W{adm_accept[p]}});
     end
     for (int c = 0; c < NUM_CLASSES; c++) begin
       drop_class_total[c] = '0;
       for (int p = 0; p < NUM_PORTS; p++) begin
         drop_class_total[c] = drop_class_total[c] + SUM_W'(drop_credit[p] & {CELL_W{answer_class[p] == 3'(c)}});
       end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      admitted_total <= '0;
-    end else begin
-      admitted_total <= accept_total;
     end
   end
 
@@ -760,8 +748,6 @@ module spb_admit
     .rst_n               (rst_n),
     .reserve             (reserve),
     .settled             (settled_flat),
-    .judge_total         (judge_total),
-    .admitted_total      (admitted_total),
     .share_total         (judge_share_total),
     .credit_share        (credit_pool),
     .reserve_check_valid (reserve_check_valid),

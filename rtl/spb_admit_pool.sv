@@ -10,8 +10,6 @@ module spb_admit_pool
   input  logic                            rst_n,
   input  logic [NUM_PORTS*COUNT_BITS-1:0] reserve,
   input  logic [NUM_PORTS*COUNT_BITS-1:0] settled,
-  input  logic [SUM_W-1:0]                judge_total,
-  input  logic [SUM_W-1:0]                admitted_total,
   input  logic [SUM_W-1:0]                share_total,
   input  logic [SUM_W-1:0]                credit_share,
   input  logic                            reserve_check_valid,
@@ -27,7 +25,6 @@ module spb_admit_pool
 
   localparam int CLAIM_W = 16;
   localparam int CHECK_STAGES = 5;
-  localparam int CLAIM_STAGES = 4;
   localparam int CHANGE_STAGES = 7;
 
   logic [COUNT_BITS-1:0] reserve_in [NUM_PORTS];
@@ -128,28 +125,11 @@ module spb_admit_pool
     pool = pool_settled[POOL_W-1] ? '0 : COUNT_BITS'(pool_settled);
   end
 
-  // The reserve check reads a pool that takes off every cell charged since the claim sum, with no share
-  // and no drop credit, which never stands above the true pool whatever the reserves did meanwhile.
-  logic [SUM_W-1:0]         charge_last;
-  logic signed [POOL_W-1:0] check_next;
-  logic [COUNT_BITS-1:0]    check_base;
-
-  always_comb begin
-    check_next = POOL_W'(NUM_CELLS) - POOL_W'(claim_sum) - POOL_W'(admitted_total)
-               - POOL_W'(charge_last) - POOL_W'(judge_total);
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      charge_last <= '0;
-      check_base <= COUNT_BITS'(NUM_CELLS);
-    end else begin
-      charge_last <= judge_total;
-      check_base <= check_next[POOL_W-1] ? '0 : COUNT_BITS'(check_next);
-    end
-  end
-
-  // check a reserve write against the pool as it stood before every later decision
+  // Check a reserve write against the pool that the heads see in the cycle after the request, settled by
+  // every earlier decision. The shared heads are held from that cycle on, and the drops of the last
+  // decision before it are still taken off, so the pool read never stands above S while the check runs.
+  // A write that reached the reserves in the cycle of the request or the seven before it may not be in
+  // every share yet, and a check that meets one is refused.
   logic [CHECK_STAGES:1]  check_stage;
   logic [CHANGE_STAGES:1] change_stage;
   logic                   check_busy [2:3];
@@ -174,12 +154,12 @@ module spb_admit_pool
   always_ff @(posedge clk) begin
     check_port[1] <= reserve_check_port;
     check_value[1] <= reserve_check_value;
-    check_first_busy <= (|check_stage[CHECK_STAGES-1:1]) || (|change_stage[CLAIM_STAGES:1]) || reserve_changed;
+    check_first_busy <= (|check_stage[CHECK_STAGES-1:1]) || (|change_stage) || reserve_changed;
 
     check_port[2] <= check_port[1];
     check_value[2] <= check_value[1];
     check_busy[2] <= check_first_busy;
-    check_pool[2] <= check_base;
+    check_pool[2] <= pool;
 
     check_port[3] <= check_port[2];
     check_value[3] <= check_value[2];

@@ -4,7 +4,7 @@ set -euo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 build=${BUILD_DIR:-$root/build/tb}
-tests=${TESTS:-"workload resets admission xoff xoff_reset config frames stalls backlog phase rate sched candidates spacing refill cfg_cut cfg_cross uplink_cut stall_sweep ready_random full_buffer slice_traffic slice_resets"}
+tests=${TESTS:-"workload resets admission xoff xoff_reset config frames stalls backlog phase rate sched candidates spacing reserve_raise refill cfg_cut cfg_cross uplink_cut stall_sweep ready_random full_buffer slice_traffic slice_resets"}
 if [ $# -gt 0 ]; then tests="$*"; fi
 export FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
 

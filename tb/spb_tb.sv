@@ -2598,6 +2598,97 @@ module spb_tb;
     end
   endtask
 
+  // Raise RESERVE(3) to exactly the shared pool and lower it again while four ports send frames from their
+  // reserves. Such frames leave S as it was, so every raise leaves the unused reservations at U and must be
+  // answered with status 00 (Interface description, Admission and Packets).
+  task automatic run_reserve_raise();
+    localparam int RAISES = 80;
+    localparam int LEAD = 64;
+    int sending [4];
+    int first [PORTS];
+    int start [4];
+    int sent;
+    int refused;
+    int pool;
+    logic [31:0] value;
+    sending = '{1, 4, 5, 6};
+    assert_core_reset();
+    wait_cycles(12);
+    release_core_reset();
+    settle();
+
+    // reserves for S = 2,048 - 4 x 150 - 1,408 = 40
+    foreach (sending[k]) set_reg('h100 + 16 * sending[k], 150);
+    set_reg('h100 + 16 * 2, 1408);
+    expect_reg('h0003, 40);
+    $display("[%0d] reserves of 150 on ports 1, 4, 5 and 6 and 1,408 on port 2, shared pool 40", cycle);
+
+    // start the four ports four cycles apart, so a decision falls in every fourth cycle
+    for (int p = 0; p < ports; p++) first[p] = frame_count[p];
+    foreach (sending[k]) begin
+      add_frame(sending[k], 64, 16, 0, 0, 4 * k, MUST);
+      for (int i = 1; i < LEAD; i++) add_frame(sending[k], 64, 16, 0, 0, 0, MUST);
+    end
+    wait_cycles(100);
+
+    // raise to the pool and lower again, at random phases of the traffic
+    refused = 0;
+    for (int i = 1; i <= RAISES; i++) begin
+      // Keep LEAD frames queued a port, far more than one pass of the loop takes. A port that ran dry would
+      // restart in step with the others and lose the spacing of the decisions.
+      foreach (sending[k]) begin
+        for (int n = frame_count[sending[k]] - next_frame[sending[k]]; n < LEAD; n++) begin
+          add_frame(sending[k], 64, 16, 0, 0, 0, MUST);
+        end
+      end
+      reg_write('h130, 40);
+      if (read_status != ST_OK) begin
+        refused++;
+        if (refused <= 5) $display("[%0d] raise %0d of RESERVE(3) to 40 got status %0d", cycle, i, read_status);
+      end
+      reg_write('h130, 0);
+      if (read_status != ST_OK) error($sformatf("lowering RESERVE(3) to 0 got status %0d", read_status));
+      wait_cycles(stimulus_random(41));
+
+      // show the pool and check that the senders stay well inside their reserves
+      if (i % 20 == 0) begin
+        get_reg('h0003, value);
+        pool = int'(value);
+        foreach (sending[k]) begin
+          get_reg('h106 + 16 * sending[k], value);
+          if (value >= 10) error($sformatf("COMMITTED(%0d) is %0d, the case needs it below 10", sending[k], value));
+        end
+        $display("[%0d] %0d of %0d raises done, %0d refused, shared pool %0d", cycle, i, RAISES, refused, pool);
+      end
+    end
+    expect_reg('h130, 0);
+
+    // check that the frames ran back to back, four cycles apart
+    wait_ports_idle();
+    wait_cycles(100);
+    foreach (sending[k]) begin
+      sent = frame_count[sending[k]] - first[sending[k]];
+      start[k] = tlast_cycle[sending[k]] + 1 - 16 * sent;
+      if (start[k] != start[0] + 4 * k) begin
+        error($sformatf("port %0d sent %0d frames up to cycle %0d, not back to back four cycles after port %0d",
+                        sending[k], sent, tlast_cycle[sending[k]], sending[0]));
+      end
+    end
+
+    // every frame sent must have been admitted
+    foreach (sending[k]) begin
+      sent = frame_count[sending[k]] - first[sending[k]];
+      reg_read('h108 + 16 * sending[k], 3);
+      if (read_status != ST_OK) error("statistics read failed");
+      $display("port %0d: %0d frames sent, %0d admitted, %0d dropped", sending[k], sent, read_data[0], read_data[1]);
+      if (int'(read_data[0]) != sent || read_data[1] != 0) begin
+        error($sformatf("port %0d admitted %0d and dropped %0d of %0d frames", sending[k], read_data[0], read_data[1], sent));
+      end
+    end
+    $display("[%0d] %0d of %0d raises of RESERVE(3) to the shared pool refused", cycle, refused, RAISES);
+    if (refused > 0) error($sformatf("%0d of %0d raises of RESERVE(3) from 0 to 40 with S = 40 refused", refused, RAISES));
+  endtask
+
   // Stall the uplink until admission stops, with every class strict and partition p's ports in class p,
   // then measure the uplink while the ports keep sending 64-byte frames.
   task automatic run_refill();
@@ -3262,6 +3353,7 @@ module spb_tb;
       "sched": run_sched();
       "candidates": run_candidates();
       "spacing": run_spacing();
+      "reserve_raise": run_reserve_raise();
       "refill": run_refill();
       "cfg_cut": run_cfg_cut();
       "cfg_cross": run_cfg_cross();
