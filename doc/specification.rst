@@ -517,3 +517,13 @@ the report, review finding or failing test that calls for it.
        two cycles after its credit was due, so a later head was dropped at spacings 1 to 6 where only 1 and
        4 may drop it. The testbench's spacing test covers both cases and a binding class limit at every
        spacing from -2 to +9. It fails on the RTL before this change and passes after it.
+   * - 1120a19
+     - The RESERVE write check reads the shared pool that the heads see in the cycle after the request
+       (SHARED_POOL), in place of a pool that took off every cell charged since the claim sum. A check
+       within eight cycles of an earlier reserve write is refused, where it was five, since the shares take
+       that long to see a new reserve.
+     - A raise of RESERVE(3) to exactly S (S = 40) while ports 1, 4, 5 and 6 send frames from their
+       reserves was refused 59 times in 80: for about three cycles after each decision the check took off
+       the cells of frames admitted from their reserve, which leave S as it was, and of dropped candidates
+       after their credit was due. The testbench's reserve_raise run, in the sign-off bench's config_reserve
+       run, fails on the RTL before this change and passes after it.
