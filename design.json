@@ -76,7 +76,7 @@
    "+test=frames",
    "+test=uplink",
    "+test=backlog",
-   "+test=phase",
+   "+test=phase_reserve",
    "+test=rate",
    "+test=sched",
    "+test=directed"

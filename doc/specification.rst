@@ -525,5 +525,5 @@ the report, review finding or failing test that calls for it.
      - A raise of RESERVE(3) to exactly S (S = 40) while ports 1, 4, 5 and 6 send frames from their
        reserves was refused 59 times in 80: for about three cycles after each decision the check took off
        the cells of frames admitted from their reserve, which leave S as it was, and of dropped candidates
-       after their credit was due. The testbench's reserve_raise run, in the sign-off bench's config_reserve
+       after their credit was due. The testbench's reserve_raise run, in the sign-off bench's phase_reserve
        run, fails on the RTL before this change and passes after it.

@@ -3349,6 +3349,10 @@ module spb_tb;
       "stalls": run_stalls();
       "backlog": run_backlog();
       "phase": run_phase();
+      "phase_reserve": begin
+        run_phase();
+        run_reserve_raise();
+      end
       "rate": run_rate();
       "sched": run_sched();
       "candidates": run_candidates();
