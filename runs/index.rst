@@ -641,3 +641,47 @@ standard-cell area of the level (partitions and macros left out at the top).
      - stopped in detailed routing
      - 1025.136 x 147.690 um, 151,402 um2
      - 012_partition_signoff_and_top_trials.rst
+   * - 65
+     - spb_top a0
+     - global route, stopped on overflow
+     - 107,015 cells (reserve check read from the heads' pool)
+     - -150.4 (placement); -19.6 (clock tree, repaired)
+     - -18.8 (placement)
+     - +5.1 (clock tree)
+     - 48,406 tracks over 115%; 2,052 nets across x = 381 um against 1,680 tracks
+     - not routed
+     - 1025.136 x 147.690 um, 151,402 um2
+     - 013_reserve_check_and_spine_cuts.rst
+   * - 66
+     - spb_top a0
+     - placement (comparison only)
+     - RTL of 90f41bc, before the admission mend
+     - +61.2
+     - 0
+     - -
+     - 1,693 nets across x = 381 um
+     - not routed
+     - 1025.136 x 147.690 um, 151,402 um2
+     - 013_reserve_check_and_spine_cuts.rst
+   * - 67
+     - spb_top a0
+     - placement
+     - run 65 with the admission's per-port registers held in port order (not committed)
+     - -444.2
+     - -265.3
+     - -
+     - 2,440 nets across x = 381 um, 3,559 across x = 550 um
+     - stopped at placement
+     - 1025.136 x 147.690 um, 151,402 um2
+     - 013_reserve_check_and_spine_cuts.rst
+   * - 68
+     - spb_slice a0
+     - sign-off mutant check (partial)
+     - RTL, the partition's testbench with the bank check
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 013_reserve_check_and_spine_cuts.rst

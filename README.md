@@ -13,9 +13,10 @@ Both revisions of the partition are signed off in the final outline, on the mend
 61). The top is
 **not signed off**. The admission counters were mended after the top's layouts (commit 59d9a15, so that a
 reserve admission leaves the shared pool alone and a dropped candidate is credited in the next cycle), and
-the mended top **does not route yet**: every placement of it crowds global routing at the centre of the
-spine far beyond the layout of run 46 (runs 49 to 63, runs/011_admission_mend_layout.rst and
-runs/012_partition_signoff_and_top_trials.rst). The layouts of
+the RESERVE write check was then made to read the same pool. The top with these changes **does not route
+yet**: about 2,070 nets must cross the spine at x = 381 um, where the router counts 1,680 tracks, against
+1,690 nets for the RTL before the mend (runs 49 to 67, runs/011_admission_mend_layout.rst,
+runs/012_partition_signoff_and_top_trials.rst and runs/013_reserve_check_and_spine_cuts.rst). The layouts of
 runs 46 (a0) and 47 (b0), which route clean and meet setup and hold in sign-off's timing, are of the RTL
 before the mend. Revision b0 of both levels keeps a0's pins (`make pin-compare`).
 
@@ -29,8 +30,8 @@ Figures are from the runs named in the last column (records in `runs/`, run 45 o
 runs/010_routability_closure.rst, runs/011_admission_mend_layout.rst and
 runs/012_partition_signoff_and_top_trials.rst). The partition's RTL is unchanged
 since commit cd166a2. The top's layout figures (runs 46 to 48) are of the RTL of commit cd166a2, before the
-admission mend of commit 59d9a15 (see the specification's RTL freeze); the testbench figures are of the
-mended RTL. The layouts are those that commit c5cb2f6 builds: run 39 for the partition (rebuilt identically
+admission mend of commit 59d9a15 and the reserve check's change after it (see the specification's RTL
+freeze); the testbench figures are of the present RTL. The layouts are those that commit c5cb2f6 builds: run 39 for the partition (rebuilt identically
 in runs 48 and 60), run 46 for the top of a0 and run 47 for b0, all in the specification's final outline. Figures that rest on the SRAM macros' typical-only views are estimates.
 "Sign-off, partial" marks a `signoff run --only` on the named layout, which is no sign-off.
 
@@ -39,9 +40,9 @@ in runs 48 and 60), run 46 for the top of a0 and run 47 for b0, all in the speci
 | clk_core setup at SS (0.63 V, 100 C) | 1.0 ns, 30 ps uncertainty, 5% OCV | partition +20.5 ps (sign-off); top +3.6 ps (sign-off timing, partial); flat across both levels +7.3 ps | partition +19.1 ps (sign-off); top +0.5 ps (sign-off timing, partial); flat +4.1 ps | 46, 47, 48 |
 | Hold at FF, 8 ps uncertainty | no violation | partition +2.9 ps (sign-off); top +7.2 ps (sign-off timing, partial); flat +5.8 ps | partition +9.6 ps (sign-off); top +10.0 ps (sign-off timing, partial); flat +9.3 ps | 46, 47, 48 |
 | Slew and load | Liberty's limits, 0.32 ns slew | partition met (sign-off); top no pin over a limit at any corner in either mode (sign-off, partial); worst slew 0.306 ns at SS | partition met (sign-off); top no pin over a limit (sign-off, partial); worst slew 0.315 ns at SS | 48 |
-| Throughput, whole-cell frames on every port | at least 99.9% of the cycles with up_tready high and a frame queued | 100.0% (`workload`); 100.0% after a stall has filled the buffer (`refill`); every cycle with up_tready high and a frame queued moves a beat (`stall_sweep`, and `ready_random` at 10 to 90%) | the same netlist | testbench runs, 23 of 23 on commit 59d9a15 |
+| Throughput, whole-cell frames on every port | at least 99.9% of the cycles with up_tready high and a frame queued | 100.0% (`workload`); 100.0% after a stall has filled the buffer (`refill`); every cycle with up_tready high and a frame queued moves a beat (`stall_sweep`, and `ready_random` at 10 to 90%) | the same netlist | testbench runs, 24 of 24 on the RTL of run 65 |
 | Partition cells | at most 1.5 x 12,000 | 10,810 | a0's netlist | 48 |
-| Top (spine) cells | at most 1.5 x 100,000 | 97,240 logic cells before the mend (sign-off size check); 102,470 cells from synthesis of the mended RTL | a0's netlist | 48, synthesis of 59d9a15 |
+| Top (spine) cells | at most 1.5 x 100,000 | 97,240 logic cells before the mend (sign-off size check); 107,015 cells from synthesis of the present RTL | a0's netlist | 48, 65 |
 | Partition utilization outside the macros | 50% a0, 56% b0 | 49.6% (routed) | 55.6% (routed) | 47, 48 |
 | Partition outline | at most 12,700 um2 | 122.688 x 102.330 um, 12,555 um2 | 122.688 x 96.660 um, 11,859 um2 | 47, 48 |
 | Block outline | about 7:1, at most 152,000 um2 | 1025.136 x 147.690 um, 6.94:1, 151,402 um2 | 1025.136 x 142.020 um, 7.22:1, 145,590 um2 | 46, 47 |
@@ -112,26 +113,31 @@ SIGNOFF PASS, a0 28 checks and b0 29, each a whole run with `--record`, which wr
 runs/signoff.csv lacked). Nothing else is signed off. What each open item needs, with its figure, is here
 and in `signoff/pending`:
 
-- Partition mutants (run 61, both revisions): 96.7% of all mutants and 95% of the control mutants are
-  caught, and the check passes. The surviving control mutant holds bank_ce[1] of rtl/spb_slice.sv at 1; no
-  bench run tells a bank enabled without need from one enabled on purpose. It is listed here and has no new
-  test yet.
+- Partition mutants: the partition's testbench now drives its cell store and checks that each data macro
+  holds the word it last read in cycles without a read, which catches bank_ce[1] held at 1, the control
+  mutant that survived run 61. Sign-off's mutant check then caught 100% of the control mutants (20 of 20)
+  and 96.7% of all (29 of 30) (run 68, a0, `--only mutants`). The survivor holds u_stage0's len_bad at 0
+  where it sets len_good, which only enables the cut at beat 16 or later of a frame that its answer has
+  already dropped, so no bench that keeps to the interface can see it. The bank check judges rd_data in
+  cycles that the interface description leaves undefined, and rests on each macro being clocked by its own
+  accesses alone (specification, Memories). The partitions' whole runs (run 61) are of the testbench before
+  this check.
 
-- Top layout of the mended admission (commit 59d9a15). Eleven placements of the mended top (runs 49 to 59)
-  crowded global routing at x = 250 to 450 um, the centre of the spine, with 12% to 19% of the die over
-  115% of its tracks (27,566 tracks of horizontal overflow in run 52 against 3,244 in run 46); the best
-  reached -256 ps of setup at SS after repair on the global routes (run 59), against -86 ps in run 46, and
-  its detailed routing still had 1,035 violations after 42 minutes. Two more trials (runs 62 and 63,
-  runs/012) held the admission in a region (far worse: 2.38 million um of wire) and left timing out of the
-  second placement pass (wire as run 46's, but 36,329 tracks of overflow at global route); neither is
-  committed. None reached a routed layout, so
-  `make final-top` at this commit builds a top that does not close, and every top figure below is of the
-  RTL before the mend. The mend adds about 5,000 cells to the spine's centre
-  (synthesis: 102,470 cells against 97,419), where the outline (151,402 of 152,000 um2) and the top layer
-  (M7) leave no spare tracks. On the mended RTL: the testbench (23 of 23 runs, the new `spacing` run
-  included, on commit 5a1967a), sign-off's design, bench, coverage and mutant checks (run 60, runs/signoff/spb_top-a0-ci.txt:
-  96.7% of all and 100% of the control mutants caught), the equivalence of the synthesized top with its RTL
-  (EQUIVALENT), early sign-off of its netlist and the four-state reset check pass.
+- Top layout of the mended admission (commit 59d9a15) and the reserve check (commit 1120a19). No placement
+  of the top since the mend has routed (runs 49 to 59, 62, 63 and 65, runs/011 to runs/013). Global routing
+  crowds the spine at x = 250 to 450 um, nearly all on the horizontal layers: in run 65, 2,052 nets must
+  cross x = 381 um, where the router counts 1,680 tracks (over the partitions the top routes only on M7),
+  and 13% of the die asks for more than 115% of its tracks. The RTL before the mend puts 1,693 nets across
+  that line (run 66), about the router's count, and its layout routed (run 46). The admission's own nets
+  across the line grew from 1,015 to 1,372, in the class totals, the per-port credits, the candidates'
+  shares and the decision's class lookups, so the admission must lose roughly 400 crossing nets before the
+  spine can route. Holding the admission in one region (run 62) or its per-port registers in port order
+  (run 67) made it worse. Folding the drop credits into the rooms would put the drop sums, which already
+  miss setup by 135 ps at placement, in front of the rooms' arithmetic. The outline (151,402 of 152,000
+  um2) and the top layer (M7) leave no spare tracks. So `make final-top` at this commit builds a top that
+  does not route, and every top layout figure below is of the RTL before the mend. On the present RTL: the
+  testbench (24 of 24 runs), the equivalence of the synthesized top with its RTL (EQUIVALENT) and the
+  four-state reset check pass; sign-off's design, bench, coverage and mutant checks are in run 69 below.
 - Mutant survivor of the mended RTL: bit 0 of the upper half of port 12's room-plus-credit sum, used when
   the lower half carries, inverted (run 60). A fourth case of the `spacing` test (commit 5a1967a) brings a
   head of port 12 two cycles after a drop with its room and credit summing across 128; it passes on the
@@ -178,6 +184,9 @@ and in `signoff/pending`:
   the outcomes do not depend on it.
 - The edge probe of `cfg_cross` looks inside the design, so it runs in `make ci` but not in the sign-off
   bench.
-- Mutants of the partition: its own testbench (an extra bench of its sign-off) leaves three survivors, each
-  shown equivalent at the ports (runs/009); run 48 caught 93% of all and 95% of the control mutants, in a0 and in
-  b0 alike.
+- The reserve check refuses a write that comes within eight cycles of an earlier reserve write, which the
+  interface description does not state. Each access on the configuration path takes over 60 clk_core
+  cycles, so no packet reaches that window, and no test does either.
+- `reserve_raise` resets the core at its start, so in the sign-off bench it follows the `phase` run
+  (`phase_reserve`). Behind `config`, whose last class sweep is still in flight when it returns, the reset
+  reclassifies those frames and the run fails; it does not wait for the ports to drain.
