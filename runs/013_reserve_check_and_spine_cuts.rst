@@ -90,7 +90,7 @@ Run 66 is the RTL of 90f41bc placed with this commit's flow. Its placement met s
 1.39 million um), and its layout routed in run 46 with its crossings already at the router's count. The
 admission mend raised the admission's own crossings at the spine's busiest line by 357 nets (35%), most of
 them in the class totals, the per-port credits (port_exp_room), the candidates' shares and the class
-lookups of the decision. The queue manager's and lanes' crossings (about 700) are the same in both. The
+lookups of the decision. The queue manager's and lanes' crossings at that line are about 600 in both. The
 admission must therefore lose about a quarter of its crossings, roughly 400 nets, before the spine can
 route. Run 67 held each port's admission registers to a box 32 um wide in port order (x = 40 to 552 um,
 above the lane regions). It pushed the queue manager aside and spread the admission from x = 10 to 789 um:
@@ -127,4 +127,8 @@ ffc73f7. The sign-off bench holds at most twelve runs, so ``reserve_raise`` runs
 coverage and mutants on that run alone: ``reserve_raise`` resets the core at its start, while the last class
 sweep of ``config`` was still in flight, so the frames of that sweep were classified after the reset
 (``ERROR cycle 8608: frame 0/23 tuser length 64 class 1 error 0, expected 64 6 0``). Behind ``phase`` the
-bench passes all 16 items (2,279 s). Coverage and mutants: see runs/signoff/spb_top-a0-rtl.txt.
+bench passes all 16 items (2,279 s). Line coverage is 99.6% and branch coverage 98.3%, and 100% of all
+mutants (30 of 30, two set aside by the command's rule) and of the control mutants (20 of 20) are caught
+(runs/signoff/spb_top-a0-rtl.txt). Mutant 26 is run 60's survivor, bit 0 of port 12's upper
+room-plus-credit sum inverted, now caught by ``admission_spacing`` through the spacing test's fourth case.
+Run 64, the same check started in the last pass, left no result on this machine; run 69 stands in for it.

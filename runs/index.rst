@@ -685,3 +685,14 @@ standard-cell area of the level (partitions and macros left out at the top).
      - -
      - -
      - 013_reserve_check_and_spine_cuts.rst
+   * - 69
+     - spb_top a0
+     - sign-off's RTL checks (lock, design, bench, coverage, mutants; partial)
+     - RTL of 1120a19, testbench of ffc73f7
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 013_reserve_check_and_spine_cuts.rst

@@ -136,13 +136,13 @@ and in `signoff/pending`:
   miss setup by 135 ps at placement, in front of the rooms' arithmetic. The outline (151,402 of 152,000
   um2) and the top layer (M7) leave no spare tracks. So `make final-top` at this commit builds a top that
   does not route, and every top layout figure below is of the RTL before the mend. On the present RTL: the
-  testbench (24 of 24 runs), the equivalence of the synthesized top with its RTL (EQUIVALENT) and the
-  four-state reset check pass; sign-off's design, bench, coverage and mutant checks are in run 69 below.
-- Mutant survivor of the mended RTL: bit 0 of the upper half of port 12's room-plus-credit sum, used when
-  the lower half carries, inverted (run 60). A fourth case of the `spacing` test (commit 5a1967a) brings a
-  head of port 12 two cycles after a drop with its room and credit summing across 128; it passes on the
-  RTL and fails on that mutant, applied by hand to a copy of the RTL. Sign-off's mutant check was started
-  again with it (run 64) and had not ended at this commit.
+  testbench (24 of 24 runs), the equivalence of the synthesized top with its RTL (EQUIVALENT), the
+  four-state reset check and sign-off's design, bench, coverage and mutant checks (run 69, next item) pass.
+- Sign-off's RTL checks of the top on the present RTL (run 69, `--only lock,design,bench,coverage,mutants`,
+  runs/signoff/spb_top-a0-rtl.txt): the bench passes all 16 items, line coverage is 99.6% and branch
+  coverage 98.3%, and 100% of all mutants (30 of 30) and of the control mutants (20 of 20) are caught. The
+  survivor of run 60 (bit 0 of port 12's upper room-plus-credit sum inverted) is among them and is caught
+  by the spacing test's fourth case.
 - Top a0, whole run. No whole sign-off run of the top has ended on run 46's layout. The whole run with five
   times the time-outs (to let the RTL check and the constraint audit end) was tried once from 13:55 UTC; it
   passed lock, design, size, structure, crossings (9 of 9), equiv, placement and lvs, and was stopped at
