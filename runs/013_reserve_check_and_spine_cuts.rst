@@ -1,4 +1,4 @@
-Runs 65 to 69: the reserve check, the spine's cut capacity and the partition's bank enables
+Runs 65 to 72: the reserve check, the spine's cut capacity and the partition's bank enables
 ==========================================================================================
 
 This pass began on a fresh machine of the same kind (15 cores, 47 GB, 34 GB of swap from ``make memory``).
@@ -132,3 +132,52 @@ mutants (30 of 30, two set aside by the command's rule) and of the control mutan
 (runs/signoff/spb_top-a0-rtl.txt). Mutant 26 is run 60's survivor, bit 0 of port 12's upper
 room-plus-credit sum inverted, now caught by ``admission_spacing`` through the spacing test's fourth case.
 Run 64, the same check started in the last pass, left no result on this machine; run 69 stands in for it.
+
+Runs 70 to 72: two restructured compares, not committed
+-------------------------------------------------------
+
+Two changes that leave the function as it is were placed from the RTL of 1120a19, to see whether the
+spine's crossings follow the admission's logic:
+
+- Run 70: the lone check compares the head, scaled by the port's exponent, with port_total directly, in
+  place of turning port_total into a limit by a right shift and a clip for each port. A head of n cells
+  fits exactly when n x 2^k <= total, and a head of 0 cells is never sane, so the outcome is the same.
+- Run 71: the decision compares each port's class term with all eight class totals and picks the bit of
+  its class, in place of picking the class total and comparing once.
+- Run 72: both.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Synthesis
+     - Placement
+     - Nets across x = 350 / 381 / 450 um
+     - Global route
+   * - 65 (reference)
+     - 107,015 cells
+     - -150.4 ps, 1.54 million um
+     - 2,136 / 2,073 / 1,978
+     - stopped on overflow at the first pass
+   * - 70
+     - 103,378 cells
+     - -179.8 ps, 1.45 million um
+     - 2,011 / 1,832 / 1,928
+     - first pass ended (12% of the die over 115%, 37,842 tracks); clock tree +23.4 ps; -427.5 ps at SS on
+       the global routes; after repair 1,823 nets across x = 381 um against 1,756 tracks, stopped
+       (GRT-0232)
+   * - 71
+     - 102,899 cells
+     - -371.1 ps, 1.49 million um
+     - 1,957 / 1,894 / 2,030
+     - not run
+   * - 72
+     - 108,605 cells
+     - -446.6 ps, 1.58 million um
+     - 2,058 / 1,972 / 2,028
+     - stopped
+
+Synthesis moves by 5% between these RTLs (102,899 to 108,605 cells), and the crossings move with it, so
+one placement of each does not rank them. Run 70's first global route ended where run 65's stopped, and
+its change shortens the path from the credit register to the candidates, but after repair it still needs
+about 70 fewer nets across the spine. None of these reached detailed routing.

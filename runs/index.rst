@@ -696,3 +696,36 @@ standard-cell area of the level (partitions and macros left out at the top).
      - -
      - -
      - 013_reserve_check_and_spine_cuts.rst
+   * - 70
+     - spb_top a0
+     - global route, stopped on overflow after repair
+     - 103,378 cells (lone port check without the limit shift; not committed)
+     - -179.8 (placement); +23.4 (clock tree); -427.5 (global route)
+     - -43.7 (placement)
+     - -6.1 (global route, SS)
+     - 37,842 tracks over 115%; after repair 1,823 nets across x = 381 um against 1,756 tracks
+     - not routed
+     - 1025.136 x 147.690 um, 151,402 um2
+     - 013_reserve_check_and_spine_cuts.rst
+   * - 71
+     - spb_top a0
+     - placement
+     - 102,899 cells (class compares against all eight totals; not committed)
+     - -371.1
+     - -98.6
+     - -
+     - 1,894 nets across x = 381 um
+     - not routed
+     - 1025.136 x 147.690 um, 151,402 um2
+     - 013_reserve_check_and_spine_cuts.rst
+   * - 72
+     - spb_top a0
+     - placement
+     - 108,605 cells (runs 70 and 71 together; not committed)
+     - -446.6
+     - -89.3
+     - -
+     - 1,972 nets across x = 381 um
+     - not routed
+     - 1025.136 x 147.690 um, 151,402 um2
+     - 013_reserve_check_and_spine_cuts.rst
