@@ -15,7 +15,7 @@ Both revisions of the partition are signed off in the final outline, on the mend
 reserve admission leaves the shared pool alone and a dropped candidate is credited in the next cycle), and
 the RESERVE write check was then made to read the same pool. The top with these changes **does not route
 yet**: about 2,070 nets must cross the spine at x = 381 um, where the router counts 1,680 tracks, against
-1,690 nets for the RTL before the mend (runs 49 to 67, runs/011_admission_mend_layout.rst,
+1,690 nets for the RTL before the mend (runs 49 to 72, runs/011_admission_mend_layout.rst,
 runs/012_partition_signoff_and_top_trials.rst and runs/013_reserve_check_and_spine_cuts.rst). The layouts of
 runs 46 (a0) and 47 (b0), which route clean and meet setup and hold in sign-off's timing, are of the RTL
 before the mend. Revision b0 of both levels keeps a0's pins (`make pin-compare`).
@@ -123,21 +123,24 @@ and in `signoff/pending`:
   accesses alone (specification, Memories). The partitions' whole runs (run 61) are of the testbench before
   this check.
 
-- Top layout of the mended admission (commit 59d9a15) and the reserve check (commit 1120a19). No placement
-  of the top since the mend has routed (runs 49 to 59, 62, 63 and 65, runs/011 to runs/013). Global routing
-  crowds the spine at x = 250 to 450 um, nearly all on the horizontal layers: in run 65, 2,052 nets must
-  cross x = 381 um, where the router counts 1,680 tracks (over the partitions the top routes only on M7),
+- Top layout of the mended admission (commit 59d9a15) and the reserve check (commit 1120a19). No placement of
+  the top since the mend has routed (runs 49 to 59, 62, 63, 65 and 67 to 72, runs/011 to runs/013). Global
+  routing crowds the spine at x = 250 to 450 um, nearly all on the horizontal layers: in run 65, 2,052 nets
+  must cross x = 381 um, where the router counts 1,680 tracks (over the partitions the top routes only on M7),
   and 13% of the die asks for more than 115% of its tracks. The RTL before the mend puts 1,693 nets across
   that line (run 66), about the router's count, and its layout routed (run 46). The admission's own nets
-  across the line grew from 1,015 to 1,372, in the class totals, the per-port credits, the candidates'
-  shares and the decision's class lookups, so the admission must lose roughly 400 crossing nets before the
-  spine can route. Holding the admission in one region (run 62) or its per-port registers in port order
-  (run 67) made it worse. Folding the drop credits into the rooms would put the drop sums, which already
-  miss setup by 135 ps at placement, in front of the rooms' arithmetic. The outline (151,402 of 152,000
-  um2) and the top layer (M7) leave no spare tracks. So `make final-top` at this commit builds a top that
-  does not route, and every top layout figure below is of the RTL before the mend. On the present RTL: the
-  testbench (24 of 24 runs), the equivalence of the synthesized top with its RTL (EQUIVALENT), the
-  four-state reset check and sign-off's design, bench, coverage and mutant checks (run 69, next item) pass.
+  across the line grew from 1,015 to 1,372, in the class totals, the per-port credits, the candidates' shares
+  and the decision's class lookups, so the admission must lose roughly 400 crossing nets before the spine can
+  route. Holding the admission in one region (run 62) or its per-port registers in port order (run 67) made it
+  worse. Two compares restructured without changing the function (runs 70 to 72) put 1,832 to 1,972 nets
+  across the line; the best, a lone port check that scales the head in place of the limit, ended its first
+  global route but still overflowed after repair, and none is committed. Folding the drop credits into the
+  rooms would put the drop sums, which already miss setup by 135 ps at placement, in front of the rooms'
+  arithmetic. The outline (151,402 of 152,000 um2) and the top layer (M7) leave no spare tracks. So
+  `make final-top` at this commit builds a top that does not route, and every top layout figure below is of the RTL
+  before the mend. On the present RTL: the testbench (24 of 24 runs), the equivalence of the synthesized top
+  with its RTL (EQUIVALENT), the four-state reset check and sign-off's design, bench, coverage and mutant
+  checks (run 69, next item) pass.
 - Sign-off's RTL checks of the top on the present RTL (run 69, `--only lock,design,bench,coverage,mutants`,
   runs/signoff/spb_top-a0-rtl.txt): the bench passes all 16 items, line coverage is 99.6% and branch
   coverage 98.3%, and 100% of all mutants (30 of 30) and of the control mutants (20 of 20) are caught. The
