@@ -115,6 +115,9 @@ beat, from beat 16 on, and a frame with a bad length is dropped by its answer, w
 after at most eleven beats, so no bench that keeps to the interface can see it. It is listed in the
 README.
 
+On commit a20ee70, ``signoff run signoff/spb_slice.toml --only lock,design,bench,coverage -j 14`` passed
+lock, design, bench (11 of 11) and coverage (3 of 3), as ``make ci`` runs them.
+
 The check judges rd_data in cycles without a read, which the interface description leaves undefined. It
 rests on each macro being clocked by its own accesses alone (specification, Memories).
 
