@@ -8,6 +8,9 @@ write_verilog -remove_cells [concat $fill_cells $tap_master] $out.v
 
 # Write the abstract with every used layer blocked over the die
 write_abstract_lef -bloat_occupied_layers $out.lef
+if {[info exists top_m6_bands]} {
+  source $flow_dir/open_bands.tcl
+}
 
 # List the LEFs and cell layouts that the GDS merge reads
 set channel [open $out.layouts w]

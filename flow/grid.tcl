@@ -10,6 +10,9 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 source $flow_dir/${design}_grid.tcl
 pdngen
+if {[info exists top_m6_bands]} {
+  source $flow_dir/m6_bands.tcl
+}
 
 write_db $out.odb
 write_def $out.def

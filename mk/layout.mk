@@ -53,7 +53,7 @@ $(2)/2_scan.inputs: $(LAYOUT_COMMON) flow/settings/$(1).tcl flow/scan.tcl $(4) $
 $(2)/2_scan.odb: $(2)/2_scan.inputs
 	$$(call layout_stage,$(1),scan swap,scan,IN_DB=$(2)/1_floorplan.odb SDC=$(4) $(6))
 
-$(2)/3_grid.inputs: $(LAYOUT_COMMON) flow/settings/$(1).tcl flow/grid.tcl flow/$(1)_grid.tcl $(4) $(5) $(2)/2_scan.odb layout-force
+$(2)/3_grid.inputs: $(LAYOUT_COMMON) flow/settings/$(1).tcl flow/grid.tcl flow/m6_bands.tcl flow/$(1)_grid.tcl $(4) $(5) $(2)/2_scan.odb layout-force
 	$$(layout_stamp)
 $(2)/3_grid.odb: $(2)/3_grid.inputs
 	$$(call layout_stage,$(1),power grid,grid,IN_DB=$(2)/2_scan.odb SDC=$(4) $(6))
@@ -79,7 +79,7 @@ $(2)/1_floorplan.inputs: $(LAYOUT_COMMON) flow/settings/$(1).tcl flow/b0_floorpl
 $(2)/1_floorplan.odb: $(2)/1_floorplan.inputs
 	$$(call layout_stage,$(1),floorplan,b0_floorplan,NETLIST=$(3)/final.v A0_DEF=$(3)/final.def SDC=$(4) $(6))
 
-$(2)/3_grid.inputs: $(LAYOUT_COMMON) flow/settings/$(1).tcl flow/grid.tcl flow/$(1)_grid.tcl $(4) $(5) $(2)/1_floorplan.odb layout-force
+$(2)/3_grid.inputs: $(LAYOUT_COMMON) flow/settings/$(1).tcl flow/grid.tcl flow/m6_bands.tcl flow/$(1)_grid.tcl $(4) $(5) $(2)/1_floorplan.odb layout-force
 	$$(layout_stamp)
 $(2)/3_grid.odb: $(2)/3_grid.inputs
 	$$(call layout_stage,$(1),power grid,grid,IN_DB=$(2)/1_floorplan.odb SDC=$(4) $(6))
@@ -107,7 +107,7 @@ $(eval $(call layout_level,spb_top,$(TOP_DIR),$(TOP_NETLIST),$(TOP_SDC),$(SLICE_
 endif
 
 # Partition abstract and one timing view a corner, each corner in its own session
-$(SLICE_DIR)/6_abstract.inputs: $(LAYOUT_COMMON) flow/settings/spb_slice.tcl flow/abstract.tcl flow/timing_view.tcl $(SLICE_SDC) $(SLICE_DIR)/5_place.odb layout-force
+$(SLICE_DIR)/6_abstract.inputs: $(LAYOUT_COMMON) flow/settings/spb_slice.tcl flow/abstract.tcl flow/open_bands.tcl flow/timing_view.tcl $(SLICE_SDC) $(SLICE_DIR)/5_place.odb layout-force
 	$(layout_stamp)
 $(SLICE_DIR)/6_abstract.lef: $(SLICE_DIR)/6_abstract.inputs
 	$(call layout_stage,spb_slice,abstract,abstract,IN_DB=$(SLICE_DIR)/5_place.odb SDC=$(SLICE_SDC))
@@ -125,7 +125,7 @@ $(SLICE_DIR)/7_route.inputs: $(LAYOUT_COMMON) flow/corners.tcl flow/report_corne
 $(SLICE_DIR)/7_route.odb: $(SLICE_DIR)/7_route.inputs
 	$(call layout_stage,spb_slice,routing,route,IN_DB=$(SLICE_DIR)/6_cts.odb SDC=$(SLICE_SDC))
 
-$(SLICE_DIR)/final.inputs: $(LAYOUT_COMMON) flow/settings/spb_slice.tcl flow/final.tcl flow/merge_gds.py $(SLICE_SDC) $(SLICE_DIR)/7_route.odb layout-force
+$(SLICE_DIR)/final.inputs: $(LAYOUT_COMMON) flow/settings/spb_slice.tcl flow/final.tcl flow/open_bands.tcl flow/merge_gds.py $(SLICE_SDC) $(SLICE_DIR)/7_route.odb layout-force
 	$(layout_stamp)
 $(SLICE_DIR)/final.def: $(SLICE_DIR)/final.inputs
 	$(call layout_stage,spb_slice,final database,final,IN_DB=$(SLICE_DIR)/7_route.odb SDC=$(SLICE_SDC))

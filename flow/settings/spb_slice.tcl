@@ -117,6 +117,13 @@ set port_hold_margin 40
 
 # Routing
 set route_adjustment 0.15
+# The top's east-west wires cross the partitions on M6 in two bands (um from
+# the south edge, on M6 tracks), where the partition keeps its own signal and
+# clock wires off M6. Below the partitions the spine holds about 1,700 tracks
+# across any line north to south, against 2,050 nets that cross its busiest
+# line (run 65). The bands give the top about 700 more, and leave the
+# partition 47 of its 102 um of M6, where it used 15% to 25% of the tracks.
+set top_m6_bands {{15.104 40.512} {56.704 86.400}}
 set fill_cells {}
 foreach vt $vt_flavours {
   lappend fill_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
