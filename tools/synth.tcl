@@ -87,8 +87,14 @@ read_sdc -read_dir /opt/signoff $constraints
 set_propagated_clock [all_clocks]
 
 # Aim 5% beyond the late derate of the layout, which leaves room for the
-# wires and hold buffers that placement adds.
-set_timing_derate -late -cell_delay 1.10
+# wires and hold buffers that placement adds. The top aims 20% beyond it,
+# because its admission crosses the spine on long wires that the estimate
+# leaves out (run 76).
+if {$top eq "spb_top"} {
+    set_timing_derate -late -cell_delay 1.25
+} else {
+    set_timing_derate -late -cell_delay 1.10
+}
 set_timing_derate -late -cell_delay 1.15 [get_lib_cells */fakeram*]
 
 # build
