@@ -8,6 +8,11 @@
 # with pins and gates left as they are.
 set eco_repair_setup 1
 set eco_setup_margin 5
+# Skip setup repair on a layout that misses by more than this. On runs 74
+# and 76 (-142.5 and -118.3 ps) it added about 460 buffers on estimated
+# wires: run 74 ended at -138.8 ps with its negative slack grown from -37.2
+# to -60.0 ns, and run 76 left 6 router violations after three passes.
+set eco_setup_reach 40
 
 # A hold buffer on a MAC port input runs its net down M7 across the
 # partition and back, so from run 42 on the ECO takes only inputs within
