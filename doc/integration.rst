@@ -306,8 +306,9 @@ Power
 VDD and VSS come from the chip's bumps, one of each rail every 50 um in x and in y. Each partition has M1 and
 M2 rails along its rows, M5 straps (0.120 um on a 2.700 um pitch) and M6 straps, which are its supply pins.
 The spine has its own rails and M5 and M6 straps. The top joins them through M7 to an M8 and M9 mesh, and the
-block's supply pins are its M9 straps. Signals use M1 to M6 inside the partitions and M1 to M7 at the top, so
-M8 and M9 over the block carry only the power mesh.
+block's supply pins are its M9 straps. Signals use M1 to M6 inside the partitions and M1 to M7 at the top,
+where the top's M6 wires cross the partitions in two bands that the partitions keep free, so M8 and M9 over
+the block carry only the power mesh.
 
 .. list-table:: Supply straps of a0 (both levels routed)
    :header-rows: 1

@@ -323,7 +323,7 @@ Levels and floorplan
    * - Partition
      - spb_slice
      - u_slice0 to u_slice7
-     - M1 to M6, power pins on M6
+     - M1 to M6, power pins on M6, no signal on M6 in the top's two bands
      - 1.0% of the supply
    * - Top
      - spb_top
@@ -335,12 +335,15 @@ The block is 1025.136 x 147.690 um in a0 (6.94:1, 151,402 um2) and 1025.136 x 14
 The eight partitions, each 122.688 x 102.330 um in a0 and 122.688 x 96.660 um in b0, stand in a row against
 the north edge on a pitch of 127.680 um, each right under the pins of its two ports, with channels of
 4.992 um. The spine fills the south 43.2 um. Its height is set by its horizontal wires (the 448 lane wires,
-the commands and the read data), because over the partitions the top routes only on M7, which runs north and
-south, and the plan's 35 um overflowed in global routing with the spine's measured 95,000 cells. The
-configuration decoder sits at the west end of the spine, admission, queue manager, free pool and scheduler at
-its centre, and each uplink lane under its partition next to its up_tdata pins. Each partition's class-map
-writes pass a register of their own beside the lane, because the register block lies up to 800 um from a
-partition's pins, so a write reaches the class map one cycle later than it would directly.
+the commands and the read data), and the plan's 35 um overflowed in global routing with the spine's measured
+95,000 cells. Over the partitions the top routes north and south on M7 and east and west on M6, in two bands
+that each partition keeps clear of its own M6 wires (15.104 to 40.512 um and 56.704 to 86.400 um from its
+south edge, where its M6 straps still run). The spine's own layers hold about 1,700 tracks across a line
+north to south, and the admission puts about 2,050 nets across the busiest such line (run 65), so the bands
+carry the rest. The configuration decoder sits at the west end of the spine, admission, queue manager, free
+pool and scheduler at its centre, and each uplink lane under its partition next to its up_tdata pins. Each
+partition's class-map writes pass a register of their own beside the lane, because the register block lies up
+to 800 um from a partition's pins, so a write reaches the class map one cycle later than it would directly.
 
 Inside a partition the staging FIFOs, class map and segmenter fill the north band. The eight data macros
 stand in two rows of four, as mirrored pairs whose pin edges face a shared channel that holds their input and

@@ -729,3 +729,91 @@ standard-cell area of the level (partitions and macros left out at the top).
      - not routed
      - 1025.136 x 147.690 um, 151,402 um2
      - 013_reserve_check_and_spine_cuts.rst
+   * - 73
+     - spb_slice a0 and b0
+     - routed, GDS and views
+     - 10,810 cells (unchanged)
+     - +13.2 (a0), +11.7 (b0), routed in the flow
+     - 0
+     - +6.9 (a0), +9.9 (b0) at FF
+     - none
+     - 0
+     - 122.688 x 102.330 um (a0), 122.688 x 96.660 um (b0)
+     - 014_m6_bands_and_top_timing.rst
+   * - 74
+     - spb_top a0
+     - routed, ECO, GDS
+     - 107,015 cells (commit e5ccea7)
+     - -317.8 (placement); +22.5 (clock tree); -277.3 (global route, repaired); -142.5 (routed); -138.8 (after the ECO)
+     - -86.9 (placement); -37.2 (routed); -60.0 (after the ECO)
+     - +9.6 at SS, +3.2 at FF (routed)
+     - 36,216 tracks over 115%, no line short of tracks
+     - 0 (26 iterations)
+     - 1025.136 x 147.690 um, 151,402 um2
+     - 014_m6_bands_and_top_timing.rst
+   * - 75
+     - spb_top a0
+     - global route, stopped on overflow
+     - 105,262 cells (three-operand compares; not committed)
+     - -400.9 (placement); -204.7 (clock tree)
+     - -130.9 (placement)
+     - -
+     - 81,261 tracks over 115%
+     - not routed
+     - 1025.136 x 147.690 um, 151,402 um2
+     - 014_m6_bands_and_top_timing.rst
+   * - 76
+     - spb_top a0
+     - routed, ECO, GDS
+     - 105,497 cells (synthesis at a 25% derate, commit feadb30)
+     - -249.0 (placement); -9.9 (clock tree); -232.0 (global route, repaired); -118.3 (routed and after the ECO)
+     - -45.1 (placement); -15.6 (routed); -15.8 (after the ECO)
+     - +9.2 at SS, +7.5 at FF (after the ECO)
+     - 26,429 tracks over 115%
+     - 0 (25 iterations); 0 after the ECO
+     - 1025.136 x 147.690 um, 151,402 um2
+     - 014_m6_bands_and_top_timing.rst
+   * - 77
+     - spb_top a0
+     - detailed route, stopped
+     - 105,497 cells (run 76 at the router's high effort; not committed)
+     - -28.0 (placement); -40.5 (clock tree); -408.8 (global route, repaired)
+     - -0.2 (placement); -256.8 (global route)
+     - -
+     - -
+     - 694 at the 7th iteration
+     - 1025.136 x 147.690 um, 151,402 um2
+     - 014_m6_bands_and_top_timing.rst
+   * - 78
+     - spb_top a0
+     - routed repair on run 74's ECO, stopped
+     - as run 74 (not committed)
+     - -138.8 (unchanged)
+     - -60.6
+     - -
+     - -
+     - -
+     - 1025.136 x 147.690 um, 151,402 um2
+     - 014_m6_bands_and_top_timing.rst
+   * - 79
+     - spb_top a0
+     - global route, stopped
+     - 104,774 cells (drop shares and classes registered in the decision cycle; not committed)
+     - -388.7 (placement); -378.1 (clock tree); -513.9 (global route)
+     - -129.2 (placement)
+     - -
+     - 24,856 tracks over 115%
+     - not routed
+     - 1025.136 x 147.690 um, 151,402 um2
+     - 014_m6_bands_and_top_timing.rst
+   * - 80
+     - spb_top a0
+     - routed
+     - 105,497 cells (run 76 with a clock chain at the root; not committed)
+     - +13.9 (clock tree); -168.9 (global route, repaired); -94.0 (routed)
+     - -106.4 (global route); -16.1 (routed)
+     - +4.4 at SS, -8.1 at FF (routed)
+     - -
+     - 0 (25 iterations)
+     - 1025.136 x 147.690 um, 151,402 um2
+     - 014_m6_bands_and_top_timing.rst

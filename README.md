@@ -10,15 +10,15 @@ Configuration packets arrive on their own 312.5 MHz clock. The block is 1025.136
 and 1025.136 x 142.020 um in b0, where the MAC cluster takes a strip off the north edge.
 
 Both revisions of the partition are signed off in the final outline, on the mended RTL (SIGNOFF PASS, run
-61). The top is
-**not signed off**. The admission counters were mended after the top's layouts (commit 59d9a15, so that a
-reserve admission leaves the shared pool alone and a dropped candidate is credited in the next cycle), and
-the RESERVE write check was then made to read the same pool. The top with these changes **does not route
-yet**: about 2,070 nets must cross the spine at x = 381 um, where the router counts 1,680 tracks, against
-1,690 nets for the RTL before the mend (runs 49 to 72, runs/011_admission_mend_layout.rst,
-runs/012_partition_signoff_and_top_trials.rst and runs/013_reserve_check_and_spine_cuts.rst). The layouts of
-runs 46 (a0) and 47 (b0), which route clean and meet setup and hold in sign-off's timing, are of the RTL
-before the mend. Revision b0 of both levels keeps a0's pins (`make pin-compare`).
+61, with the partition's layout before the M6 bands below). The top is **not signed off**. The admission
+counters were mended after the top's layouts (commit 59d9a15, so that a reserve admission leaves the shared
+pool alone and a dropped candidate is credited in the next cycle), and the RESERVE write check was then made
+to read the same pool. With these changes about 2,050 nets must cross the spine's busiest line where the
+spine holds about 1,700 tracks (run 65), so each partition now keeps two bands of M6 free for the top's
+east-west wires. The top of the present RTL then routes with no router violation (runs 74 and 76), but it
+**misses setup by 118.3 ps at SS** (run 76, runs/014_m6_bands_and_top_timing.rst). The layouts of runs 46
+(a0) and 47 (b0), which met setup and hold in sign-off's timing, are of the RTL before the mend. Revision b0
+of both levels keeps a0's pins (`make pin-compare`, run 47).
 
 ![Routed top, a0](doc/images/spb_top_a0_routed.png)
 
@@ -27,22 +27,23 @@ before the mend. Revision b0 of both levels keeps a0's pins (`make pin-compare`)
 ## Targets and results
 
 Figures are from the runs named in the last column (records in `runs/`, run 45 on in
-runs/010_routability_closure.rst, runs/011_admission_mend_layout.rst and
-runs/012_partition_signoff_and_top_trials.rst). The partition's RTL is unchanged
-since commit cd166a2. The top's layout figures (runs 46 to 48) are of the RTL of commit cd166a2, before the
-admission mend of commit 59d9a15 and the reserve check's change after it (see the specification's RTL
-freeze); the testbench figures are of the present RTL. The layouts are those that commit c5cb2f6 builds: run 39 for the partition (rebuilt identically
-in runs 48 and 60), run 46 for the top of a0 and run 47 for b0, all in the specification's final outline. Figures that rest on the SRAM macros' typical-only views are estimates.
+runs/010_routability_closure.rst to runs/014_m6_bands_and_top_timing.rst). The partition's RTL is unchanged
+since commit cd166a2. Run 76's figures are of the present RTL and come from the flow, not from sign-off. The
+other top layout figures (runs 46 to 48) are of the RTL of commit cd166a2, before the admission mend of commit
+59d9a15 and the reserve check's change after it (see the specification's RTL freeze), and of the layouts
+that commit c5cb2f6 builds: run 39 for the partition (rebuilt identically in runs 48 and 60), run 46 for the
+top of a0 and run 47 for b0. The testbench figures are of the present RTL. Figures that rest on the SRAM
+macros' typical-only views are estimates.
 "Sign-off, partial" marks a `signoff run --only` on the named layout, which is no sign-off.
 
 | Target | Specification | Measured, a0 | Measured, b0 | Run |
 |---|---|---|---|---|
-| clk_core setup at SS (0.63 V, 100 C) | 1.0 ns, 30 ps uncertainty, 5% OCV | partition +20.5 ps (sign-off); top +3.6 ps (sign-off timing, partial); flat across both levels +7.3 ps | partition +19.1 ps (sign-off); top +0.5 ps (sign-off timing, partial); flat +4.1 ps | 46, 47, 48 |
-| Hold at FF, 8 ps uncertainty | no violation | partition +2.9 ps (sign-off); top +7.2 ps (sign-off timing, partial); flat +5.8 ps | partition +9.6 ps (sign-off); top +10.0 ps (sign-off timing, partial); flat +9.3 ps | 46, 47, 48 |
+| clk_core setup at SS (0.63 V, 100 C) | 1.0 ns, 30 ps uncertainty, 5% OCV | partition +20.5 ps (sign-off); present top -118.3 ps (flow, routed, run 76); top before the mend +3.6 ps (sign-off timing, partial); flat across both levels +7.3 ps | partition +19.1 ps (sign-off); top +0.5 ps (sign-off timing, partial); flat +4.1 ps | 46, 47, 48 |
+| Hold at FF, 8 ps uncertainty | no violation | partition +2.9 ps (sign-off); present top +7.5 ps (flow, run 76); top before the mend +7.2 ps (sign-off timing, partial); flat +5.8 ps | partition +9.6 ps (sign-off); top +10.0 ps (sign-off timing, partial); flat +9.3 ps | 46, 47, 48 |
 | Slew and load | Liberty's limits, 0.32 ns slew | partition met (sign-off); top no pin over a limit at any corner in either mode (sign-off, partial); worst slew 0.306 ns at SS | partition met (sign-off); top no pin over a limit (sign-off, partial); worst slew 0.315 ns at SS | 48 |
 | Throughput, whole-cell frames on every port | at least 99.9% of the cycles with up_tready high and a frame queued | 100.0% (`workload`); 100.0% after a stall has filled the buffer (`refill`); every cycle with up_tready high and a frame queued moves a beat (`stall_sweep`, and `ready_random` at 10 to 90%) | the same netlist | testbench runs, 24 of 24 on the RTL of run 65 |
 | Partition cells | at most 1.5 x 12,000 | 10,810 | a0's netlist | 48 |
-| Top (spine) cells | at most 1.5 x 100,000 | 97,240 logic cells before the mend (sign-off size check); 107,015 cells from synthesis of the present RTL | a0's netlist | 48, 65 |
+| Top (spine) cells | at most 1.5 x 100,000 | 97,240 logic cells before the mend (sign-off size check); 105,497 cells from synthesis of the present RTL | a0's netlist | 48, 76 |
 | Partition utilization outside the macros | 50% a0, 56% b0 | 49.6% (routed) | 55.6% (routed) | 47, 48 |
 | Partition outline | at most 12,700 um2 | 122.688 x 102.330 um, 12,555 um2 | 122.688 x 96.660 um, 11,859 um2 | 47, 48 |
 | Block outline | about 7:1, at most 152,000 um2 | 1025.136 x 147.690 um, 6.94:1, 151,402 um2 | 1025.136 x 142.020 um, 7.22:1, 145,590 um2 | 46, 47 |
@@ -53,7 +54,7 @@ in runs 48 and 60), run 46 for the top of a0 and run 47 for b0, all in the speci
 | SLVT share of cells | at most 25% | partition 4.8%, top 17.1% (routed netlists) | partition 1.0%, top 17.4% | 46, 47 |
 | Static IR drop | 1% partition and 2% top, 3% in all | partition 0.29% (sign-off); top 1.28% on VDD, 1.23% on VSS (sign-off, partial); 1.57% for both levels together | partition 0.28% (sign-off); top 1.49% on VDD, 1.25% on VSS (sign-off, partial) | 48 |
 | Power at TT, workload | none given | 19.8 mW a partition (sign-off estimate); top 201 mW for the block with its partitions (sign-off, partial) | partition 19.7 mW; block 200 mW (sign-off, partial) | 48 |
-| Equivalence, routed top with its RTL | proof | EQUIVALENT (`make equiv-routed-top`) | EQUIVALENT | 46, 47 |
+| Equivalence, routed top with its RTL | proof | EQUIVALENT (`make equiv-routed-top`), also on run 76 with the present RTL | EQUIVALENT | 46, 47, 76 |
 | Scan shift through every chain | every chain | both levels pass | both levels pass | 46, 47 |
 | Partition sign-off | SIGNOFF PASS | SIGNOFF PASS on the mended RTL, 28 checks, record writing the table (runs/signoff/spb_slice-a0.txt) | SIGNOFF PASS on the mended RTL, 29 checks, record writing the table (runs/signoff/spb_slice-b0.txt) | 61 |
 | Top sign-off | SIGNOFF PASS | not signed off: no whole run has ended on run 46's layout (see Status) | not run | 48 |
@@ -123,24 +124,23 @@ and in `signoff/pending`:
   accesses alone (specification, Memories). The partitions' whole runs (run 61) are of the testbench before
   this check.
 
-- Top layout of the mended admission (commit 59d9a15) and the reserve check (commit 1120a19). No placement of
-  the top since the mend has routed (runs 49 to 59, 62, 63, 65 and 67 to 72, runs/011 to runs/013). Global
-  routing crowds the spine at x = 250 to 450 um, nearly all on the horizontal layers: in run 65, 2,052 nets
-  must cross x = 381 um, where the router counts 1,680 tracks (over the partitions the top routes only on M7),
-  and 13% of the die asks for more than 115% of its tracks. The RTL before the mend puts 1,693 nets across
-  that line (run 66), about the router's count, and its layout routed (run 46). The admission's own nets
-  across the line grew from 1,015 to 1,372, in the class totals, the per-port credits, the candidates' shares
-  and the decision's class lookups, so the admission must lose roughly 400 crossing nets before the spine can
-  route. Holding the admission in one region (run 62) or its per-port registers in port order (run 67) made it
-  worse. Two compares restructured without changing the function (runs 70 to 72) put 1,832 to 1,972 nets
-  across the line; the best, a lone port check that scales the head in place of the limit, ended its first
-  global route but still overflowed after repair, and none is committed. Folding the drop credits into the
-  rooms would put the drop sums, which already miss setup by 135 ps at placement, in front of the rooms'
-  arithmetic. The outline (151,402 of 152,000 um2) and the top layer (M7) leave no spare tracks. So
-  `make final-top` at this commit builds a top that does not route, and every top layout figure below is of the RTL
-  before the mend. On the present RTL: the testbench (24 of 24 runs), the equivalence of the synthesized top
-  with its RTL (EQUIVALENT), the four-state reset check and sign-off's design, bench, coverage and mutant
-  checks (run 69, next item) pass.
+- Top layout of the mended admission (commit 59d9a15) and the reserve check (commit 1120a19). Before the bands
+  no placement routed (runs 49 to 72): in run 65, 2,052 nets had to cross x = 381 um where the spine alone
+  holds 1,680 tracks, since over the partitions the top had only M7. Each partition now keeps its signal
+  and clock wires off M6 at 15.104 to 40.512 um and 56.704 to 86.400 um from its south edge, and its
+  abstract leaves M6 open there (runs 73 and 74). The top then routes with no router violation (run 74,
+  26 iterations), and `make final-top` builds run 76: synthesis at a 25% derate (105,497 cells), routed at
+  -118.3 ps of setup at SS (TNS -15.8 ns), hold +9.2 ps at SS and +7.5 ps at FF, with the ECO round
+  repairing slew and load only, since setup repair on a layout that misses by over 40 ps lost ground (runs 74
+  and 76). The routed netlist is EQUIVALENT to the RTL (`make equiv-routed-top`, run 76). Setup fails on
+  about 470 ends: the uplink's user bits, whose lane registers are clocked 120 ps after the port budget's
+  reference, and the admission's rooms, drop sums, lone check, decision and prefix sums, each 60 to 85 ps
+  short. On these paths the clock alone costs 90 to 100 ps, because the tree is 15 levels deep to match the
+  partitions' insertion delay and registers side by side part near its root. Changes that were tried and not
+  committed, with their figures, are in runs/014: three-operand compares (run 75, congestion), the router's
+  high effort (run 77), its routed repair (run 78), drop shares registered a cycle early (run 79, bench
+  passes, layout worse) and a clock chain at the root (run 80, -94.0 ps but hold misses at FF). The next step
+  is a clock tree whose common trunk carries the partitions' insertion delay, and shorter admission paths.
 - Sign-off's RTL checks of the top on the present RTL (run 69, `--only lock,design,bench,coverage,mutants`,
   runs/signoff/spb_top-a0-rtl.txt): the bench passes all 16 items, line coverage is 99.6% and branch
   coverage 98.3%, and 100% of all mutants (30 of 30) and of the control mutants (20 of 20) are caught. The
