@@ -43,10 +43,11 @@ From a clean checkout on a machine with the tools that the README lists::
 Open items
 ----------
 
-- **Top layout of the mended admission.** The admission counters were mended after the layouts (commit
-  59d9a15). No placement of the mended top has routed: global routing crowds the centre of the spine far
-  beyond run 46 (runs 49 to 59). Every item on the top below refers to the layouts of runs 46 and 47, which
-  are of the RTL before the mend, and must be run again on a routed layout of the mended RTL.
+- **Top setup on the mended admission.** The admission counters were mended after the layouts (commit
+  59d9a15). Since the partitions keep two M6 bands for the top's east-west wires, the mended top routes with
+  no router violation, but it misses setup at SS by 118.3 ps in the flow (run 76, runs/014). Every item on
+  the top below refers to the layouts of runs 46 and 47, which are of the RTL before the mend, and must be
+  run again on a layout of the mended RTL that meets setup.
 - **Top a0, whole sign-off.** No whole run has ended on the layout of run 46. The run with five times the
   time-outs passed lock, design, size, structure, crossings, equiv, placement and lvs before it was stopped
   (run 48). In runs of some checks only, slack (worst setup +3.6 ps at SS, worst hold +7.2 ps at FF),

@@ -1,4 +1,4 @@
-Runs 73 to 80: M6 bands over the partitions, and the routed top's timing
+Runs 73 to 83: M6 bands over the partitions, and the routed top's timing
 =========================================================================
 
 Every layout below was built at four placement threads and four to eight routing threads, from commit
@@ -105,7 +105,7 @@ level, so the 5% derate falls on nearly the whole of both branches. The clock tr
 a skew of 24.3 ps, and "by the timer the registers of clk_core lie 125.7 ps apart, over all ways and edges,
 derates included" (run 76).
 
-Runs 75 to 80: what moved the routed top's setup
+Runs 75 to 83: what moved the routed top's setup
 ------------------------------------------------
 
 .. list-table::
@@ -163,10 +163,17 @@ Runs 75 to 80: what moved the routed top's setup
      - as 76; +13.9 ps after the clock tree's repair
      - -168.9 ps, TNS -106.4 ns
      - -94.0 ps, TNS -16.1 ns; hold +4.4 ps at SS and -8.1 ps at FF
+   * - 82
+     - run 79's change with the class rooms built from the pool left in carry-save form, each term scaled on its
+       own (not committed)
+     - 106,317 cells
+     - -168.2 ps, TNS -20.4 ns; -132.0 ps after the clock tree's repair
+     - -512.0 ps before repair
+     - stopped: 109 router violations at the end of detailed routing, so extraction refused the layout
 
-On run 76's routed layout, timed the same way, 468 of the 3,000 worst ends fail (TNS -16.9 ns): the uplink's
-user bits at -135.0 ps (22 of 22; their lane registers are clocked 120 ps after the registers that the port
-budget counts from), room_class -82.5 ps (114 of 120), credit_class -74.9 ps (75 of 100), drop_charged
+On run 76's routed layout before its ECO round, timed the same way, 468 of the 3,000 worst ends fail (TNS
+-16.9 ns): the uplink's user bits at -135.0 ps (22 of 22; their lane registers are clocked 120 ps after the
+registers that the port budget counts from; -118.3 ps in the flow's report after the ECO round), room_class -82.5 ps (114 of 120), credit_class -74.9 ps (75 of 100), drop_charged
 -68.4 ps, the lone check -61.0 ps, the prefix sums -57.9 ps, and about 20 smaller groups in the admission
 and the queue manager.
 
@@ -176,7 +183,7 @@ whether it helps.
 
 Run 80's chain did not shorten the tree: the tree builder still balanced the registers to 395 to 703 ps, and
 by its timer they lay 132.1 ps apart (125.7 ps in run 76). Its routed setup was 24 ps better because the
-uplink's user bits gained (-59.7 ps against -135.0 ps, timed as in the table above), while the admission's
+uplink's user bits gained (-59.7 ps against -135.0 ps, both timed as above before an ECO round), while the admission's
 groups moved both ways (prefix sums -94.0 against -57.9 ps, lone check -74.3 against -61.0 ps, room_class
 -82.8 against -82.5 ps). Hold at FF then failed: -8.1 ps in the flow, and by the same timing as above
 every one of the 40 worst hold ends was short, up to -14.6 ps, on the partitions' MAC and scan inputs and on
@@ -193,3 +200,38 @@ at that commit.
 Placement and clock-tree figures do not rank these changes: run 77 placed at -28 ps and was the worst on
 the global routes, and run 79's change does not touch the path that placed worst. Only the global routes
 and the routed timing follow the spine's crowding and layer choice.
+
+Run 81: the top of b0
+---------------------
+
+``make final-top REV=b0`` at commit 578f5a5, from run 76's routed a0 netlist and the b0 partition with the
+bands, routed with no router violation: -196.1 ps on the global routes after repair, -107.0 ps routed and
+-105.5 ps (TNS -20.3 ns) after the ECO round, with hold at +14.5 ps at SS and +5.6 ps at FF.
+
+Sign-off's checks on run 76
+---------------------------
+
+``signoff run signoff/spb_top.toml -D rev=a0 --only placement,macros,grid,routing,drc,lvs,slack,corners,
+parasitics,electrical,power,ir -j 6`` on run 76's layout (runs/signoff/spb_top-a0-partial.txt). Placement,
+grid, macros, lvs, parasitics, corners, power, ir, routing and drc pass (no router marker, no DRC violation
+outside the 17 rules that stock blocks break), so the top's wires over the partitions' bands neither short
+nor open. The partition's own sign-off report was absent while this ran (its whole run had been started
+again), so power (44.2 mW) and ir (0.89%) count the partitions at nothing and are not the block's figures.
+Slack fails on setup alone, by less than the flow reads, and hold passes everywhere (+9.7 ps at FF)::
+
+    fail setup/func/SS: -0.080196 ns (at least 0), u_adm.judge_share_total[3]$_SDFF_PP0_/QN to
+      u_adm.room_class[7][12]$_DFF_P_/D; 352 of 48831 endpoints miss, by 11.84 ns in all
+    fail output_setup/func/SS: -0.047506 ns (at least 0), u_qm.u_lane_user.read_hot_q[3]$_SDFFE_PP0P_/QN
+      to up_tuser[13]; 24 of 667 endpoints miss, by 0.6521 ns in all
+
+Electrical fails on its known port buffer item and on slew at three pins, two long nets on M2 and M3 between
+buffers (rebuffer7621/A 0.417 ns and max_length22644/A 0.370 ns at SS, against 0.32 ns). The flow's own
+timing reads the first at 0.473 ns after the ECO round and passes the second.
+
+Run 83: a second ECO round for slew, not taken
+----------------------------------------------
+
+A second round repaired the 273 nets within 15% of the slew limit (743 new or resized cells) and routed
+clean after three passes, but its buffers lengthened timing paths: setup went from -118.3 to -161.8 ps,
+on judge_cand[13] to port_count[13], where four new slew buffers added 240 ps. The round is not kept, and
+the three slew pins stay open in signoff/pending.

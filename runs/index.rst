@@ -817,3 +817,36 @@ standard-cell area of the level (partitions and macros left out at the top).
      - 0 (25 iterations)
      - 1025.136 x 147.690 um, 151,402 um2
      - 014_m6_bands_and_top_timing.rst
+   * - 81
+     - spb_top b0
+     - routed, ECO, GDS
+     - a0's routed netlist of run 76
+     - -196.1 (global route, repaired); -107.0 (routed); -105.5 (after the ECO)
+     - -20.3 (after the ECO)
+     - +14.5 at SS, +5.6 at FF
+     - -
+     - 0; 0 after the ECO
+     - 1025.136 x 142.020 um, 145,590 um2
+     - 014_m6_bands_and_top_timing.rst
+   * - 82
+     - spb_top a0
+     - detailed route, stopped
+     - 106,317 cells (runs 79 and carry-save class rooms; not committed)
+     - -168.2 (placement); -132.0 (clock tree); -512.0 (global route)
+     - -20.4 (placement)
+     - -
+     - 31,171 tracks over 115%
+     - 109 at the end of detailed routing
+     - 1025.136 x 147.690 um, 151,402 um2
+     - 014_m6_bands_and_top_timing.rst
+   * - 83
+     - spb_top a0
+     - second ECO round, not kept
+     - as run 76
+     - -161.8 (after the second round)
+     - -16.9
+     - +9.3 at SS, +7.3 at FF
+     - -
+     - 0 after three passes
+     - 1025.136 x 147.690 um, 151,402 um2
+     - 014_m6_bands_and_top_timing.rst

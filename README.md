@@ -132,7 +132,15 @@ and in `signoff/pending`:
   26 iterations), and `make final-top` builds run 76: synthesis at a 25% derate (105,497 cells), routed at
   -118.3 ps of setup at SS (TNS -15.8 ns), hold +9.2 ps at SS and +7.5 ps at FF, with the ECO round
   repairing slew and load only, since setup repair on a layout that misses by over 40 ps lost ground (runs 74
-  and 76). The routed netlist is EQUIVALENT to the RTL (`make equiv-routed-top`, run 76). Setup fails on
+  and 76). The routed netlist is EQUIVALENT to the RTL (`make equiv-routed-top`, run 76), and scan shift,
+  four-state reset, Vt share, the routed floorplan, the clock report and port buffers pass on it. Sign-off's
+  layout and timing checks on it (partial run, runs/signoff/spb_top-a0-partial.txt): placement, grid,
+  macros, lvs, parasitics, corners, routing and drc pass; hold passes at every corner (+9.7 ps at FF);
+  setup fails at SS by 80.2 ps (352 ends, -11.84 ns) and up_tuser's output budget by 47.5 ps; electrical
+  fails on slew at two pins (0.417 and 0.370 ns against 0.32 ns) besides its port buffer item. A second ECO
+  round for those pins cost 43 ps of setup and is not kept (run 83). These misses stand in
+  `signoff/pending`. Power and IR drop in that run counted the partitions at nothing, because the
+  partition's own report was absent, so they are not the block's figures. In the flow setup fails on
   about 470 ends: the uplink's user bits, whose lane registers are clocked 120 ps after the port budget's
   reference, and the admission's rooms, drop sums, lone check, decision and prefix sums, each 60 to 85 ps
   short. On these paths the clock alone costs 90 to 100 ps, because the tree is 15 levels deep to match the
@@ -153,7 +161,7 @@ and in `signoff/pending`:
   within the time available (run 48, runs/010). Its RTL read took 35 minutes and the sign-off process then held
   over 40 GB; memory and swap ran down to 2 GB free beside the other runs, and a second swap file was added
   by hand.
-- Top a0, the checks that ended on run 46's layout (run 48, `signoff run --only`, partial): slack at every corner in both modes (worst setup +3.6 ps at SS, up_tready to lane 0's pop register; worst hold +7.2 ps at FF), corners, parasitics, power (201 mW), ir (1.28% on VDD, 1.23% on VSS), grid, macros and routing pass, and electrical passes but for its port buffer item (a fault of the command, below); slack had failed only on three pending rows that nothing failed under, which are removed (runs/signoff/spb_top-a0-partial.txt).
+- Top a0, the checks that ended on run 46's layout (run 48, `signoff run --only`, partial): slack at every corner in both modes (worst setup +3.6 ps at SS, up_tready to lane 0's pop register; worst hold +7.2 ps at FF), corners, parasitics, power (201 mW), ir (1.28% on VDD, 1.23% on VSS), grid, macros and routing pass, and electrical passes but for its port buffer item (a fault of the command, below); slack had failed only on three pending rows that nothing failed under, which are removed (runs/signoff/spb_top-a0-run48-partial.txt).
 - Project checks on run 46's layout: flat timing across both levels with the partitions' netlists passes in
   both modes (func: +7.3 ps setup at SS, +5.8 ps hold at FF; shift: +20.4 ps hold at SS, +5.8 ps at FF), scan shift through all 41
   chains, four-state reset, Vt share, the routed floorplan (outline, die area, aspect 6.94:1, channels
@@ -168,10 +176,12 @@ and in `signoff/pending`:
 - Port buffers: the electrical check counts the MAC port bits, which meet only partition pins, as
   unbuffered (row marked as a fault of the command). `make port-buffers` stands in and passes on run 46.
 - Top mutants on the final RTL: 93.3% of all mutants and 100% of the control mutants caught (run 48, `--only mutants`, runs/signoff/spb_top-a0-mutants.txt); the two survivors invert one address bit at a memory macro's only address pin, which moves each word to another row for reads and writes alike, so no port can see them (argued in runs/010, not proved).
-- Revision b0. Both levels are routed with GDS (run 47) and `make pin-compare` passes at both. The
+- Revision b0. The top of b0 from run 76's netlist routes with no router violation at -105.5 ps of setup
+  at SS in the flow, hold met (run 81); it has had no sign-off check. Runs 47 and 48, below, are of the RTL
+  before the mend. Both levels were routed with GDS in run 47 and `make pin-compare` passed at both. The
   partition's whole run passed 29 checks and failed only record, since runs/signoff.csv had no row for
   spb_slice-b0 (run 48); a run with --record then wrote its figures, and the next whole run must pass it.
-  The top of b0 has had no whole run; the checks that ended on it: slack (worst setup +0.5 ps at SS, worst hold +10.0 ps at FF), corners, parasitics, power (200 mW), ir (1.49% on VDD; 1.77% with the partition), grid, macros and routing pass, and electrical but for its port buffer item (runs/signoff/spb_top-b0-partial.txt). Flat timing (+4.1 ps setup at SS, +9.3 ps hold at FF), scan shift, the routed floorplan, port buffers and equivalence pass on b0 too.
+  The top of b0 of run 47 had no whole run; the checks that ended on it: slack (worst setup +0.5 ps at SS, worst hold +10.0 ps at FF), corners, parasitics, power (200 mW), ir (1.49% on VDD; 1.77% with the partition), grid, macros and routing pass, and electrical but for its port buffer item (runs/signoff/spb_top-b0-partial.txt). Flat timing (+4.1 ps setup at SS, +9.3 ps hold at FF), scan shift, the routed floorplan, port buffers and equivalence pass on b0 too.
 - Hand-off: `make handoff REV=a0` and `REV=b0` collect every view of both levels (HANDOFF PASS for each), with the SPEF of the partial sign-off runs above for the tops.
 - Release 1.0 (doc/release.rst) is not made: it needs both levels of both revisions signed off and one clean
   `make signoff` of the release commit for each revision.
