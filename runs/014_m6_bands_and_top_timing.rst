@@ -1,4 +1,4 @@
-Runs 73 to 83: M6 bands over the partitions, and the routed top's timing
+Runs 73 to 84: M6 bands over the partitions, and the routed top's timing
 =========================================================================
 
 Every layout below was built at four placement threads and four to eight routing threads, from commit
@@ -235,3 +235,15 @@ A second round repaired the 273 nets within 15% of the slew limit (743 new or re
 clean after three passes, but its buffers lengthened timing paths: setup went from -118.3 to -161.8 ps,
 on judge_cand[13] to port_count[13], where four new slew buffers added 240 ps. The round is not kept, and
 the three slew pins stay open in signoff/pending.
+
+Run 84: a looser skew bound for the clock tree, not taken
+---------------------------------------------------------
+
+Run 76's placement with the clock tree built under a skew bound of 110 ps in place of 25 ps, and 80 ps of
+skew on purpose asked for, at eight router threads in place of four. The tree builder made no skew on
+purpose ("hold at a clock gate or a port is not checked or cannot be mended"), but it joined far cells in
+twos to fours and built a shallower tree: latency 259.8 to 595.8 ps against 375.4 to 675.3 ps, skew 70.0 ps
+against 24.3 ps. The top routed with no violation at -84.0 ps (TNS -15.3 ns), hold +30.6 ps at SS and
+-4.1 ps at FF, against run 76's -118.3 ps. The spine's port registers must lie within 50 ps of the mean clock
+arrival, which a 110 ps bound no longer holds the tree to, so the bound is not taken. A shallower tree that
+keeps the port registers together is the next thing to try.

@@ -850,3 +850,14 @@ standard-cell area of the level (partitions and macros left out at the top).
      - 0 after three passes
      - 1025.136 x 147.690 um, 151,402 um2
      - 014_m6_bands_and_top_timing.rst
+   * - 84
+     - spb_top a0
+     - routed
+     - as run 76 (clock tree under a 110 ps skew bound; not committed)
+     - +4.1 (clock tree); -176.2 (global route, repaired); -84.0 (routed)
+     - -110.1 (global route); -15.3 (routed)
+     - +30.6 at SS, -4.1 at FF (routed)
+     - -
+     - 0
+     - 1025.136 x 147.690 um, 151,402 um2
+     - 014_m6_bands_and_top_timing.rst
