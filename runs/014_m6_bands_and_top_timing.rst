@@ -1,4 +1,4 @@
-Runs 73 to 84: M6 bands over the partitions, and the routed top's timing
+Runs 73 to 86: M6 bands over the partitions, and the routed top's timing
 =========================================================================
 
 Every layout below was built at four placement threads and four to eight routing threads, from commit
@@ -247,3 +247,28 @@ against 24.3 ps. The top routed with no violation at -84.0 ps (TNS -15.3 ns), ho
 -4.1 ps at FF, against run 76's -118.3 ps. The spine's port registers must lie within 50 ps of the mean clock
 arrival, which a 110 ps bound no longer holds the tree to, so the bound is not taken. A shallower tree that
 keeps the port registers together is the next thing to try.
+
+Runs 85 and 86: the partitions' whole sign-off with the bands, not ended
+------------------------------------------------------------------------
+
+``signoff run signoff/spb_slice.toml -D rev=REV --record`` on the band layouts of run 73, a0 at four jobs
+(run 85) and b0 at three (run 86), from 05:34 UTC beside the top's runs. A first pair, started at 04:13, was
+stopped at its bench builds when a stray-process clean-up in this pass also ended their compilers; it gave
+no result, and both were started again. When this record was written the runs had not ended. Every check
+that had ended passed, with no failure:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Checks passed
+     - Setup at SS, hold at FF
+     - Not yet ended
+   * - 85 (a0)
+     - 21, among them lvs, routing, electrical, slack, corners, clocks, bench, coverage and power
+     - +13.7 ps, +5.5 ps
+     - macros, mutants, gate simulation, drc, ir, record
+   * - 86 (b0)
+     - 22, among them lvs, routing, electrical, slack, corners, macros, bench and coverage
+     - +14.5 ps, +9.7 ps
+     - power, mutants, gate simulation, drc, ir, record

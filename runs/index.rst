@@ -861,3 +861,25 @@ standard-cell area of the level (partitions and macros left out at the top).
      - 0
      - 1025.136 x 147.690 um, 151,402 um2
      - 014_m6_bands_and_top_timing.rst
+   * - 85
+     - spb_slice a0
+     - sign-off, whole run not ended
+     - 10,810 cells
+     - +13.7 (sign-off)
+     - 0
+     - +5.5 at FF (sign-off)
+     - none
+     - 0 (sign-off routing)
+     - 122.688 x 102.330 um, 12,555 um2
+     - 014_m6_bands_and_top_timing.rst
+   * - 86
+     - spb_slice b0
+     - sign-off, whole run not ended
+     - a0's routed netlist
+     - +14.5 (sign-off)
+     - 0
+     - +9.7 at FF (sign-off)
+     - none
+     - 0 (sign-off routing)
+     - 122.688 x 96.660 um, 11,859 um2
+     - 014_m6_bands_and_top_timing.rst

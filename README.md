@@ -56,7 +56,7 @@ macros' typical-only views are estimates.
 | Power at TT, workload | none given | 19.8 mW a partition (sign-off estimate); top 201 mW for the block with its partitions (sign-off, partial) | partition 19.7 mW; block 200 mW (sign-off, partial) | 48 |
 | Equivalence, routed top with its RTL | proof | EQUIVALENT (`make equiv-routed-top`), also on run 76 with the present RTL | EQUIVALENT | 46, 47, 76 |
 | Scan shift through every chain | every chain | both levels pass | both levels pass | 46, 47 |
-| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS on the mended RTL, 28 checks, record writing the table (runs/signoff/spb_slice-a0.txt) | SIGNOFF PASS on the mended RTL, 29 checks, record writing the table (runs/signoff/spb_slice-b0.txt) | 61 |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS on the mended RTL before the M6 bands, 28 checks (runs/signoff/spb_slice-a0.txt); with the bands, the whole run had not ended (21 checks passed, none failed) | SIGNOFF PASS before the bands, 29 checks (runs/signoff/spb_slice-b0.txt); with the bands, not ended (22 passed, none failed) | 61, 85, 86 |
 | Top sign-off | SIGNOFF PASS | not signed off: no whole run has ended on run 46's layout (see Status) | not run | 48 |
 
 ## Building
@@ -111,8 +111,12 @@ down to 2 GB free (run 48).
 
 Signed off: the partition in both revisions, on the mended RTL with the layouts of run 48 (run 61:
 SIGNOFF PASS, a0 28 checks and b0 29, each a whole run with `--record`, which wrote the figures that
-runs/signoff.csv lacked). Nothing else is signed off. What each open item needs, with its figure, is here
-and in `signoff/pending`:
+runs/signoff.csv lacked). Those layouts are from before the M6 bands. The layouts with the bands
+(run 73) had whole runs with `--record` under way at this commit (runs 85 for a0 and 86 for b0), which had
+not ended: every check that had ended passed, 21 in a0 and 22 in b0, among them slack (a0 +13.7 ps setup
+at SS and +5.5 ps hold at FF, b0 +14.5 and +9.7 ps), routing, lvs, electrical, bench and coverage, and
+their mutant, gate simulation, drc, ir and record checks had not ended. So the partitions as built at this
+commit are not signed off, and runs/signoff.csv still holds run 61's figures. Nothing else is signed off. What each open item needs, with its figure, is here and in `signoff/pending`:
 
 - Partition mutants: the partition's testbench now drives its cell store and checks that each data macro
   holds the word it last read in cycles without a read, which catches bank_ce[1] held at 1, the control
@@ -147,8 +151,10 @@ and in `signoff/pending`:
   partitions' insertion delay and registers side by side part near its root. Changes that were tried and not
   committed, with their figures, are in runs/014: three-operand compares (run 75, congestion), the router's
   high effort (run 77), its routed repair (run 78), drop shares registered a cycle early (run 79, bench
-  passes, layout worse) and a clock chain at the root (run 80, -94.0 ps but hold misses at FF). The next step
-  is a clock tree whose common trunk carries the partitions' insertion delay, and shorter admission paths.
+  passes, layout worse), the same with carry-save class rooms (run 82, did not route), a clock chain at the root (run 80, -94.0 ps but hold misses at FF) and a 110 ps skew
+  bound, under which the tree came out shallower (run 84, -84.0 ps, but the bound no longer holds the port
+  registers within 50 ps of the mean). The next steps are a shallower tree that keeps the port registers
+  together, and shorter admission paths.
 - Sign-off's RTL checks of the top on the present RTL (run 69, `--only lock,design,bench,coverage,mutants`,
   runs/signoff/spb_top-a0-rtl.txt): the bench passes all 16 items, line coverage is 99.6% and branch
   coverage 98.3%, and 100% of all mutants (30 of 30) and of the control mutants (20 of 20) are caught. The
