@@ -7,7 +7,7 @@ Run 61: partition sign-off on the mended RTL
 ``signoff run signoff/spb_slice.toml -D rev=REV --record -j 4`` for a0 and b0 side by side, on commit
 8a1f53f (the mended RTL of 59d9a15 and the testbench of 5a1967a), with partition layouts identical to run
 48's (``make final-slice`` found every stage up to date). Both ended SIGNOFF PASS: a0 with 28 checks, b0
-with 29 (runs/signoff/spb_slice-a0.txt and spb_slice-b0.txt). ``--record`` wrote every figure to
+with 29 (runs/signoff/spb_slice-a0-run61.txt and spb_slice-b0-run61.txt). ``--record`` wrote every figure to
 runs/signoff.csv, so the four figures that b0's row lacked in run 60 are now there, and a0's slack, power
 and wire figures are those of this run (setup +20.5 ps, hold +2.9 ps, 19.8 mW).
 
