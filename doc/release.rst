@@ -5,9 +5,10 @@ Status
 ------
 
 Release 1.0 is **not made**. It is to be the commit from which one clean ``make signoff`` signs off both
-levels of both revisions. At the commit that adds this document, only the partition of a0 is signed off
-(SIGNOFF PASS, run 48). The open items below stand between it and the release, each with its figure and the
-run that gave it (records in runs/, run 45 on in runs/010_routability_closure.rst).
+levels of both revisions. The partition is signed off in both revisions on its layout with the M6 bands
+(SIGNOFF PASS, runs 87 and 88); the top is not, in either. The open items below stand between it and the release, each with its figure and the
+run that gave it (records in runs/, run 45 on in runs/010_routability_closure.rst to
+runs/015_top_setup_causes.rst).
 
 Contents
 --------
@@ -45,7 +46,10 @@ Open items
 
 - **Top setup on the mended admission.** The admission counters were mended after the layouts (commit
   59d9a15). Since the partitions keep two M6 bands for the top's east-west wires, the mended top routes with
-  no router violation, but it misses setup at SS by 118.3 ps in the flow (run 76, runs/014). Every item on
+  no router violation, but it misses setup at SS: by 79.7 ps in sign-off's timing in a0 (run 96, 118.3 ps
+  in the flow) and by 110.9 ps in b0 (run 97), and up_tuser's output budget by 46.5 ps in a0. On the
+  failing admission paths the logic between registers alone takes 510 to 790 ps of the period (runs/015).
+  Every other item on
   the top below refers to the layouts of runs 46 and 47, which are of the RTL before the mend, and must be
   run again on a layout of the mended RTL that meets setup.
 - **Top a0, whole sign-off.** No whole run has ended on the layout of run 46. The run with five times the
@@ -56,8 +60,8 @@ Open items
 - **Top b0, whole sign-off.** None has run. In runs of some checks only on the layout of run 47: slack (worst
   setup +0.5 ps at SS, worst hold +10.0 ps at FF), corners, parasitics, power, ir (1.49% on VDD), grid and
   macros and routing pass, and electrical but for the port buffer item.
-- **Partition b0.** Its whole run passed 29 checks and failed record, which had no row for b0 (run 48); a
-  run with ``--record`` then wrote its figures. A whole run must pass again.
+- **Partitions.** Signed off in both revisions with the bands (runs 87 and 88, whole runs with ``--record``);
+  the release's clean ``make signoff`` must pass them again.
 - **RTL check at the top** (a fault of the command, row in signoff/pending): the read of the top's RTL outlasts
   the default time-out; ``make equiv-routed-top`` stands in, EQUIVALENT on both revisions.
 - **Constraint audit at the top** (clocks, sdc, constrained, exceptions; a fault of the command, rows in

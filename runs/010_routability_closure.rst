@@ -185,7 +185,7 @@ Checks of the routed tops that ended (runs of some checks only)
 Once the whole run was stopped, ``signoff run signoff/spb_top.toml -D rev=REV --only
 parasitics,slack,corners,electrical,power,ir,grid,macros,routing -j 6`` ran on the routed tops of both
 revisions side by side, 15:27 to 17:00 UTC (excerpts in runs/signoff/spb_top-a0-run48-partial.txt and
-spb_top-b0-partial.txt). These are no sign-off.
+spb_top-b0-run47-partial.txt). These are no sign-off.
 
 .. list-table::
    :header-rows: 1

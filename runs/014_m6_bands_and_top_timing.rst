@@ -212,7 +212,7 @@ Sign-off's checks on run 76
 ---------------------------
 
 ``signoff run signoff/spb_top.toml -D rev=a0 --only placement,macros,grid,routing,drc,lvs,slack,corners,
-parasitics,electrical,power,ir -j 6`` on run 76's layout (runs/signoff/spb_top-a0-partial.txt). Placement,
+parasitics,electrical,power,ir -j 6`` on run 76's layout (runs/signoff/spb_top-a0-run76-partial.txt). Placement,
 grid, macros, lvs, parasitics, corners, power, ir, routing and drc pass (no router marker, no DRC violation
 outside the 17 rules that stock blocks break), so the top's wires over the partitions' bands neither short
 nor open. The partition's own sign-off report was absent while this ran (its whole run had been started

@@ -883,3 +883,124 @@ standard-cell area of the level (partitions and macros left out at the top).
      - 0 (sign-off routing)
      - 122.688 x 96.660 um, 11,859 um2
      - 014_m6_bands_and_top_timing.rst
+   * - 87
+     - spb_slice a0
+     - SIGNOFF PASS, 28 checks, whole run with --record (run 85 again)
+     - 10,810 cells
+     - +13.7 (sign-off)
+     - 0
+     - +5.5 at FF (sign-off)
+     - none
+     - 0 (sign-off routing)
+     - 122.688 x 102.330 um, 12,555 um2
+     - 015_top_setup_causes.rst
+   * - 88
+     - spb_slice b0
+     - SIGNOFF PASS, 29 checks, whole run with --record (run 86 again)
+     - a0's routed netlist
+     - +14.5 (sign-off)
+     - 0
+     - +9.7 at FF (sign-off)
+     - none
+     - 0 (sign-off routing)
+     - 122.688 x 96.660 um, 11,859 um2
+     - 015_top_setup_causes.rst
+   * - 89
+     - spb_top a0
+     - clock tree from run 76's placement, 100 ps skew bound (not committed)
+     - as run 76
+     - -301.9 before repair (run 76: -308.1)
+     - -105.2 before repair
+     - -
+     - -
+     - -
+     - 1025.136 x 147.690 um
+     - 015_top_setup_causes.rst
+   * - 90
+     - spb_top a0
+     - placement with the admission's cones in a region, stopped after the clock tree (not committed)
+     - as run 76
+     - -682.0 and -784.4 (placement); -1,384.1 and -2,284.0 (clock tree, before repair)
+     - -82.3 and -92.2 (placement)
+     - -
+     - -
+     - -
+     - 1025.136 x 147.690 um
+     - 015_top_setup_causes.rst
+   * - 91
+     - spb_top a0
+     - placement with the user lane in a region over the centre pins (not committed)
+     - as run 76
+     - -355.5 (placement); -143.5 (clock tree)
+     - -98.4 (placement)
+     - +2.9 at FF (clock tree)
+     - global routing stopped: 16% of the die over capacity
+     - -
+     - 1025.136 x 147.690 um
+     - 015_top_setup_causes.rst
+   * - 92
+     - spb_top a0
+     - run 76's global placement, the user lane moved into its region, global route (not committed)
+     - as run 76
+     - -148.9 (placement); -24.5 (clock tree); -299.3 (global route, repaired; run 76: -232.0)
+     - -143.4 (global route, repaired)
+     - -3.5 at FF (global route, repaired)
+     - none; 13% of the die over 115%
+     - not routed
+     - 1025.136 x 147.690 um
+     - 015_top_setup_causes.rst
+   * - 93
+     - spb_top a0
+     - the routed clock tree of run 76 retuned with skew on purpose (not committed)
+     - as run 76
+     - -101.2 with 45 ps (-135.2 before, same timing); admission's worst -91.2 against -83.4
+     - -15.1
+     - +7.6 at SS, +6.9 at FF
+     - -
+     - 0
+     - 1025.136 x 147.690 um
+     - 015_top_setup_causes.rst
+   * - 94
+     - spb_top a0
+     - sign-off electrical and constraint audit on run 76 (partial)
+     - as run 76
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 1025.136 x 147.690 um
+     - 015_top_setup_causes.rst
+   * - 95
+     - spb_top b0
+     - sign-off layout and timing checks on run 81 (partial)
+     - a0's routed netlist of run 76
+     - -110.9 (sign-off), 440 ends
+     - -14.88 (sign-off)
+     - +2.8 at FF (sign-off)
+     - -
+     - 0 (sign-off routing)
+     - 1025.136 x 142.020 um, 145,590 um2
+     - 015_top_setup_causes.rst
+   * - 96
+     - spb_top a0
+     - second ECO round on run 76, for the nets left over a limit (commit of this record)
+     - 105,497 cells from synthesis
+     - -118.3 (after the second round)
+     - -15.86
+     - +9.2 at SS, +7.5 at FF
+     - -
+     - 0 after the first pass
+     - 1025.136 x 147.690 um, 151,402 um2
+     - 015_top_setup_causes.rst
+   * - 97
+     - spb_top b0
+     - run 81 with the second ECO round
+     - a0's routed netlist (its logic is run 76's)
+     - -105.5 (after the second round)
+     - -20.31
+     - +14.5 at SS, +5.6 at FF
+     - -
+     - 0 after the first pass
+     - 1025.136 x 142.020 um, 145,590 um2
+     - 015_top_setup_causes.rst

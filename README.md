@@ -9,14 +9,17 @@ queues, and sends frames out over one 512-bit AXI4-Stream uplink by strict prior
 Configuration packets arrive on their own 312.5 MHz clock. The block is 1025.136 x 147.690 um in a0 (6.94:1)
 and 1025.136 x 142.020 um in b0, where the MAC cluster takes a strip off the north edge.
 
-Both revisions of the partition are signed off in the final outline, on the mended RTL (SIGNOFF PASS, run
-61, with the partition's layout before the M6 bands below). The top is **not signed off**. The admission
+Both revisions of the partition are signed off in the final outline, on the mended RTL with the M6 bands
+below (SIGNOFF PASS, runs 87 and 88). The top is **not signed off**. The admission
 counters were mended after the top's layouts (commit 59d9a15, so that a reserve admission leaves the shared
 pool alone and a dropped candidate is credited in the next cycle), and the RESERVE write check was then made
 to read the same pool. With these changes about 2,050 nets must cross the spine's busiest line where the
 spine holds about 1,700 tracks (run 65), so each partition now keeps two bands of M6 free for the top's
 east-west wires. The top of the present RTL then routes with no router violation (runs 74 and 76), but it
-**misses setup by 118.3 ps at SS** (run 76, runs/014_m6_bands_and_top_timing.rst). The layouts of runs 46
+**misses setup at SS**: by 118.3 ps in the flow and 80.2 ps in sign-off's timing in a0 (run 76,
+runs/014_m6_bands_and_top_timing.rst), and by 110.9 ps in sign-off's timing in b0 (run 95). On the failing
+admission paths the logic between the registers alone takes 510 to 790 ps of the 1,000 ps period, so no
+clock or placement change tried closes them (runs/015_top_setup_causes.rst). The layouts of runs 46
 (a0) and 47 (b0), which met setup and hold in sign-off's timing, are of the RTL before the mend. Revision b0
 of both levels keeps a0's pins (`make pin-compare`, run 47).
 
@@ -27,7 +30,7 @@ of both levels keeps a0's pins (`make pin-compare`, run 47).
 ## Targets and results
 
 Figures are from the runs named in the last column (records in `runs/`, run 45 on in
-runs/010_routability_closure.rst to runs/014_m6_bands_and_top_timing.rst). The partition's RTL is unchanged
+runs/010_routability_closure.rst to runs/015_top_setup_causes.rst). The partition's RTL is unchanged
 since commit cd166a2. Run 76's figures are of the present RTL and come from the flow, not from sign-off. The
 other top layout figures (runs 46 to 48) are of the RTL of commit cd166a2, before the admission mend of commit
 59d9a15 and the reserve check's change after it (see the specification's RTL freeze), and of the layouts
@@ -38,9 +41,9 @@ macros' typical-only views are estimates.
 
 | Target | Specification | Measured, a0 | Measured, b0 | Run |
 |---|---|---|---|---|
-| clk_core setup at SS (0.63 V, 100 C) | 1.0 ns, 30 ps uncertainty, 5% OCV | partition +20.5 ps (sign-off); present top -118.3 ps (flow, routed, run 76); top before the mend +3.6 ps (sign-off timing, partial); flat across both levels +7.3 ps | partition +19.1 ps (sign-off); top +0.5 ps (sign-off timing, partial); flat +4.1 ps | 46, 47, 48 |
-| Hold at FF, 8 ps uncertainty | no violation | partition +2.9 ps (sign-off); present top +7.5 ps (flow, run 76); top before the mend +7.2 ps (sign-off timing, partial); flat +5.8 ps | partition +9.6 ps (sign-off); top +10.0 ps (sign-off timing, partial); flat +9.3 ps | 46, 47, 48 |
-| Slew and load | Liberty's limits, 0.32 ns slew | partition met (sign-off); top no pin over a limit at any corner in either mode (sign-off, partial); worst slew 0.306 ns at SS | partition met (sign-off); top no pin over a limit (sign-off, partial); worst slew 0.315 ns at SS | 48 |
+| clk_core setup at SS (0.63 V, 100 C) | 1.0 ns, 30 ps uncertainty, 5% OCV | partition +13.7 ps (sign-off, run 87); present top -79.7 ps (sign-off timing, partial, run 96) and -118.3 ps (flow, routed); flat across both levels -128.7 ps (run 76); top before the mend +3.6 ps (sign-off timing, partial, run 48) | partition +14.5 ps (sign-off, run 88); present top -110.9 ps (sign-off timing, partial, run 97); top before the mend +0.5 ps | 48, 76, 87, 88, 96, 97 |
+| Hold at FF, 8 ps uncertainty | no violation | partition +5.5 ps (sign-off, run 87); present top +10.6 ps (sign-off timing, partial, run 96) and +7.5 ps (flow); flat +6.7 ps (run 76) | partition +9.7 ps (sign-off, run 88); present top +2.0 ps (sign-off timing, partial, run 97) | 76, 87, 88, 96, 97 |
+| Slew and load | Liberty's limits, 0.32 ns slew | partition met (sign-off); present top: no pin over a limit (sign-off, partial, run 96; three pins over on run 76 before the second ECO round) | partition met (sign-off); present top: no pin over a limit (sign-off, partial, run 97) | 87, 88, 96, 97 |
 | Throughput, whole-cell frames on every port | at least 99.9% of the cycles with up_tready high and a frame queued | 100.0% (`workload`); 100.0% after a stall has filled the buffer (`refill`); every cycle with up_tready high and a frame queued moves a beat (`stall_sweep`, and `ready_random` at 10 to 90%) | the same netlist | testbench runs, 24 of 24 on the RTL of run 65 |
 | Partition cells | at most 1.5 x 12,000 | 10,810 | a0's netlist | 48 |
 | Top (spine) cells | at most 1.5 x 100,000 | 97,240 logic cells before the mend (sign-off size check); 105,497 cells from synthesis of the present RTL | a0's netlist | 48, 76 |
@@ -49,15 +52,15 @@ macros' typical-only views are estimates.
 | Block outline | about 7:1, at most 152,000 um2 | 1025.136 x 147.690 um, 6.94:1, 151,402 um2 | 1025.136 x 142.020 um, 7.22:1, 145,590 um2 | 46, 47 |
 | Channels between partitions | at most 10 um | 4.992 um | 4.992 um | 46, 47 |
 | b0 pins against a0 | E, W, S unmoved; N moved by the strip, in order | | both levels pass (`make pin-compare`) | 47 |
-| Register clocks at ports | within 50 ps of the mean arrival | the lane registers take the spine's clock; the constraint audit that judges this has not run on run 46's layout | not run | 46 |
+| Register clocks at ports | within 50 ps of the mean arrival | sign-off's constraint audit that judges this has not ended on the present layout (stopped by its time-out, run 94); a script of this pass reads the lane registers within -30.4 and +37.0 ps of the mean at SS on run 76 (no sign-off) | not run | 76, 94 |
 | A buffer at every port | sign-off's electrical check | partition met; top: every one of the 1,559 port bits meets a buffer first (`make port-buffers`) | the same (`make port-buffers REV=b0`) | 46, 47 |
 | SLVT share of cells | at most 25% | partition 4.8%, top 17.1% (routed netlists) | partition 1.0%, top 17.4% | 46, 47 |
 | Static IR drop | 1% partition and 2% top, 3% in all | partition 0.29% (sign-off); top 1.28% on VDD, 1.23% on VSS (sign-off, partial); 1.57% for both levels together | partition 0.28% (sign-off); top 1.49% on VDD, 1.25% on VSS (sign-off, partial) | 48 |
 | Power at TT, workload | none given | 19.8 mW a partition (sign-off estimate); top 201 mW for the block with its partitions (sign-off, partial) | partition 19.7 mW; block 200 mW (sign-off, partial) | 48 |
 | Equivalence, routed top with its RTL | proof | EQUIVALENT (`make equiv-routed-top`), also on run 76 with the present RTL | EQUIVALENT | 46, 47, 76 |
 | Scan shift through every chain | every chain | both levels pass | both levels pass | 46, 47 |
-| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS on the mended RTL before the M6 bands, 28 checks (runs/signoff/spb_slice-a0.txt); with the bands, the whole run had not ended (21 checks passed, none failed) | SIGNOFF PASS before the bands, 29 checks (runs/signoff/spb_slice-b0.txt); with the bands, not ended (22 passed, none failed) | 61, 85, 86 |
-| Top sign-off | SIGNOFF PASS | not signed off: no whole run has ended on run 46's layout (see Status) | not run | 48 |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS with the M6 bands, 28 checks, a whole run with `--record` (runs/signoff/spb_slice-a0.txt) | SIGNOFF PASS with the bands, 29 checks, `--record` (runs/signoff/spb_slice-b0.txt) | 87, 88 |
+| Top sign-off | SIGNOFF PASS | not signed off: setup at SS and up_tuser's output budget fail (partial run, run 96); no whole run on the present layout | not signed off: setup at SS fails (partial run, run 97) | 96, 97 |
 
 ## Building
 
@@ -109,14 +112,9 @@ down to 2 GB free (run 48).
 
 ## Status
 
-Signed off: the partition in both revisions, on the mended RTL with the layouts of run 48 (run 61:
-SIGNOFF PASS, a0 28 checks and b0 29, each a whole run with `--record`, which wrote the figures that
-runs/signoff.csv lacked). Those layouts are from before the M6 bands. The layouts with the bands
-(run 73) had whole runs with `--record` under way at this commit (runs 85 for a0 and 86 for b0), which had
-not ended: every check that had ended passed, 21 in a0 and 22 in b0, among them slack (a0 +13.7 ps setup
-at SS and +5.5 ps hold at FF, b0 +14.5 and +9.7 ps), routing, lvs, electrical, bench and coverage, and
-their mutant, gate simulation, drc, ir and record checks had not ended. So the partitions as built at this
-commit are not signed off, and runs/signoff.csv still holds run 61's figures. Nothing else is signed off. What each open item needs, with its figure, is here and in `signoff/pending`:
+Signed off: the partition in both revisions, on the mended RTL with the M6 bands (layouts of run 73):
+SIGNOFF PASS in whole runs with `--record`, a0 with 28 checks (run 87) and b0 with 29 (run 88), which wrote
+their figures to runs/signoff.csv (runs/signoff/spb_slice-a0.txt and spb_slice-b0.txt; runs/015). Nothing else is signed off. What each open item needs, with its figure, is here and in `signoff/pending`:
 
 - Partition mutants: the partition's testbench now drives its cell store and checks that each data macro
   holds the word it last read in cycles without a read, which catches bank_ce[1] held at 1, the control
@@ -125,36 +123,39 @@ commit are not signed off, and runs/signoff.csv still holds run 61's figures. No
   where it sets len_good, which only enables the cut at beat 16 or later of a frame that its answer has
   already dropped, so no bench that keeps to the interface can see it. The bank check judges rd_data in
   cycles that the interface description leaves undefined, and rests on each macro being clocked by its own
-  accesses alone (specification, Memories). The partitions' whole runs (run 61) are of the testbench before
-  this check.
+  accesses alone (specification, Memories). The whole runs with the bands (runs 87 and 88) include this
+  check: 96.7% of all mutants and 100% of the control mutants caught, and 93.3% and 80.0% by the
+  partition's own bench alone, which sign-off notes as what binds at a release.
 
 - Top layout of the mended admission (commit 59d9a15) and the reserve check (commit 1120a19). Before the bands
   no placement routed (runs 49 to 72): in run 65, 2,052 nets had to cross x = 381 um where the spine alone
   holds 1,680 tracks, since over the partitions the top had only M7. Each partition now keeps its signal
   and clock wires off M6 at 15.104 to 40.512 um and 56.704 to 86.400 um from its south edge, and its
-  abstract leaves M6 open there (runs 73 and 74). The top then routes with no router violation (run 74,
-  26 iterations), and `make final-top` builds run 76: synthesis at a 25% derate (105,497 cells), routed at
-  -118.3 ps of setup at SS (TNS -15.8 ns), hold +9.2 ps at SS and +7.5 ps at FF, with the ECO round
-  repairing slew and load only, since setup repair on a layout that misses by over 40 ps lost ground (runs 74
-  and 76). The routed netlist is EQUIVALENT to the RTL (`make equiv-routed-top`, run 76), and scan shift,
-  four-state reset, Vt share, the routed floorplan, the clock report and port buffers pass on it. Sign-off's
-  layout and timing checks on it (partial run, runs/signoff/spb_top-a0-partial.txt): placement, grid,
-  macros, lvs, parasitics, corners, routing and drc pass; hold passes at every corner (+9.7 ps at FF);
-  setup fails at SS by 80.2 ps (352 ends, -11.84 ns) and up_tuser's output budget by 47.5 ps; electrical
-  fails on slew at two pins (0.417 and 0.370 ns against 0.32 ns) besides its port buffer item. A second ECO
-  round for those pins cost 43 ps of setup and is not kept (run 83). These misses stand in
-  `signoff/pending`. Power and IR drop in that run counted the partitions at nothing, because the
-  partition's own report was absent, so they are not the block's figures. In the flow setup fails on
-  about 470 ends: the uplink's user bits, whose lane registers are clocked 120 ps after the port budget's
-  reference, and the admission's rooms, drop sums, lone check, decision and prefix sums, each 60 to 85 ps
-  short. On these paths the clock alone costs 90 to 100 ps, because the tree is 15 levels deep to match the
-  partitions' insertion delay and registers side by side part near its root. Changes that were tried and not
-  committed, with their figures, are in runs/014: three-operand compares (run 75, congestion), the router's
-  high effort (run 77), its routed repair (run 78), drop shares registered a cycle early (run 79, bench
-  passes, layout worse), the same with carry-save class rooms (run 82, did not route), a clock chain at the root (run 80, -94.0 ps but hold misses at FF) and a 110 ps skew
-  bound, under which the tree came out shallower (run 84, -84.0 ps, but the bound no longer holds the port
-  registers within 50 ps of the mean). The next steps are a shallower tree that keeps the port registers
-  together, and shorter admission paths.
+  abstract leaves M6 open there (runs 73 and 74). The top then routes with no router violation, and
+  `make final-top` builds run 96: run 76's layout (synthesis at a 25% derate, 105,497 cells) with two ECO
+  rounds. The first repairs slew, load, the port inputs' hold and the reset chain, and leaves setup alone
+  on a layout that misses by over 40 ps, since setup repair there lost ground (runs 74 and 76); the second
+  repairs the nets that the first left over a limit once routed (10 nets, 28 cells, run 96). In the flow it
+  misses setup at SS by 118.3 ps (TNS -15.9 ns), with hold +9.2 ps at SS and +7.5 ps at FF. The routed
+  netlist is EQUIVALENT to the RTL (`make equiv-routed-top`), and port buffers, Vt share and the routed
+  floorplan pass on it (run 96); scan shift, four-state reset and the clock report passed on run 76, whose
+  logic and clock tree it keeps. Sign-off's layout and timing checks on run 96 (partial run,
+  runs/signoff/spb_top-a0-partial.txt): placement, grid, macros, lvs, parasitics, corners and routing pass,
+  and no pin is over a slew or load limit; hold passes at every corner; setup fails at SS by 79.7 ps (356
+  ends, -11.90 ns) and up_tuser's output budget by 46.5 ps; electrical fails only on its port buffer item.
+  drc, power and ir were not run on run 96; on run 76 drc passed, and power and ir counted the partitions
+  at nothing. Flat timing on run 76 fails setup at SS (-128.7 ps) and passes hold (+6.7 ps at FF) and scan
+  shift. Where the time goes (runs/015): on the failing admission paths the logic between the registers
+  alone takes 510 to 790 ps of the 1,000 ps period, the clock's OCV on the unshared part of the tree 43 to
+  60 ps, and wire the rest, with routes up to 13 times the distance between their ends where a port's
+  decision passes logic that the other ports share. The uplink's user bits miss because their lane
+  registers are clocked 112 ps after the port budget's reference and sit 175 um from the centre pins. What
+  was tried and not committed, with figures: runs/014 (three-operand compares, the router's high effort
+  and routed repair, drop shares a cycle early, carry-save class rooms, a clock chain at the root, a 110 ps
+  skew bound) and runs/015 (a looser skew bound at the tree stage, the admission or the user lane held to
+  a region, the routed tree retuned with skew on purpose, which helped the user bits by 29 ps and cost the
+  admission 8 ps). No clock or placement change closes the admission: its paths need less logic between
+  registers, an RTL change that the interface description's cycle timing of the admission constrains.
 - Sign-off's RTL checks of the top on the present RTL (run 69, `--only lock,design,bench,coverage,mutants`,
   runs/signoff/spb_top-a0-rtl.txt): the bench passes all 16 items, line coverage is 99.6% and branch
   coverage 98.3%, and 100% of all mutants (30 of 30) and of the control mutants (20 of 20) are caught. The
@@ -182,12 +183,16 @@ commit are not signed off, and runs/signoff.csv still holds run 61's figures. No
 - Port buffers: the electrical check counts the MAC port bits, which meet only partition pins, as
   unbuffered (row marked as a fault of the command). `make port-buffers` stands in and passes on run 46.
 - Top mutants on the final RTL: 93.3% of all mutants and 100% of the control mutants caught (run 48, `--only mutants`, runs/signoff/spb_top-a0-mutants.txt); the two survivors invert one address bit at a memory macro's only address pin, which moves each word to another row for reads and writes alike, so no port can see them (argued in runs/010, not proved).
-- Revision b0. The top of b0 from run 76's netlist routes with no router violation at -105.5 ps of setup
-  at SS in the flow, hold met (run 81); it has had no sign-off check. Runs 47 and 48, below, are of the RTL
+- Revision b0. The top of b0, placed again from a0's routed netlist without its buffers, routes with no
+  router violation; with both ECO rounds it misses setup at SS by 105.5 ps in the flow, hold met (runs 81
+  and 97). Sign-off's layout and timing checks on it (partial run, runs/signoff/spb_top-b0-partial.txt):
+  placement, grid, macros, lvs, parasitics, corners and routing pass, no pin is over a limit, hold passes
+  (+2.0 ps at FF) and the output budgets are met; setup fails at SS by 110.9 ps (441 ends, -14.86 ns), and
+  electrical only on its port buffer item. Runs 47 and 48, below, are of the RTL
   before the mend. Both levels were routed with GDS in run 47 and `make pin-compare` passed at both. The
   partition's whole run passed 29 checks and failed only record, since runs/signoff.csv had no row for
   spb_slice-b0 (run 48); a run with --record then wrote its figures, and the next whole run must pass it.
-  The top of b0 of run 47 had no whole run; the checks that ended on it: slack (worst setup +0.5 ps at SS, worst hold +10.0 ps at FF), corners, parasitics, power (200 mW), ir (1.49% on VDD; 1.77% with the partition), grid, macros and routing pass, and electrical but for its port buffer item (runs/signoff/spb_top-b0-partial.txt). Flat timing (+4.1 ps setup at SS, +9.3 ps hold at FF), scan shift, the routed floorplan, port buffers and equivalence pass on b0 too.
+  The top of b0 of run 47 had no whole run; the checks that ended on it: slack (worst setup +0.5 ps at SS, worst hold +10.0 ps at FF), corners, parasitics, power (200 mW), ir (1.49% on VDD; 1.77% with the partition), grid, macros and routing pass, and electrical but for its port buffer item (runs/signoff/spb_top-b0-run47-partial.txt). Flat timing (+4.1 ps setup at SS, +9.3 ps hold at FF), scan shift, the routed floorplan, port buffers and equivalence pass on b0 too.
 - Hand-off: `make handoff REV=a0` and `REV=b0` collect every view of both levels (HANDOFF PASS for each), with the SPEF of the partial sign-off runs above for the tops.
 - Release 1.0 (doc/release.rst) is not made: it needs both levels of both revisions signed off and one clean
   `make signoff` of the release commit for each revision.
