@@ -267,7 +267,7 @@ such nets on run 76's routed layout (setup repair stays out, beyond the ECO's re
 cells, took the wires of 6 nets off and routed them with no router violation in the first pass, in 3.5
 minutes. The flow's report then lists no pin over a limit, with setup at -118.3 ps (TNS -15.86 ns against
 -15.64 ns) and hold +9.2 ps at SS and +7.5 ps at FF, as before. ``make final-top`` runs both rounds from
-this commit on, and built the same result again. On it the routed netlist is EQUIVALENT to the RTL
+commit 2881ad3 on, and built the same result again. On it the routed netlist is EQUIVALENT to the RTL
 (``make equiv-routed-top``), and port buffers, Vt share (SLVT 14.3%) and the routed floorplan pass.
 Sign-off's layout and timing checks on it (``--only placement,grid,macros,routing,lvs,slack,corners,
 parasitics,electrical -j 3``, runs/signoff/spb_top-a0-partial.txt; run 76's excerpt is kept as

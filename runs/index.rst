@@ -984,7 +984,7 @@ standard-cell area of the level (partitions and macros left out at the top).
      - 015_top_setup_causes.rst
    * - 96
      - spb_top a0
-     - second ECO round on run 76, for the nets left over a limit (commit of this record)
+     - second ECO round on run 76, for the nets left over a limit (commit 2881ad3)
      - 105,497 cells from synthesis
      - -118.3 (after the second round)
      - -15.86
