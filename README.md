@@ -209,8 +209,10 @@ their figures to runs/signoff.csv (runs/signoff/spb_slice-a0.txt and spb_slice-b
 - The edge probe of `cfg_cross` looks inside the design, so it runs in `make ci` but not in the sign-off
   bench.
 - The reserve check refuses a write that comes within eight cycles of an earlier reserve write, which the
-  interface description does not state. Each access on the configuration path takes over 60 clk_core
-  cycles, so no packet reaches that window, and no test does either.
+  interface description does not state. No packet reaches that window: the decoder takes one packet at a
+  time and holds cfg_in_tready low until the packet's response has been placed, and one packet holds at
+  most one RESERVE register, since every run of addresses from one RESERVE register to the next passes
+  unmapped addresses (interface description, Configuration packets). No test reaches the window either.
 - `reserve_raise` resets the core at its start, so in the sign-off bench it follows the `phase` run
   (`phase_reserve`). Behind `config`, whose last class sweep is still in flight when it returns, the reset
   reclassifies those frames and the run fails; it does not wait for the ports to drain.
