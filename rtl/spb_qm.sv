@@ -634,9 +634,10 @@ module spb_qm
   assign lane_meta = marker_due ? {1'b1, 1'b1, (UP_USER_BITS-1)'(0)} : {meta_last[4], meta_user[4]};
 
   spb_uplink_lane #(
-    .WIDTH      (UP_USER_BITS + 1),
-    .DEPTH      (LANE_DEPTH),
-    .CLEAR_BITS (UP_USER_BITS + 1)
+    .WIDTH          (UP_USER_BITS + 1),
+    .DEPTH          (LANE_DEPTH),
+    .CLEAR_BITS     (UP_USER_BITS + 1),
+    .REGISTER_HEADS (1'b1)
   ) u_lane_user (
     .clk       (clk),
     .rst_n     (rst_n),

@@ -3,7 +3,8 @@
 module spb_uplink_lane #(
   parameter int WIDTH = 72,
   parameter int DEPTH = 6,
-  parameter int CLEAR_BITS = 8
+  parameter int CLEAR_BITS = 8,
+  parameter bit REGISTER_HEADS = 1'b0
 ) (
   input  logic                       clk,
   input  logic                       rst_n,
@@ -102,7 +103,65 @@ module spb_uplink_lane #(
     end
   end
 
-  assign out_data = popped_q ? data_next : data_kept;
+  // Register both heads a cycle ahead, so that out_data leaves through the
+  // popped_q select alone. The registers load every cycle and have no reset,
+  // which is why they read at the pointer and count of the next cycle, reset
+  // included, and take a push that lands on a head.
+  if (REGISTER_HEADS) begin : g_heads
+    logic [DEPTH-1:0]      head_hot;
+    logic [COUNT_BITS-1:0] head_count;
+    logic                  kept_written;
+    logic                  next_written;
+    logic [WIDTH-1:0]      kept_load;
+    logic [WIDTH-1:0]      next_load;
+    logic [WIDTH-1:0]      head_kept_q;
+    logic [WIDTH-1:0]      head_next_q;
+
+    // next cycle's pointer and count
+    assign head_hot = rst_n ? read_hot : DEPTH'(1);
+    assign head_count = rst_n ? stored + COUNT_BITS'(push) : '0;
+
+    // read both heads
+    always_comb begin
+      kept_load = '0;
+      next_load = '0;
+      kept_written = 1'b0;
+      next_written = 1'b0;
+      for (int e = 0; e < DEPTH; e++) begin
+        if (head_hot[e]) begin
+          kept_load = kept_load | store[e];
+          next_load = next_load | store[(e + 1) % DEPTH];
+          kept_written = kept_written | write_hot[e];
+          next_written = next_written | write_hot[(e + 1) % DEPTH];
+        end
+      end
+
+      // forward the push
+      if (push && kept_written) begin
+        kept_load = push_data;
+      end
+      if (push && next_written) begin
+        next_load = push_data;
+      end
+
+      // clear the sideband of an empty head
+      if (head_count == '0) begin
+        kept_load[WIDTH-1 -: CLEAR_BITS] = '0;
+      end
+      if (head_count <= COUNT_BITS'(1)) begin
+        next_load[WIDTH-1 -: CLEAR_BITS] = '0;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      head_kept_q <= kept_load;
+      head_next_q <= next_load;
+    end
+
+    assign out_data = popped_q ? head_next_q : head_kept_q;
+  end else begin : g_reads
+    assign out_data = popped_q ? data_next : data_kept;
+  end
 
   // Hold the checks off until the reset has been seen for four cycles in a
   // row. Gate-level runs start every register at a random value, and the
