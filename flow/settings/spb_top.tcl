@@ -85,7 +85,10 @@ set scan_out_buffer BUFx2_ASAP7_75t_R
 # Placement
 set signal_layers M2-M7
 set clock_layers M4-M7
-set place_density 0.65
+# At 0.65 the netlist of the user lane's registered heads left global routing
+# over capacity on the south rows under the lanes' pins (15% of the die, up to
+# 161% near x = 347 um, run 99). At 0.60 it routes (run 104).
+set place_density 0.60
 # Runs 41 and 42 asked up to 132% of the tracks at x = 350 to 500 um in global routing
 set place_routability 1
 set macro_orientations {R0}
