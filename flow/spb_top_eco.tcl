@@ -23,7 +23,35 @@ if {!$eco_repair_limits} {
   puts "eco: [llength $eco_limit_nets] nets over a limit left as they are"
   set eco_limit_nets {}
 }
-if {[llength $eco_short_pins] == 0 && !$eco_reset_chain && [llength $eco_limit_nets] == 0 && !$eco_setup_repair} {
+# Find the loads that the repairs left on an input port's own net. The
+# placement's repair split scan_en's net in run 106 and left three scan flops
+# on the port, and buffer_ports passes over an input under case analysis.
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+set port_loads {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getName] in $clock_ports || $net eq "NULL"} {
+    continue
+  }
+  set loads {}
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {![$master isBlock] && ![string match BUF* [$master getName]]} {
+      lappend loads $iterm
+    }
+  }
+  if {[llength $loads] > 0} {
+    lappend port_loads [list [$bterm getName] $loads]
+  }
+}
+
+if {[llength $eco_short_pins] == 0 && !$eco_reset_chain && [llength $eco_limit_nets] == 0 && !$eco_setup_repair
+    && [llength $port_loads] == 0} {
   puts "eco: nothing to change"
   write_db $out.odb
   write_def $out.def
@@ -114,6 +142,14 @@ if {$eco_reset_chain} {
 }
 
 source $flow_dir/spb_top_direct_nets.tcl
+
+# Put a port buffer in front of those loads
+foreach item $port_loads {
+  lassign $item port_name loads
+  insert_buffer -buffer_cell $port_buffer -load_pins [lmap iterm $loads {sta::db_to_sta_pin $iterm}] \
+    -buffer_name port_buffer
+  puts "eco: a buffer put in front of [llength $loads] loads of $port_name"
+}
 
 # Repair only the nets over a limit: every other signal net is held
 if {[llength $eco_limit_nets] > 0} {
