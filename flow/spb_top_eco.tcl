@@ -50,8 +50,8 @@ foreach bterm [$block getBTerms] {
   }
 }
 
-if {[llength $eco_short_pins] == 0 && !$eco_reset_chain && [llength $eco_limit_nets] == 0 && !$eco_setup_repair
-    && [llength $port_loads] == 0} {
+if {[llength $eco_short_pins] == 0 && !$eco_reset_chain && !$eco_core_reset_chain && [llength $eco_limit_nets] == 0
+    && !$eco_setup_repair && [llength $port_loads] == 0} {
   puts "eco: nothing to change"
   write_db $out.odb
   write_def $out.def
@@ -139,6 +139,19 @@ if {$eco_reset_chain} {
     set loads [list [sta::db_to_sta_pin [$buffer findITerm A]]]
   }
   puts "eco: $reset_delay_stages buffers in front of [llength $reset_pins] synchronizer reset pins on $reset_nets"
+}
+
+# Put a delay chain between the core reset pin and its port buffer
+if {$eco_core_reset_chain} {
+  set net [[$block findBTerm $core_reset_port] getNet]
+  destroy_wire $net
+  set loads [lmap iterm [$net getITerms] {sta::db_to_sta_pin $iterm}]
+  set load_count [llength $loads]
+  for {set stage 0} {$stage < $core_reset_stages} {incr stage} {
+    set buffer [insert_buffer -buffer_cell $reset_delay_cell -load_pins $loads -buffer_name $core_reset_name]
+    set loads [list [sta::db_to_sta_pin [$buffer findITerm A]]]
+  }
+  puts "eco: $core_reset_stages buffers between $core_reset_port and its $load_count loads"
 }
 
 source $flow_dir/spb_top_direct_nets.tcl

@@ -13,6 +13,16 @@ set reset_delay_cell BUFx2_ASAP7_75t_R
 set reset_delay_stages 3
 set reset_delay_name eco_reset
 
+# In scan shift test_mode passes rst_core_n straight to the partitions'
+# reset registers, and the core reset synchronizer meets it with no hold
+# relief. Run 109 missed removal at that synchronizer by 90.4 ps at SS and
+# 59.8 ps at FF, and hold at slice_rst_n[3] by 4.8 ps at FF. Six buffers
+# between the pin and its port buffer give about 85 ps at FF; the
+# functional reset keeps 1 ns from the pin to every register.
+set core_reset_port rst_core_n
+set core_reset_stages 6
+set core_reset_name eco_core_reset
+
 # Slew and load repair. Run 21 left 226 pins over the slew limit at SS,
 # most on the scan enable's tree, which case analysis hid from repair.
 # - The routing stage repairs the nets near or over a limit on the global

@@ -19,3 +19,8 @@ set eco_setup_reach 40
 # 5 ps of hold, in place of the 10 ps of the first hold ECO. Run 41 had one
 # input at +8.1 ps.
 set eco_hold_margin 5
+
+# Sign-off read 327.1 ps of slew at u_adm.head_class[8][1]/D on run 109, a pin
+# that the flow put under Liberty's 320 ps, so the finding step takes the
+# nets over 310 ps.
+set eco_find_max_slew 310
