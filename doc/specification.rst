@@ -530,3 +530,12 @@ the report, review finding or failing test that calls for it.
        the cells of frames admitted from their reserve, which leave S as it was, and of dropped candidates
        after their credit was due. The testbench's reserve_raise run, in the sign-off bench's phase_reserve
        run, fails on the RTL before this change and passes after it.
+   * - 212abff
+     - The uplink's user lane loads its kept and next heads into registers a cycle ahead, from the pointer
+       and count that its registers will hold, with a push forwarded where it lands on a head. up_tuser and
+       up_tlast leave through the pop select alone. The data lanes are unchanged, and the ports keep the
+       same handshake with no cycle added (interface description, Uplink).
+     - The routed top of runs 96 and 97 missed setup at SS, and in a0 up_tuser missed its 550 ps output
+       budget by 46.5 ps in sign-off's timing (run 96): the lane's read sat between its registers and the
+       centre pins, 175 um away. A proof of the new lane against the direct lane (make lane-proof) matches
+       every port in every cycle.
