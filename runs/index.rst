@@ -1004,3 +1004,245 @@ standard-cell area of the level (partitions and macros left out at the top).
      - 0 after the first pass
      - 1025.136 x 142.020 um, 145,590 um2
      - 015_top_setup_causes.rst
+   * - 98
+     - spb_top a0
+     - placement (trial of the admission: scaled room terms in registers, three-operand compares; not committed)
+     - 112,619 cells from synthesis
+     - -427.1
+     - -134.9
+     - -
+     - -
+     - -
+     - 1025.136 x 147.690 um
+     - 016_user_lane_and_density.rst
+   * - 99
+     - spb_top a0
+     - global routing failed (commit 212abff, density 0.65)
+     - 104,064 cells from synthesis
+     - -195.7 (placement)
+     - -35.5
+     - -
+     - 15% of the die over 115%, up to 161%
+     - -
+     - 1025.136 x 147.690 um
+     - 016_user_lane_and_density.rst
+   * - 100
+     - spb_top a0
+     - placement (synthesis aims the admission at 40% beyond the late derate; not committed)
+     - 112,900 cells
+     - -399.7
+     - -115.6
+     - -
+     - -
+     - -
+     - 1025.136 x 147.690 um
+     - 016_user_lane_and_density.rst
+   * - 101
+     - spb_top a0
+     - placement (synthesis aims every cell at 35%; not committed)
+     - 109,879 cells
+     - -327.0
+     - -60.7
+     - -
+     - -
+     - -
+     - 1025.136 x 147.690 um
+     - 016_user_lane_and_density.rst
+   * - 102
+     - spb_top a0
+     - placement (pool and class rooms kept per group of four ports; not committed)
+     - 108,121 cells
+     - -489.3
+     - -283.7
+     - -
+     - -
+     - -
+     - 1025.136 x 147.690 um
+     - 016_user_lane_and_density.rst
+   * - 103
+     - spb_top a0
+     - detailed routing, stopped (commit bb65701 again, to check the machine)
+     - 105,497 cells
+     - -249.0 (placement, as run 76)
+     - -45.06
+     - -
+     - 15% over 115%, up to 145%; global routing closed
+     - -
+     - 1025.136 x 147.690 um
+     - 016_user_lane_and_density.rst
+   * - 104
+     - spb_top a0
+     - routed with both ECO rounds (density 0.60, four router threads)
+     - 104,064 cells
+     - -53.7 (flow, after the ECO)
+     - -5.91
+     - +20.0 at SS, +12.1 at FF
+     - global routing closed
+     - 0
+     - 1025.136 x 147.690 um
+     - 016_user_lane_and_density.rst
+   * - 105
+     - spb_top a0
+     - detailed routing, stopped (density 0.62)
+     - 104,064 cells
+     - -217.0 (global routing, repaired)
+     - -83.2
+     - -
+     - global routing closed
+     - -
+     - 1025.136 x 147.690 um
+     - 016_user_lane_and_density.rst
+   * - 106
+     - spb_top a0
+     - make final-top at commit c34f800
+     - 104,064 cells
+     - -53.7 (flow)
+     - -5.91
+     - +20.0 at SS, +12.1 at FF
+     - -
+     - 0
+     - 1025.136 x 147.690 um
+     - 016_user_lane_and_density.rst
+   * - 107
+     - spb_top a0
+     - ECO with setup repair up to 60 ps on run 104 (not taken)
+     - as 104
+     - -65.3 (flow)
+     - -5.88
+     - +20.2 at SS, +12.3 at FF
+     - -
+     - 0
+     - 1025.136 x 147.690 um
+     - 016_user_lane_and_density.rst
+   * - 108
+     - spb_top a0
+     - routing (a port buffer put in at the clock tree stage; not taken)
+     - as 106
+     - -78.4 (routed, before the ECO)
+     - -13.5
+     - -9.4 at FF
+     - -
+     - -
+     - 1025.136 x 147.690 um
+     - 016_user_lane_and_density.rst
+   * - 109
+     - spb_top a0
+     - make final-top at commit 5a81d11
+     - 104,064 cells from synthesis, 138,125 routed
+     - -54.0 (flow)
+     - -5.95
+     - +20.0 at SS, +12.2 at FF
+     - -
+     - 0
+     - 1025.136 x 147.690 um, 151,402 um2
+     - 016_user_lane_and_density.rst
+   * - 110
+     - spb_top b0
+     - make final-top REV=b0 after run 109
+     - a0's routed netlist, 135,796 cells routed
+     - -136.3 (flow)
+     - -28.75
+     - +22.9 at SS, +9.6 at FF
+     - -
+     - 0
+     - 1025.136 x 142.020 um, 145,590 um2
+     - 016_user_lane_and_density.rst
+   * - 111
+     - spb_top b0
+     - detailed routing, stopped (density 0.65)
+     - as 110
+     - -392.9 (global routing, repaired)
+     - -353.2
+     - -
+     - -
+     - -
+     - 1025.136 x 142.020 um
+     - 016_user_lane_and_density.rst
+   * - 112
+     - spb_top a0
+     - detailed routing, stopped (density 0.55)
+     - as 109
+     - -207.4 (global routing, repaired)
+     - -102.3
+     - -
+     - -
+     - -
+     - 1025.136 x 147.690 um
+     - 016_user_lane_and_density.rst
+   * - 113
+     - spb_top b0
+     - routed with both ECO rounds (density 0.55, six router threads; not taken)
+     - as 110
+     - -130.1 (flow, after the ECO)
+     - -29.00
+     - +13.1 at SS, +3.5 at FF (routed)
+     - -
+     - -
+     - 1025.136 x 142.020 um
+     - 016_user_lane_and_density.rst
+   * - 114
+     - spb_top a0
+     - make final-top at commit 0ebb052
+     - 104,064 cells from synthesis
+     - -54.3 (flow)
+     - -5.85
+     - +20.1 at SS, +12.2 at FF
+     - -
+     - 0
+     - 1025.136 x 147.690 um, 151,402 um2
+     - 016_user_lane_and_density.rst
+   * - 115
+     - spb_top a0
+     - sign-off's RTL checks on the RTL of commit 212abff (partial)
+     - RTL
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 016_user_lane_and_density.rst
+   * - 116
+     - spb_top b0
+     - make final-top REV=b0 after run 114
+     - a0's routed netlist
+     - -108.4 (flow)
+     - -28.79
+     - +12.8 at SS, +0.3 at FF
+     - -
+     - 0
+     - 1025.136 x 142.020 um, 145,590 um2
+     - 016_user_lane_and_density.rst
+   * - 117
+     - spb_top a0
+     - sign-off's layout and timing checks on run 114 (partial)
+     - as 114
+     - -54.4 (sign-off)
+     - -4.38
+     - +5.3 at FF (sign-off)
+     - -
+     - 0 (sign-off routing)
+     - 1025.136 x 147.690 um
+     - 016_user_lane_and_density.rst
+   * - 118
+     - spb_top a0
+     - sign-off's coverage check on the RTL of commit 212abff (partial)
+     - RTL
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 016_user_lane_and_density.rst
+   * - 119
+     - spb_top b0
+     - sign-off's layout and timing checks on run 116 (partial)
+     - as 116
+     - -108.1 (sign-off)
+     - -26.02
+     - +1.9 at FF (sign-off)
+     - -
+     - 0 (sign-off routing)
+     - 1025.136 x 142.020 um
+     - 016_user_lane_and_density.rst

@@ -10,18 +10,20 @@ Configuration packets arrive on their own 312.5 MHz clock. The block is 1025.136
 and 1025.136 x 142.020 um in b0, where the MAC cluster takes a strip off the north edge.
 
 Both revisions of the partition are signed off in the final outline, on the mended RTL with the M6 bands
-below (SIGNOFF PASS, runs 87 and 88). The top is **not signed off**. The admission
-counters were mended after the top's layouts (commit 59d9a15, so that a reserve admission leaves the shared
-pool alone and a dropped candidate is credited in the next cycle), and the RESERVE write check was then made
-to read the same pool. With these changes about 2,050 nets must cross the spine's busiest line where the
-spine holds about 1,700 tracks (run 65), so each partition now keeps two bands of M6 free for the top's
-east-west wires. The top of the present RTL then routes with no router violation (runs 74 and 76), but it
-**misses setup at SS**: by 118.3 ps in the flow and 80.2 ps in sign-off's timing in a0 (run 76,
-runs/014_m6_bands_and_top_timing.rst), and by 110.9 ps in sign-off's timing in b0 (run 95). On the failing
-admission paths the logic between the registers alone takes 510 to 790 ps of the 1,000 ps period, so no
-clock or placement change tried closes them (runs/015_top_setup_causes.rst). The layouts of runs 46
-(a0) and 47 (b0), which met setup and hold in sign-off's timing, are of the RTL before the mend. Revision b0
-of both levels keeps a0's pins (`make pin-compare`, run 47).
+below (SIGNOFF PASS, runs 87 and 88). The top is **not signed off**. The admission counters were mended after
+the top's earlier layouts (commit 59d9a15, so that a reserve admission leaves the shared pool alone and a
+dropped candidate is credited in the next cycle), and the RESERVE write check then reads the same pool.
+About 2,050 nets must then cross the spine's busiest line, so each partition keeps two bands of M6 free for
+the top's east-west wires. The uplink's user lane drives up_tuser and up_tlast from registers (commit
+212abff), and the top is placed at a density of 0.60. `make final-top` builds run 114 in a0 and run 116 in
+b0. Both route with no router violation and meet hold, and a0 meets up_tuser's output budget, but both
+**miss setup at SS**: a0 by 54.3 ps in the flow and 54.4 ps in sign-off's timing, b0 by 108.4 ps in the
+flow and 108.1 ps in sign-off's timing. The failing ends are spread over the admission's sums, credits,
+rooms and decisions, the link store's write data and the partitions' inputs
+(runs/015_top_setup_causes.rst, runs/016_user_lane_and_density.rst). The layouts of runs
+46 (a0) and 47 (b0), which commit c5cb2f6 built and which met setup and hold in sign-off's timing, are of
+the RTL before the mend. Revision
+b0 of both levels keeps a0's pins (`make pin-compare`, run 116).
 
 ![Routed top, a0](doc/images/spb_top_a0_routed.png)
 
@@ -30,37 +32,36 @@ of both levels keeps a0's pins (`make pin-compare`, run 47).
 ## Targets and results
 
 Figures are from the runs named in the last column (records in `runs/`, run 45 on in
-runs/010_routability_closure.rst to runs/015_top_setup_causes.rst). The partition's RTL is unchanged
-since commit cd166a2. Run 76's figures are of the present RTL and come from the flow, not from sign-off. The
-other top layout figures (runs 46 to 48) are of the RTL of commit cd166a2, before the admission mend of commit
-59d9a15 and the reserve check's change after it (see the specification's RTL freeze), and of the layouts
-that commit c5cb2f6 builds: run 39 for the partition (rebuilt identically in runs 48 and 60), run 46 for the
-top of a0 and run 47 for b0. The testbench figures are of the present RTL. Figures that rest on the SRAM
-macros' typical-only views are estimates.
+runs/010_routability_closure.rst to runs/016_user_lane_and_density.rst). The partition's RTL is unchanged
+since commit cd166a2, and its layouts are those of runs 87 and 88. The top's figures of runs 109 to 117 are
+of the present RTL and of the layouts that `make final-top` builds (run 114 in a0, run 116 in b0; run 109
+is run 114 before its ECO's core reset chain). Figures marked "before the mend" (runs 46 to 48) are of the
+RTL of commit cd166a2 and the layouts of commit c5cb2f6 (see the specification's RTL freeze). Figures that
+rest on the SRAM macros' typical-only views are estimates.
 "Sign-off, partial" marks a `signoff run --only` on the named layout, which is no sign-off.
 
 | Target | Specification | Measured, a0 | Measured, b0 | Run |
 |---|---|---|---|---|
-| clk_core setup at SS (0.63 V, 100 C) | 1.0 ns, 30 ps uncertainty, 5% OCV | partition +13.7 ps (sign-off, run 87); present top -79.7 ps (sign-off timing, partial, run 96) and -118.3 ps (flow, routed); flat across both levels -128.7 ps (run 76); top before the mend +3.6 ps (sign-off timing, partial, run 48) | partition +14.5 ps (sign-off, run 88); present top -110.9 ps (sign-off timing, partial, run 97); top before the mend +0.5 ps | 48, 76, 87, 88, 96, 97 |
-| Hold at FF, 8 ps uncertainty | no violation | partition +5.5 ps (sign-off, run 87); present top +10.6 ps (sign-off timing, partial, run 96) and +7.5 ps (flow); flat +6.7 ps (run 76) | partition +9.7 ps (sign-off, run 88); present top +2.0 ps (sign-off timing, partial, run 97) | 76, 87, 88, 96, 97 |
-| Slew and load | Liberty's limits, 0.32 ns slew | partition met (sign-off); present top: no pin over a limit (sign-off, partial, run 96; three pins over on run 76 before the second ECO round) | partition met (sign-off); present top: no pin over a limit (sign-off, partial, run 97) | 87, 88, 96, 97 |
-| Throughput, whole-cell frames on every port | at least 99.9% of the cycles with up_tready high and a frame queued | 100.0% (`workload`); 100.0% after a stall has filled the buffer (`refill`); every cycle with up_tready high and a frame queued moves a beat (`stall_sweep`, and `ready_random` at 10 to 90%) | the same netlist | testbench runs, 24 of 24 on the RTL of run 65 |
+| clk_core setup at SS (0.63 V, 100 C) | 1.0 ns, 30 ps uncertainty, 5% OCV | partition +13.7 ps (sign-off, run 87); present top -54.4 ps (sign-off timing, partial, run 117) and -54.3 ps (flow, run 114), with up_tuser's 550 ps output budget met; top before the mend +3.6 ps (sign-off timing, partial, run 48) | partition +14.5 ps (sign-off, run 88); present top -108.4 ps (flow, run 116); -108.1 ps (sign-off timing, partial, run 119); top before the mend +0.5 ps | 48, 87, 88, 114, 116, 117, 119 |
+| Hold at FF, 8 ps uncertainty | no violation | partition +5.5 ps (sign-off, run 87); present top +5.3 ps (sign-off timing, partial, run 117) and +12.2 ps (flow, run 114) | partition +9.7 ps (sign-off, run 88); present top +0.3 ps (flow, run 116); +1.9 ps (sign-off timing, partial, run 119) | 87, 88, 114, 116, 117, 119 |
+| Slew and load | Liberty's limits, 0.32 ns slew | partition met (sign-off); present top: no pin over a limit (sign-off, partial, run 117) | partition met (sign-off); present top : no pin over a limit (sign-off, partial, run 119) | 87, 88, 117, 119 |
+| Throughput, whole-cell frames on every port | at least 99.9% of the cycles with up_tready high and a frame queued | 100.0% (`workload`); 100.0% after a stall has filled the buffer (`refill`); every cycle with up_tready high and a frame queued moves a beat (`stall_sweep`, and `ready_random` at 10 to 90%) | the same netlist | testbench runs, 24 of 24 on the present RTL |
 | Partition cells | at most 1.5 x 12,000 | 10,810 | a0's netlist | 48 |
-| Top (spine) cells | at most 1.5 x 100,000 | 97,240 logic cells before the mend (sign-off size check); 105,497 cells from synthesis of the present RTL | a0's netlist | 48, 76 |
+| Top (spine) cells | at most 1.5 x 100,000 | 104,064 cells from synthesis of the present RTL; 97,240 logic cells before the mend (sign-off size check) | a0's netlist | 48, 114 |
 | Partition utilization outside the macros | 50% a0, 56% b0 | 49.6% (routed) | 55.6% (routed) | 47, 48 |
 | Partition outline | at most 12,700 um2 | 122.688 x 102.330 um, 12,555 um2 | 122.688 x 96.660 um, 11,859 um2 | 47, 48 |
 | Block outline | about 7:1, at most 152,000 um2 | 1025.136 x 147.690 um, 6.94:1, 151,402 um2 | 1025.136 x 142.020 um, 7.22:1, 145,590 um2 | 46, 47 |
 | Channels between partitions | at most 10 um | 4.992 um | 4.992 um | 46, 47 |
 | b0 pins against a0 | E, W, S unmoved; N moved by the strip, in order | | both levels pass (`make pin-compare`) | 47 |
-| Register clocks at ports | within 50 ps of the mean arrival | sign-off's constraint audit that judges this has not ended on the present layout (stopped by its time-out, run 94); a script of this pass reads the lane registers within -30.4 and +37.0 ps of the mean at SS on run 76 (no sign-off) | not run | 76, 94 |
-| A buffer at every port | sign-off's electrical check | partition met; top: every one of the 1,559 port bits meets a buffer first (`make port-buffers`) | the same (`make port-buffers REV=b0`) | 46, 47 |
-| SLVT share of cells | at most 25% | partition 4.8%, top 17.1% (routed netlists) | partition 1.0%, top 17.4% | 46, 47 |
-| Static IR drop | 1% partition and 2% top, 3% in all | partition 0.29% (sign-off); top 1.28% on VDD, 1.23% on VSS (sign-off, partial); 1.57% for both levels together | partition 0.28% (sign-off); top 1.49% on VDD, 1.25% on VSS (sign-off, partial) | 48 |
-| Power at TT, workload | none given | 19.8 mW a partition (sign-off estimate); top 201 mW for the block with its partitions (sign-off, partial) | partition 19.7 mW; block 200 mW (sign-off, partial) | 48 |
-| Equivalence, routed top with its RTL | proof | EQUIVALENT (`make equiv-routed-top`), also on run 76 with the present RTL | EQUIVALENT | 46, 47, 76 |
-| Scan shift through every chain | every chain | both levels pass | both levels pass | 46, 47 |
+| Register clocks at ports | within 50 ps of the mean arrival | sign-off's constraint audit that judges this has not ended on a layout of the mended RTL (stopped by its time-out on run 76's layout, run 94) | not run | 94 |
+| A buffer at every port | sign-off's electrical check | partition met; top: every one of the 1,559 port bits meets a buffer first (`make port-buffers`) | the same (`make port-buffers REV=b0`) | 114, 116 |
+| SLVT share of cells | at most 25% | partition 4.8%, top 23.1% of 138,228 cells (routed netlists) | partition 1.0%, top 20.6% of 141,574 cells | 114, 116 |
+| Static IR drop | 1% partition and 2% top, 3% in all | partition 0.29% (sign-off); top 0.68% on VDD, 0.78% on VSS (sign-off, partial, run 109); both levels together 1.57% before the mend (run 48) | partition 0.28% (sign-off); top 1.49% on VDD, 1.25% on VSS before the mend (sign-off, partial) | 48, 109 |
+| Power at TT, workload | none given | 19.8 mW a partition (sign-off estimate); top 201 mW for the block with its partitions before the mend (sign-off, partial); the power check passed on run 109 | partition 19.7 mW; block 200 mW before the mend (sign-off, partial) | 48, 109 |
+| Equivalence, routed top with its RTL | proof | EQUIVALENT (`make equiv-routed-top`) | EQUIVALENT | 114, 116 |
+| Scan shift through every chain | every chain | both levels pass | both levels pass | 114, 116 |
 | Partition sign-off | SIGNOFF PASS | SIGNOFF PASS with the M6 bands, 28 checks, a whole run with `--record` (runs/signoff/spb_slice-a0.txt) | SIGNOFF PASS with the bands, 29 checks, `--record` (runs/signoff/spb_slice-b0.txt) | 87, 88 |
-| Top sign-off | SIGNOFF PASS | not signed off: setup at SS and up_tuser's output budget fail (partial run, run 96); no whole run on the present layout | not signed off: setup at SS fails (partial run, run 97) | 96, 97 |
+| Top sign-off | SIGNOFF PASS | not signed off: setup at SS fails (partial run 117); no whole run on a layout of the mended RTL | not signed off: setup at SS fails (partial run 119) | 117, 119 |
 
 ## Building
 
@@ -83,22 +84,20 @@ versions and steps.
 
 `build/` holds every result and is never committed. `make signoff` has not been run as one command on these
 layouts. Its steps were run one by one in this pass, on a fresh machine of the same kind (15 cores, 47 GB,
-UTC on 2026-12-21, beside other runs):
+UTC on 2026-12-26, beside other runs):
 
     memory                   seconds     make memory added a 34 GB swap file (80 GB in all)
-    layout spb_slice          2 min      synthesis of both levels, then the partition to GDS and timing views
-    layout spb_top           about 33 min, eight router threads: routing 19.5 min, the ECO round 6 min (run 46)
-    sign-off spb_slice       98 min      five jobs, SIGNOFF PASS (run 48)
+    layout spb_slice         about 5 min   synthesis of the partition, then its layout to GDS and timing views, a0 and b0
+    layout spb_top a0        about 20 min  eight router threads: synthesis 5 min, routing 8.5 min, the ECO rounds 2.5 min (run 109)
+    layout spb_top b0        about 30 min  from a0's routed netlist: routing 20 min beside other runs (run 110)
+    sign-off spb_slice       not run again; SIGNOFF PASS in runs 87 and 88
     sign-off spb_top         not run as in make signoff; see Status
-    project checks           run one by one: scan shift and the others 13 min, equivalence 2 min, flat timing
+    project checks           run one by one: scan shift, four-state reset and clock report 10 min, equivalence 2 min
 
 The earlier outline's `make signoff` took 4 hours 10 minutes from a clean clone (run 33). The top's whole
 run needs more than this machine's 47 GB for about ten minutes, when the RTL check's read meets the mutant
 check's model. `make memory`, the first step of `make signoff`, adds a swap file under /var/cache for the
-shortfall when memory and swap together hold less than 80 GB, which needs root. In this pass more ran side
-by side than `make signoff` starts (the top's whole run with five times the time-outs, both partitions'
-whole runs and the layout of b0), and a second swap file of 24 GB was added by hand when memory and swap ran
-down to 2 GB free (run 48).
+shortfall when memory and swap together hold less than 80 GB, which needs root.
 
 ## Documents
 
@@ -114,7 +113,10 @@ down to 2 GB free (run 48).
 
 Signed off: the partition in both revisions, on the mended RTL with the M6 bands (layouts of run 73):
 SIGNOFF PASS in whole runs with `--record`, a0 with 28 checks (run 87) and b0 with 29 (run 88), which wrote
-their figures to runs/signoff.csv (runs/signoff/spb_slice-a0.txt and spb_slice-b0.txt; runs/015). Nothing else is signed off. What each open item needs, with its figure, is here and in `signoff/pending`:
+their figures to runs/signoff.csv (runs/signoff/spb_slice-a0.txt and spb_slice-b0.txt; runs/015). The
+partition's sign-off bench also reads the top's RTL, and those runs read it before the user lane's change
+of commit 212abff; the partition's own RTL and layouts are unchanged, and it was not signed off again after
+that change. Nothing else is signed off. What each open item needs, with its figure, is here and in `signoff/pending`:
 
 - Partition mutants: the partition's testbench now drives its cell store and checks that each data macro
   holds the word it last read in cycles without a read, which catches bank_ce[1] held at 1, the control
@@ -127,73 +129,58 @@ their figures to runs/signoff.csv (runs/signoff/spb_slice-a0.txt and spb_slice-b
   check: 96.7% of all mutants and 100% of the control mutants caught, and 93.3% and 80.0% by the
   partition's own bench alone, which sign-off notes as what binds at a release.
 
-- Top layout of the mended admission (commit 59d9a15) and the reserve check (commit 1120a19). Before the bands
-  no placement routed (runs 49 to 72): in run 65, 2,052 nets had to cross x = 381 um where the spine alone
-  holds 1,680 tracks, since over the partitions the top had only M7. Each partition now keeps its signal
-  and clock wires off M6 at 15.104 to 40.512 um and 56.704 to 86.400 um from its south edge, and its
-  abstract leaves M6 open there (runs 73 and 74). The top then routes with no router violation, and
-  `make final-top` builds run 96: run 76's layout (synthesis at a 25% derate, 105,497 cells) with two ECO
-  rounds. The first repairs slew, load, the port inputs' hold and the reset chain, and leaves setup alone
-  on a layout that misses by over 40 ps, since setup repair there lost ground (runs 74 and 76); the second
-  repairs the nets that the first left over a limit once routed (10 nets, 28 cells, run 96). In the flow it
-  misses setup at SS by 118.3 ps (TNS -15.9 ns), with hold +9.2 ps at SS and +7.5 ps at FF. The routed
-  netlist is EQUIVALENT to the RTL (`make equiv-routed-top`), and port buffers, Vt share and the routed
-  floorplan pass on it (run 96); scan shift, four-state reset and the clock report passed on run 76, whose
-  logic and clock tree it keeps. Sign-off's layout and timing checks on run 96 (partial run,
-  runs/signoff/spb_top-a0-partial.txt): placement, grid, macros, lvs, parasitics, corners and routing pass,
-  and no pin is over a slew or load limit; hold passes at every corner; setup fails at SS by 79.7 ps (356
-  ends, -11.90 ns) and up_tuser's output budget by 46.5 ps; electrical fails only on its port buffer item.
-  drc, power and ir were not run on run 96; on run 76 drc passed, and power and ir counted the partitions
-  at nothing. Flat timing on run 76 fails setup at SS (-128.7 ps) and passes hold (+6.7 ps at FF) and scan
-  shift. Where the time goes (runs/015): on the failing admission paths the logic between the registers
-  alone takes 510 to 790 ps of the 1,000 ps period, the clock's OCV on the unshared part of the tree 43 to
-  60 ps, and wire the rest, with routes up to 13 times the distance between their ends where a port's
-  decision passes logic that the other ports share. The uplink's user bits miss because their lane
-  registers are clocked 112 ps after the port budget's reference and sit 175 um from the centre pins. What
-  was tried and not committed, with figures: runs/014 (three-operand compares, the router's high effort
-  and routed repair, drop shares a cycle early, carry-save class rooms, a clock chain at the root, a 110 ps
-  skew bound) and runs/015 (a looser skew bound at the tree stage, the admission or the user lane held to
-  a region, the routed tree retuned with skew on purpose, which helped the user bits by 29 ps and cost the
-  admission 8 ps). No clock or placement change closes the admission: its paths need less logic between
-  registers, an RTL change that the interface description's cycle timing of the admission constrains.
-- Sign-off's RTL checks of the top on the present RTL (run 69, `--only lock,design,bench,coverage,mutants`,
-  runs/signoff/spb_top-a0-rtl.txt): the bench passes all 16 items, line coverage is 99.6% and branch
-  coverage 98.3%, and 100% of all mutants (30 of 30) and of the control mutants (20 of 20) are caught. The
-  survivor of run 60 (bit 0 of port 12's upper room-plus-credit sum inverted) is among them and is caught
-  by the spacing test's fourth case.
-- Top a0, whole run. No whole sign-off run of the top has ended on run 46's layout. The whole run with five
-  times the time-outs (to let the RTL check and the constraint audit end) was tried once from 13:55 UTC; it
-  passed lock, design, size, structure, crossings (9 of 9), equiv, placement and lvs, and was stopped at
-  15:25 before extraction, since its audit alone takes over three hours and the run could not have ended
-  within the time available (run 48, runs/010). Its RTL read took 35 minutes and the sign-off process then held
-  over 40 GB; memory and swap ran down to 2 GB free beside the other runs, and a second swap file was added
-  by hand.
-- Top a0, the checks that ended on run 46's layout (run 48, `signoff run --only`, partial): slack at every corner in both modes (worst setup +3.6 ps at SS, up_tready to lane 0's pop register; worst hold +7.2 ps at FF), corners, parasitics, power (201 mW), ir (1.28% on VDD, 1.23% on VSS), grid, macros and routing pass, and electrical passes but for its port buffer item (a fault of the command, below); slack had failed only on three pending rows that nothing failed under, which are removed (runs/signoff/spb_top-a0-run48-partial.txt).
-- Project checks on run 46's layout: flat timing across both levels with the partitions' netlists passes in
-  both modes (func: +7.3 ps setup at SS, +5.8 ps hold at FF; shift: +20.4 ps hold at SS, +5.8 ps at FF), scan shift through all 41
-  chains, four-state reset, Vt share, the routed floorplan (outline, die area, aspect 6.94:1, channels
-  4.992 um), clock report, port buffers and equivalence with the RTL (EQUIVALENT) pass. The IR share of both levels passes: 1.56% on VDD and 1.52% on VSS against 3% (`make ir-share`).
+- Top of a0 (run 114, `make final-top` at the present commit): synthesis gives 104,064 cells, placement
+  at density 0.60, and two ECO rounds on the routed layout. The first repairs the nets over a slew or load
+  limit (with slew judged against 310 ps, since sign-off reads some pins a few percent slower than the
+  flow), puts the delay chains on both reset synchronizers' paths for scan shift, and a port buffer in
+  front of any load left on an input's own net; the second repairs what the first left over a limit once
+  routed. Setup repair stays off beyond 40 ps of negative slack, since it lost ground on runs 74, 76 and
+  107. In the flow it misses setup at SS by 54.3 ps (TNS -5.85 ns), with hold +20.1 ps at SS and +12.2 ps
+  at FF and no router violation. The routed netlist is EQUIVALENT to the RTL (`make equiv-routed-top`), and
+  port buffers, Vt share and the routed floorplan pass. Sign-off's checks on it (partial run 117,
+  runs/signoff/spb_top-a0-partial.txt): placement, routing, parasitics and corners pass; setup fails at SS by 54.4 ps (287 of 48,923 ends, -4.38 ns in all, worst u_qm.write_addr_q[3] to u_slice0/wr_addr[3]), and every other slack item passes: up_tuser's output budget by 79.6 ps, hold at every corner (worst +5.3 ps at FF, scan_in[31] into partition 7), and the core reset's removal in scan shift (+3.6 ps at FF). Electrical fails only on its port buffer item, and no pin is over a slew or load limit. drc, lvs, grid, macros, power and ir were not run again on run 114 (see run 109 below). Scan shift at both levels, the four-state reset check and the clock report pass on it too.
+- Sign-off's checks on run 109, the same layout before the core reset chain and the 310 ps slew finding
+  (partial, stopped before drc had ended, runs/signoff/spb_top-a0-run109-partial.txt): placement, grid,
+  lvs, macros, power, ir (0.68% on VDD, 0.78% on VSS, the partitions counted at their Liberty's power
+  alone) and corners passed; slack failed on setup at SS (-55.0 ps, 292 ends) and on the core reset's
+  removal and hold in scan shift (-90.4 ps at SS), and electrical on one pin at 327.1 ps of slew and its
+  port buffer item. Those two faults led to the ECO's core reset chain and slew finding limit.
+- Where the top's setup goes: on run 109, timed by a script of this pass on the ECO's parasitics, 362 ends
+  fail at -4.2 to -52.4 ps, spread over the link store's write data and the admission's class sums, port
+  counts, class credits, unused-cell sums, prefix sums, decisions, lone checks and rooms (runs/016). On the
+  admission's failing paths of runs 76 and 96 the logic between the registers alone took 510 to 790 ps of
+  the 1,000 ps period (runs/015). RTL trials that shortened that logic (rooms from terms scaled a cycle
+  ahead, three-operand compares, rooms kept per group of ports) and higher synthesis aims all added cells
+  to the spine and lost 130 to 290 ps at placement (runs/016); none is committed.
+- Top of b0 (run 116, `make final-top REV=b0` after run 114): placed again from a0's routed netlist without
+  its buffers, it routes with no router violation and misses setup at SS by 108.4 ps in the flow, with
+  hold met. Its routed netlist is EQUIVALENT to the RTL; port buffers, Vt share,
+  the routed floorplan, scan shift at both levels and the four-state reset check pass, and `make
+  pin-compare` passes at both levels. Sign-off's checks on it (partial run 119,
+  runs/signoff/spb_top-b0-partial.txt): setup fails at SS by 108.1 ps (723 ends, -26.02 ns), worst on two
+  MAC port inputs of partition 2 that the ECO gave hold buffers without looking at their setup, and past
+  them on the admission (-97.7 ps) and the dequeue; every other slack item passes, hold at FF by 1.9 ps;
+  placement, parasitics and corners pass, and so does routing with no violation, and electrical fails only on its port buffer item.
+- Sign-off's RTL checks of the top on the present RTL (run 115, `--only lock,design,bench,coverage,mutants`,
+  runs/signoff/spb_top-a0-rtl-run115.txt): the bench passes all 16 items, and 100% of all mutants (30 of
+  30) and of the control mutants (20 of 20) are caught. Coverage could not run there: its compile outlasted
+  the 60-minute time-out beside the layout runs. Coverage alone then passed (run 118, runs/signoff/spb_top-a0-coverage-run118.txt): 99.6% of lines (1,961 of 1,969) and 98.35% of branches (596 of 606), with no uncovered point in the uplink lane. The testbench's own 24 runs pass
+  (`tb/run_bench.sh`), and `make lane-proof` proves the user lane with registered heads equal to the
+  direct lane.
+- No whole sign-off run of the top has ended on any layout of the mended RTL. The last whole run with five
+  times the time-outs (run 48, on run 46's layout) was stopped before extraction, since its constraint
+  audit alone takes over three hours; its RTL read held the sign-off process over 40 GB.
 - Constraint audit (clocks, sdc, constrained, exceptions): a fault of the command in the whole run (rows in
   `signoff/pending`). Its stand-in, the same four checks alone with five times the time-outs, takes about
-  3 h 20 min and has not been run on run 46's layout, so sign-off has not confirmed on this layout that
-  the lane registers lie within 50 ps of the mean clock arrival (run 31 found 32 of them up to 64.5 ps off,
-  the cause that the RTL change of commit cd166a2 removed).
+  3 h 20 min and has not been run on the present layouts, so sign-off has not judged the port registers'
+  50 ps window on them.
 - RTL check at the top: a fault of the command (row in `signoff/pending`); `make equiv-routed-top` stands in
-  and proves run 46's routed netlist equal to the RTL.
-- Port buffers: the electrical check counts the MAC port bits, which meet only partition pins, as
-  unbuffered (row marked as a fault of the command). `make port-buffers` stands in and passes on run 46.
-- Top mutants on the final RTL: 93.3% of all mutants and 100% of the control mutants caught (run 48, `--only mutants`, runs/signoff/spb_top-a0-mutants.txt); the two survivors invert one address bit at a memory macro's only address pin, which moves each word to another row for reads and writes alike, so no port can see them (argued in runs/010, not proved).
-- Revision b0. The top of b0, placed again from a0's routed netlist without its buffers, routes with no
-  router violation; with both ECO rounds it misses setup at SS by 105.5 ps in the flow, hold met (runs 81
-  and 97). Sign-off's layout and timing checks on it (partial run, runs/signoff/spb_top-b0-partial.txt):
-  placement, grid, macros, lvs, parasitics, corners and routing pass, no pin is over a limit, hold passes
-  (+2.0 ps at FF) and the output budgets are met; setup fails at SS by 110.9 ps (441 ends, -14.86 ns), and
-  electrical only on its port buffer item. Runs 47 and 48, below, are of the RTL
-  before the mend. Both levels were routed with GDS in run 47 and `make pin-compare` passed at both. The
-  partition's whole run passed 29 checks and failed only record, since runs/signoff.csv had no row for
-  spb_slice-b0 (run 48); a run with --record then wrote its figures, and the next whole run must pass it.
-  The top of b0 of run 47 had no whole run; the checks that ended on it: slack (worst setup +0.5 ps at SS, worst hold +10.0 ps at FF), corners, parasitics, power (200 mW), ir (1.49% on VDD; 1.77% with the partition), grid, macros and routing pass, and electrical but for its port buffer item (runs/signoff/spb_top-b0-run47-partial.txt). Flat timing (+4.1 ps setup at SS, +9.3 ps hold at FF), scan shift, the routed floorplan, port buffers and equivalence pass on b0 too.
-- Hand-off: `make handoff REV=a0` and `REV=b0` collect every view of both levels (HANDOFF PASS for each), with the SPEF of the partial sign-off runs above for the tops.
+  and proves the routed netlists of runs 114 and 116 equal to the RTL.
+- Port buffers: sign-off's electrical check counts the MAC port bits, which meet only partition pins, as
+  unbuffered (row marked as a fault of the command). `make port-buffers` stands in and passes on runs 114
+  and 116.
+- Hand-off: `make handoff` has not been run on the present layouts; it collected every view of both levels
+  of runs 46 and 47.
 - Release 1.0 (doc/release.rst) is not made: it needs both levels of both revisions signed off and one clean
   `make signoff` of the release commit for each revision.
 - `make signoff` has not been run as one command on these layouts.
