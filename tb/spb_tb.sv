@@ -1,4 +1,9 @@
 // Shared packet buffer testbench
+//
+// Every loop here carries /*verilator unroll_disable*/. Unrolled, the loops made the C++ of the bench's main
+// process one function of 780,000 lines, whose compile with line coverage outlasted sign-off's 60-minute
+// time-out; kept as loops, the same compile takes about 4 minutes at 8 jobs. The pragma is a comment to
+// other tools and changes no behaviour: every run's log is the same with and without it.
 `timescale 1ns/1ps
 
 module spb_tb;
@@ -293,6 +298,7 @@ module spb_tb;
 
   function automatic logic [31:0] frame_beat(int port, int seq, int beat);
     logic [31:0] word;
+    /*verilator unroll_disable*/
     for (int j = 0; j < 4; j++) begin
       word[8*j +: 8] = frame_byte(port, seq, 4 * beat + j, f_tagged[port][seq], f_pcp[port][seq]);
     end
@@ -436,6 +442,7 @@ module spb_tb;
 
   always @(negedge clk_core) begin
     while (frame_requests.size() > 0) record_frame(frame_requests.pop_front());
+    /*verilator unroll_disable*/
     for (int p = 0; p < PORTS; p++) drive_port(p);
   end
 
@@ -459,11 +466,14 @@ module spb_tb;
   function automatic void check_order(int p, int s);
     int c;
     c = f_class[p][s];
+    /*verilator unroll_disable*/
     for (int k = oldest[p]; k < s; k++) begin
       if (f_state[p][k] == F_PENDING && f_class[p][k] == c) overtaken(p, k, p, s);
     end
+    /*verilator unroll_disable*/
     for (int q = 0; q < PORTS; q++) begin
       if (q == p) continue;
+      /*verilator unroll_disable*/
       for (int k = oldest[q]; k < frame_count[q]; k++) begin
         if (f_state[q][k] == F_WAITING || f_state[q][k] == F_ACTIVE) break;
         if (f_state[q][k] == F_PENDING && f_done[q][k] + ORDER_WINDOW >= f_done[p][s]) break;
@@ -473,6 +483,7 @@ module spb_tb;
   endfunction
 
   function automatic void advance_oldest();
+    /*verilator unroll_disable*/
     for (int q = 0; q < PORTS; q++) begin
       while (oldest[q] < frame_count[q] && settled(f_state[q][oldest[q]])) oldest[q]++;
     end
@@ -574,6 +585,7 @@ module spb_tb;
     if (up_tkeep != keep) error($sformatf("frame %0d/%0d beat %0d tkeep %h", up_port, up_seq, up_beat, up_tkeep));
     if (up_tlast != last) error($sformatf("frame %0d/%0d beat %0d tlast %0d", up_port, up_seq, up_beat, up_tlast));
     if (!up_bad) begin
+      /*verilator unroll_disable*/
       for (int j = 0; j < 64; j++) begin
         index = 64 * up_beat + j;
         if (index < length && up_tdata[8*j +: 8] !==
@@ -648,6 +660,7 @@ module spb_tb;
       up_keep_held = up_tkeep;
       up_user_held = up_tuser;
       up_last_held = up_tlast;
+      /*verilator unroll_disable*/
       for (int p = 0; p < PORTS; p++) begin
         if (sh_pause[p] >= CELLS && port_xoff[p]) error($sformatf("port_xoff[%0d] high with pause at %0d", p, sh_pause[p]));
       end
@@ -732,6 +745,7 @@ module spb_tb;
 
   function automatic bit ports_idle();
     if (frame_requests.size() > 0) return 0;
+    /*verilator unroll_disable*/
     for (int p = 0; p < PORTS; p++) begin
       if (cur_frame[p] >= 0 || next_frame[p] < frame_count[p]) return 0;
     end
@@ -827,6 +841,7 @@ module spb_tb;
     bit lost;
     bit aborted;
     words.push_back({1'b1, cfg_header(2, 1, 0)});
+    /*verilator unroll_disable*/
     for (int attempt = 0; attempt < 8 && flush_due; attempt++) begin
       wait (rst_mgmt_n);
       cfg_send(words, flushed, lost);
@@ -868,6 +883,7 @@ module spb_tb;
     if (reply[0][31:30] != words[0][31:30] || reply[0][23:0] != words[0][23:0] || reply[0][27:24] != 0) begin
       error($sformatf("response header %h to request %h", reply[0][31:0], words[0][31:0]));
     end
+    /*verilator unroll_disable*/
     for (int i = 1; i < reply.size() && i <= 16; i++) read_data[i - 1] = reply[i][31:0];
     if (read_status == ST_OK && words[0][31:30] == 2'b10 && reply.size() != 1 + int'(words[0][23:16])) begin
       error($sformatf("read response of %0d words to %h", reply.size(), words[0][31:0]));
@@ -960,6 +976,7 @@ module spb_tb;
   endfunction
 
   function automatic void shadow_reset();
+    /*verilator unroll_disable*/
     for (int p = 0; p < PORTS; p++) begin
       sh_reserve[p] = 0;
       sh_port_exp[p] = 0;
@@ -968,6 +985,7 @@ module spb_tb;
       sh_default[p] = 0;
       sh_map[p] = 24'hFAC688;
     end
+    /*verilator unroll_disable*/
     for (int c = 0; c < CLASSES; c++) begin
       sh_class_exp[c] = 0;
     end
@@ -982,10 +1000,12 @@ module spb_tb;
     core_reset_cycle = cycle;
     up_was_stalled = 0;
     marker_due = 1;
+    /*verilator unroll_disable*/
     for (int p = 0; p < ports; p++) begin
       heads[p] = 0;
       received[p] = 0;
       received_error[p] = 0;
+      /*verilator unroll_disable*/
       for (int f = oldest[p]; f < frame_count[p]; f++) begin
         if (f_state[p][f] == F_ACTIVE || f_state[p][f] == F_PENDING) f_state[p][f] = F_LOST;
       end
@@ -999,6 +1019,7 @@ module spb_tb;
     #(0.13);
     rst_core_n = 1;
     core_in_reset = 0;
+    /*verilator unroll_disable*/
     for (int p = 0; p < PORTS; p++) discard_pending[p] = 1;
     fork
       watch_ready_rise();
@@ -1007,6 +1028,7 @@ module spb_tb;
 
   // port_tready rises on the fourth edge at which rst_core_n is sampled high
   task automatic watch_ready_rise();
+    /*verilator unroll_disable*/
     for (int edge_count = 1; edge_count <= 4 && rst_core_n; edge_count++) begin
       @(negedge clk_core);
       if (rst_core_n && edge_count < 4 && port_tready !== 16'h0) begin
@@ -1059,6 +1081,7 @@ module spb_tb;
   function automatic int shared_pool();
     int pool;
     pool = m_uncommitted;
+    /*verilator unroll_disable*/
     for (int p = 0; p < PORTS; p++) begin
       if (sh_reserve[p] > m_q[p]) pool -= sh_reserve[p] - m_q[p];
     end
@@ -1093,12 +1116,14 @@ module spb_tb;
     m_uncommitted = int'(read_data[1]);
     if (!load && !full) return;
     total = m_uncommitted;
+    /*verilator unroll_disable*/
     for (int p = 0; p < PORTS; p++) begin
       get_reg('h106 + 16 * p, value);
       if (!load && int'(value) != m_q[p]) error($sformatf("COMMITTED(%0d) %0d, expected %0d", p, value, m_q[p]));
       m_q[p] = int'(value);
       total += m_q[p];
     end
+    /*verilator unroll_disable*/
     for (int c = 0; c < CLASSES; c++) begin
       get_reg('h202 + 16 * c, value);
       if (!load && int'(value) != m_queued[c]) error($sformatf("QUEUED(%0d) %0d, expected %0d", c, value, m_queued[c]));
@@ -1127,7 +1152,9 @@ module spb_tb;
     if (up_in_frame) error($sformatf("uplink frame %0d/%0d left open after beat %0d", up_port, up_seq, up_beat));
     if (marker_due) error("no uplink marker after the last core reset");
     missing = 0;
+    /*verilator unroll_disable*/
     for (int p = 0; p < ports; p++) begin
+      /*verilator unroll_disable*/
       for (int f = 0; f < frame_count[p]; f++) begin
         if (f_state[p][f] == F_PENDING && f_outcome[p][f] == MUST) begin
           missing++;
@@ -1138,6 +1165,7 @@ module spb_tb;
     end
     if (missing > 0) error($sformatf("%0d frames missing", missing));
     $display("[%0d] draining done, reading the counters", cycle);
+    /*verilator unroll_disable*/
     for (int p = 0; p < ports; p++) begin
       reg_read('h108 + 16 * p, 3);
       if (read_status != ST_OK) error("statistics read failed");
@@ -1149,16 +1177,19 @@ module spb_tb;
       get_reg('h106 + 16 * p, value);
       if (value != 0) error($sformatf("COMMITTED(%0d) is %0d when empty", p, value));
     end
+    /*verilator unroll_disable*/
     for (int c = 0; c < classes; c++) begin
       get_reg('h202 + 16 * c, value);
       if (value != 0) error($sformatf("QUEUED(%0d) is %0d when empty", c, value));
     end
     reg_read('h0001, 3);
     m_uncommitted = CELLS;
+    /*verilator unroll_disable*/
     for (int p = 0; p < ports; p++) m_q[p] = 0;
     if (read_data[0] != CELLS || read_data[1] != CELLS || int'(read_data[2]) != shared_pool()) begin
       error($sformatf("free %0d uncommitted %0d shared %0d when empty", read_data[0], read_data[1], read_data[2]));
     end
+    /*verilator unroll_disable*/
     for (int p = 0; p < ports; p++) begin
       if (tready_low[p] > 0) $display("port %0d saw port_tready low for %0d cycles", p, tready_low[p]);
     end
@@ -1166,6 +1197,7 @@ module spb_tb;
 
   // one short frame a port, which the post-reset discard takes
   function automatic void add_flush();
+    /*verilator unroll_disable*/
     for (int p = 0; p < ports; p++) add_frame(p, 64, 1, 0, 0, 0, NEVER);
   endfunction
 
@@ -1186,6 +1218,7 @@ module spb_tb;
     real egress;
     sizes = '{64, 128, 256, 320, 512, 1024, 2048};
     add_flush();
+    /*verilator unroll_disable*/
     for (int p = 0; p < ports; p++) begin
       total = 0;
       while (total < 4900) begin
@@ -1208,6 +1241,7 @@ module spb_tb;
     wait_until(t0);
     in0 = 0;
     low0 = 0;
+    /*verilator unroll_disable*/
     for (int p = 0; p < ports; p++) begin
       in0 += beats_in[p];
       low0 += tready_low[p];
@@ -1217,6 +1251,7 @@ module spb_tb;
     wait_until(t1);
     in1 = 0;
     low1 = 0;
+    /*verilator unroll_disable*/
     for (int p = 0; p < ports; p++) begin
       in1 += beats_in[p];
       low1 += tready_low[p];
@@ -1237,7 +1272,9 @@ module spb_tb;
     bit read_done;
     int length;
     add_flush();
+    /*verilator unroll_disable*/
     for (int p = 0; p < ports; p++) begin
+      /*verilator unroll_disable*/
       for (int i = 0; i < 14; i++) begin
         length = 64 + stimulus_random(1455);
         add_frame(p, length, (length + 3) / 4, stimulus_random(2) == 1, stimulus_random(8), stimulus_random(3), MUST);
@@ -1250,6 +1287,7 @@ module spb_tb;
     wait_cycles(300);
 
     // management reset at each phase of a write
+    /*verilator unroll_disable*/
     for (int k = 0; k < 6; k++) begin
       $display("[%0d] management reset %0d mgmt cycles into a write", cycle, k);
       write_done = 0;
@@ -1295,6 +1333,7 @@ module spb_tb;
     expect_reg('h210, 0);
 
     // core resets that meet a register access in flight
+    /*verilator unroll_disable*/
     for (int k = 0; k < 8; k++) begin
       read_done = 0;
       fork
@@ -1324,7 +1363,9 @@ module spb_tb;
     repeat (5) @(negedge mgmt_clk);
     release_mgmt_reset();
     expect_reg('h132, 2048);
+    /*verilator unroll_disable*/
     for (int p = 0; p < ports; p++) begin
+      /*verilator unroll_disable*/
       for (int i = 0; i < 3; i++) add_frame(p, 128 + 64 * i, 32 + 16 * i, 1, p % 8, 0, MUST);
     end
   endtask
@@ -1356,18 +1397,24 @@ module spb_tb;
     counters(0, 0);
 
     // port and class exponents from -4 to +3, reserves on four ports
+    /*verilator unroll_disable*/
     for (int p = 0; p < 8; p++) set_reg('h101 + 16 * p, p - 4);
+    /*verilator unroll_disable*/
     for (int k = 0; k < CLASSES; k++) set_reg('h200 + 16 * k, class_exp[k]);
+    /*verilator unroll_disable*/
     for (int p = 8; p < 12; p++) set_reg('h100 + 16 * p, 40);
     counters(0, 0);
+    /*verilator unroll_disable*/
     for (int p = 0; p < ports; p++) begin
       admitted[p] = 0;
       dropped[p] = 0;
     end
 
     // six waves of staggered heads, judged one at a time
+    /*verilator unroll_disable*/
     for (int wave = 0; wave < 6; wave++) begin
       $display("[%0d] wave %0d, shared pool %0d", cycle, wave, shared_pool());
+      /*verilator unroll_disable*/
       for (int p = 0; p < ports; p++) begin
         c = stimulus_random(CLASSES);
         n = 12 + stimulus_random(21);
@@ -1384,26 +1431,31 @@ module spb_tb;
       wait_cycles(60);
       counters(0, wave == 5);
     end
+    /*verilator unroll_disable*/
     for (int p = 0; p < ports; p++) begin
       $display("port %0d exponent %0d reserve %0d: %0d admitted, %0d dropped", p, sh_port_exp[p], sh_reserve[p], admitted[p], dropped[p]);
     end
 
     // sixteen aligned heads, fifteen over their class threshold
+    /*verilator unroll_disable*/
     for (int p = 8; p < 12; p++) set_reg('h100 + 16 * p, 0);
     set_reg('h210, -4);
     set_reg('h1F1, 3);
     set_reg('h270, 3);
     counters(0, 0);
     n15 = 0;
+    /*verilator unroll_disable*/
     for (int k = 32; k > 0 && n15 == 0; k--) begin
       if (lone_fits(15, 7, k)) n15 = k;
     end
     fits = n15 > 0;
+    /*verilator unroll_disable*/
     for (int p = 0; p < 15; p++) fits = fits && !lone_fits(p, 1, 32);
     $display("[%0d] aligned heads, shared pool %0d, last head %0d cells", cycle, shared_pool(), n15);
     if (!fits) begin
       error("aligned-head case could not be set up");
     end else begin
+      /*verilator unroll_disable*/
       for (int p = 0; p < 15; p++) add_cells(p, 32, 1, 0, NEVER);
       add_cells(15, n15, 7, 0, MUST);
       charge(15, 7, n15);
@@ -1415,6 +1467,7 @@ module spb_tb;
     // a reserve raised near full is refused and commits nothing
     set_reg('h151, -4);
     unused_others = 0;
+    /*verilator unroll_disable*/
     for (int p = 0; p < ports; p++) begin
       if (p != 5 && sh_reserve[p] > m_q[p]) unused_others += sh_reserve[p] - m_q[p];
     end
@@ -1460,8 +1513,11 @@ module spb_tb;
     best_cells = 0;
     best_filler = 0;
     best_cost = 1 << 20;
+    /*verilator unroll_disable*/
     for (int c = 0; c < CLASSES; c++) begin
+      /*verilator unroll_disable*/
       for (int a = -4; a <= 3; a++) begin
+        /*verilator unroll_disable*/
         for (int filler = 0; filler <= 32; filler++) begin
           filler_pool = pool - filler;
           room = scale(filler_pool, a) - m_queued[c] - filler;
@@ -1489,8 +1545,10 @@ module spb_tb;
     int a;
     int filler;
     int n;
+    /*verilator unroll_disable*/
     for (int p = 0; p < ports; p++) set_reg('h101 + 16 * p, 3);
     counters(0, 0);
+    /*verilator unroll_disable*/
     for (int p = 0; p < ports; p++) begin
       class_limit(p, c, a, filler, n);
       if (n == 0) error($sformatf("no class threshold within reach of port %0d", p));
@@ -1525,6 +1583,7 @@ module spb_tb;
     $display("[%0d] filling the buffer, uncommitted %0d", cycle, m_uncommitted);
     while (m_uncommitted > 0 && cycle < WATCHDOG_CYCLES / 2) begin
       p = 0;
+      /*verilator unroll_disable*/
       for (int k = 1; k < 14; k++) if (m_q[k] < m_q[p]) p = k;
       n = m_uncommitted > 32 ? 32 : m_uncommitted;
       set_reg('h100 + 16 * p, m_q[p] + n);
@@ -1542,6 +1601,7 @@ module spb_tb;
     // strict single-cell frames from two ports against a ten percent uplink
     set_reg('h271, 'h100);
     set_reg('h270, 3);
+    /*verilator unroll_disable*/
     for (int i = 0; i < 120; i++) begin
       add_cells(14, 1, 7, 0, MAY);
       add_cells(15, 1, 7, 0, MAY);
@@ -1583,6 +1643,7 @@ module spb_tb;
     set_reg('h102, 40);
     set_reg('h103, 20);
     on = 0;
+    /*verilator unroll_disable*/
     for (int i = 0; i < 6; i++) begin
       add_cells(0, sizes[i], 1, 0, MUST);
       charge(0, 1, sizes[i]);
@@ -1621,6 +1682,7 @@ module spb_tb;
     wait_ports_idle();
     add_cells(0, 4, 1, 0, MUST);
     charge(0, 1, 4);
+    /*verilator unroll_disable*/
     for (int p = 2; p < 5; p++) begin
       add_cells(p, 32, 1, 12 * (p - 1), MUST);
       charge(p, 1, 32);
@@ -1665,6 +1727,7 @@ module spb_tb;
     add_flush();
     wait_ports_idle();
     wait_cycles(50);
+    /*verilator unroll_disable*/
     for (int p = 0; p < ports; p++) begin
       set_reg('h102 + 16 * p, 0);
       set_reg('h103 + 16 * p, 1);
@@ -1678,6 +1741,7 @@ module spb_tb;
     wait_cycles(200);
 
     // one cell on every port
+    /*verilator unroll_disable*/
     for (int p = 0; p < ports; p++) add_cells(p, 1, p % 8, 0, MUST);
     wait_ports_idle();
     wait_cycles(60);
@@ -1698,6 +1762,7 @@ module spb_tb;
     wait_ports_idle();
     wait_cycles(200);
     counters(1, 1);
+    /*verilator unroll_disable*/
     for (int p = 0; p < ports; p++) begin
       level[p] = m_q[p] + 16 + (11 * p) % 32 + (p % 4 == 1 ? 64 : 0);
       set_reg('h102 + 16 * p, level[p]);
@@ -1705,6 +1770,7 @@ module spb_tb;
     end
 
     // up to the pause level
+    /*verilator unroll_disable*/
     for (int p = 0; p < ports; p++) begin
       n = level[p] - m_q[p];
       while (n > 0) begin
@@ -1716,11 +1782,13 @@ module spb_tb;
     wait_ports_idle();
     wait_cycles(60);
     counters(0, 1);
+    /*verilator unroll_disable*/
     for (int p = 0; p < ports; p++) begin
       if (port_xoff[p] !== 1'b0) error($sformatf("port_xoff[%0d] high at its pause level of %0d cells", p, level[p]));
     end
 
     // one cell above it
+    /*verilator unroll_disable*/
     for (int p = 0; p < ports; p++) begin
       add_cells(p, 1, p % 8, 0, MUST);
       charge(p, p % 8, 1);
@@ -1728,6 +1796,7 @@ module spb_tb;
     wait_ports_idle();
     wait_cycles(60);
     counters(0, 1);
+    /*verilator unroll_disable*/
     for (int p = 0; p < ports; p++) begin
       if (port_xoff[p] !== 1'b1) error($sformatf("port_xoff[%0d] low one cell above its pause level of %0d cells", p, level[p]));
     end
@@ -1745,6 +1814,7 @@ module spb_tb;
     if (port_xoff !== expected) error($sformatf("port_xoff %h after the first edge of the core reset, expected %h", port_xoff, expected));
 
     // low from the second edge
+    /*verilator unroll_disable*/
     for (int edge_count = 2; edge_count < 12; edge_count++) begin
       @(negedge clk_core);
       if (port_xoff !== 16'h0 || port_tready !== 16'h0) begin
@@ -1756,7 +1826,9 @@ module spb_tb;
 
     // empty buffer in the model
     m_uncommitted = CELLS;
+    /*verilator unroll_disable*/
     for (int p = 0; p < ports; p++) m_q[p] = 0;
+    /*verilator unroll_disable*/
     for (int c = 0; c < classes; c++) m_queued[c] = 0;
     wait_cycles(100);
     $display("[%0d] port_xoff %h after the release", cycle, port_xoff);
@@ -1826,6 +1898,7 @@ module spb_tb;
   endtask
 
   function automatic void compare_reply(logic [32:0] packet [$], logic [32:0] reply [$], ref int response_index);
+    /*verilator unroll_disable*/
     for (int i = 0; i < reply.size(); i++) begin
       if (cfg_response_case[response_index][33] || reply[i] !== cfg_response_case[response_index][32:0]) begin
         error($sformatf("request %h: response word %0d is %h, expected %h", packet[0][31:0], i, reply[i], cfg_response_case[response_index][32:0]));
@@ -1836,6 +1909,7 @@ module spb_tb;
       response_index++;
     end
     if (reply[0][29:28] == 2'b00 && reply[0][31:30] == 2'b01) begin
+      /*verilator unroll_disable*/
       for (int i = 0; i < int'(packet[0][23:16]) && i + 1 < packet.size(); i++) begin
         shadow_write(int'(packet[0][15:0]) + i, packet[i + 1][31:0]);
       end
@@ -1845,6 +1919,7 @@ module spb_tb;
   task automatic run_config();
     int pcp;
     // mark every entry as an end, so a missing file cannot run the replay off the table
+    /*verilator unroll_disable*/
     for (int i = 0; i < 1024; i++) begin
       cfg_request_case[i] = 36'h2_0000_0000;
       cfg_response_case[i] = 36'h2_0000_0000;
@@ -1858,13 +1933,16 @@ module spb_tb;
     cfg_ready_duty = 100;
 
     // class maps and default classes reach the partitions
+    /*verilator unroll_disable*/
     for (int p = 0; p < ports; p++) begin
       set_reg('h105 + 16 * p, {8'd0, 3'(p + 7), 3'(p + 6), 3'(p + 5), 3'(p + 4), 3'(p + 3), 3'(p + 2), 3'(p + 1), 3'(p)});
       set_reg('h104 + 16 * p, 7 - p % 8);
     end
     wait_cycles(40);
     add_flush();
+    /*verilator unroll_disable*/
     for (int p = 0; p < ports; p++) begin
+      /*verilator unroll_disable*/
       for (int i = 0; i < 12; i++) begin
         pcp = stimulus_random(8);
         add_frame(p, 64 * (1 + i % 3), 16 * (1 + i % 3), i % 4 != 3, pcp, 0, MUST);
@@ -1875,6 +1953,7 @@ module spb_tb;
     // Complement every map entry and default class, so each bit of each port's table is seen at 0 and at 1.
     wait_ports_idle();
     $display("[%0d] complemented class maps", cycle);
+    /*verilator unroll_disable*/
     for (int p = 0; p < ports; p++) begin
       set_reg('h105 + 16 * p, {8'd0, ~sh_map[p]});
       set_reg('h104 + 16 * p, 3'(~sh_default[p]));
@@ -1884,7 +1963,9 @@ module spb_tb;
 
   // one frame of every PCP and one untagged frame on every port
   task automatic class_sweep();
+    /*verilator unroll_disable*/
     for (int p = 0; p < ports; p++) begin
+      /*verilator unroll_disable*/
       for (int pcp = 0; pcp < 8; pcp++) add_frame(p, 64, 16, 1, pcp, 0, MUST);
       add_frame(p, 64, 16, 0, 0, 0, MUST);
     end
@@ -1899,7 +1980,9 @@ module spb_tb;
     beats = '{25, 30, 25, 1, 2, 3, 4, 10, 16, 513, 3, 1, 512, 16, 600, 17, 380, 25};
     add_flush();
     source_bubble_pct = 10;
+    /*verilator unroll_disable*/
     for (int p = 0; p < ports; p++) begin
+      /*verilator unroll_disable*/
       for (int i = 0; i < 18; i++) begin
         k = (i + p) % 18;
         add_frame(p, stated[k], beats[k], stimulus_random(2) == 1, stimulus_random(8), stimulus_random(2), MUST);
@@ -1909,12 +1992,14 @@ module spb_tb;
     wait_cycles(300);
 
     // core reset in mid-frame, two ports idle
+    /*verilator unroll_disable*/
     for (int p = 0; p < 14; p++) add_frame(p, 2048, 512, 1, p % 8, 0, MUST);
     wait_cycles(120);
     $display("[%0d] core reset in mid-frame", cycle);
     assert_core_reset();
     wait_cycles(20);
     release_core_reset();
+    /*verilator unroll_disable*/
     for (int p = 0; p < ports; p++) begin
       add_frame(p, 192, 48, 1, p % 8, 0, MUST);
       add_frame(p, 130, 33, 0, 0, 0, MUST);
@@ -1931,6 +2016,7 @@ module spb_tb;
     int t0;
     sizes = '{64, 128, 256, 512, 2048};
     add_flush();
+    /*verilator unroll_disable*/
     for (int p = 0; p < ports; p++) begin
       total = 0;
       while (total < 2900) begin
@@ -1963,10 +2049,13 @@ module spb_tb;
   // uplink backlog sweep in one class, and four-cell frames
   task automatic run_backlog();
     add_flush();
+    /*verilator unroll_disable*/
     for (int p = 0; p < ports; p++) begin
+      /*verilator unroll_disable*/
       for (int i = 0; i < 100; i++) add_frame(p, 64, 16, 0, 0, 0, MUST);
     end
     wait_cycles(100);
+    /*verilator unroll_disable*/
     for (int k = 0; k < 24; k++) begin
       wait_cycles(58);
       up_fixed = 0;
@@ -1978,7 +2067,9 @@ module spb_tb;
 
     // half rate, backlog of at most one frame
     $display("[%0d] half rate, one class", cycle);
+    /*verilator unroll_disable*/
     for (int p = 0; p < ports; p += 2) begin
+      /*verilator unroll_disable*/
       for (int i = 0; i < 50; i++) add_frame(p, 64, 16, 0, 0, 0, MUST);
     end
     wait_ports_idle();
@@ -1986,9 +2077,12 @@ module spb_tb;
 
     // four-cell frames of one class
     $display("[%0d] four-cell frames, one class", cycle);
+    /*verilator unroll_disable*/
     for (int p = 0; p < ports; p++) begin
+      /*verilator unroll_disable*/
       for (int i = 0; i < 20; i++) add_frame(p, 256, 64, 0, 0, 0, MUST);
     end
+    /*verilator unroll_disable*/
     for (int k = 0; k < 24; k++) begin
       wait_cycles(49);
       up_fixed = 0;
@@ -2006,9 +2100,12 @@ module spb_tb;
     add_flush();
     wait_ports_idle();
     wait_cycles(50);
+    /*verilator unroll_disable*/
     for (int pass = 0; pass < 2; pass++) begin
+      /*verilator unroll_disable*/
       for (int s = 0; s < 8; s++) begin
         offset = 8 * pass + s;
+        /*verilator unroll_disable*/
         for (int i = 0; i < 40; i++) begin
           add_frame(2 * s, 64, 16, 1, i % 8, 0, MUST);
           add_frame(2 * s + 1, 64, 16, 1, (i + 3) % 8, i == 0 ? offset : 0, MUST);
@@ -2016,15 +2113,18 @@ module spb_tb;
       end
       wait_cycles(60);
       t0 = cycle;
+      /*verilator unroll_disable*/
       for (int p = 0; p < ports; p++) begin
         low0[p] = tready_low[p];
         in0[p] = beats_in[p];
       end
       wait_cycles(500);
+      /*verilator unroll_disable*/
       for (int s = 0; s < 8; s++) begin
         offset = 8 * pass + s;
         $display("offset %0d: port %0d %0d beats, port %0d %0d beats in %0d cycles", offset, 2 * s,
                  beats_in[2 * s] - in0[2 * s], 2 * s + 1, beats_in[2 * s + 1] - in0[2 * s + 1], cycle - t0);
+        /*verilator unroll_disable*/
         for (int p = 2 * s; p < 2 * s + 2; p++) begin
           if (tready_low[p] != low0[p] || beats_in[p] - in0[p] != cycle - t0) error($sformatf("port %0d below full rate at offset %0d", p, offset));
         end
@@ -2053,22 +2153,27 @@ module spb_tb;
     add_flush();
     wait_ports_idle();
     wait_cycles(50);
+    /*verilator unroll_disable*/
     for (int run = 0; run < 2; run++) begin
       beats = (lengths[run] + 3) / 4;
       expected = 1.0 * beats / (16.0 * ((lengths[run] + 63) / 64));
+      /*verilator unroll_disable*/
       for (int p = 0; p < ports; p++) begin
         base[p] = tlast_count[p];
         c0[p] = -1;
         c1[p] = -1;
+        /*verilator unroll_disable*/
         for (int i = 0; i < counts[run]; i++) add_frame(p, lengths[run], beats, 1, (p + i) % 8, 0, MUST);
       end
       while (!ports_idle()) begin
         @(negedge clk_core);
+        /*verilator unroll_disable*/
         for (int p = 0; p < ports; p++) begin
           if (c0[p] < 0 && tlast_count[p] == base[p] + first[run]) c0[p] = tlast_cycle[p];
           if (c1[p] < 0 && tlast_count[p] == base[p] + last[run]) c1[p] = tlast_cycle[p];
         end
       end
+      /*verilator unroll_disable*/
       for (int p = 0; p < ports; p++) begin
         measured = 1.0 * (last[run] - first[run]) * beats / (c1[p] - c0[p]);
         if (p % 4 == 0) $display("%0d-byte frames: port %0d at %0.4f of line rate, formula %0.4f", lengths[run], p, measured, expected);
@@ -2091,6 +2196,7 @@ module spb_tb;
     real share;
     int weights [4];
     $readmemh("tests/cases/sched_case.hex", sched_case);
+    /*verilator unroll_disable*/
     for (int c = 0; c < classes; c++) set_reg('h201 + 16 * c, {16'd0, sched_case[c]});
     frames = int'(sched_case[8]);
     add_flush();
@@ -2102,6 +2208,7 @@ module spb_tb;
     add_cells(15, 32, 7, 0, MUST);
     wait_ports_idle();
     wait_cycles(150);
+    /*verilator unroll_disable*/
     for (int i = 0; i < frames; i++) begin
       entry = int'(sched_case[9 + i]);
       add_cells(entry >> 12, entry & 'hFF, (entry >> 8) & 7, 0, MUST);
@@ -2120,8 +2227,10 @@ module spb_tb;
       // class 0 holds the turn after a core reset
       row = 9 + frames;
       $write("uplink classes:");
+      /*verilator unroll_disable*/
       for (int i = 1; i <= frames; i++) $write(" %0d", log_class[i]);
       $write("\n");
+      /*verilator unroll_disable*/
       for (int i = 0; i < frames; i++) begin
         if (log_class[i + 1] != int'(sched_case[row + i])) begin
           error($sformatf("frame %0d of the order is class %0d, expected %0d", i, log_class[i + 1], sched_case[row + i]));
@@ -2135,16 +2244,22 @@ module spb_tb;
 
     // weighted shares with every class backlogged
     weights = '{8, 4, 2, 1};
+    /*verilator unroll_disable*/
     for (int c = 0; c < classes; c++) set_reg('h201 + 16 * c, c < 4 ? weights[c] : 1);
     up_duty = 25;
+    /*verilator unroll_disable*/
     for (int p = 0; p < ports; p++) begin
+      /*verilator unroll_disable*/
       for (int i = 0; i < 100; i++) add_cells(p, 1, p % 4, 0, MAY);
     end
     wait_cycles(400);
+    /*verilator unroll_disable*/
     for (int c = 0; c < classes; c++) cells0[c] = class_cells[c];
     wait_cycles(1100);
     total = 0;
+    /*verilator unroll_disable*/
     for (int c = 0; c < 4; c++) total += class_cells[c] - cells0[c];
+    /*verilator unroll_disable*/
     for (int c = 0; c < 4; c++) begin
       share = 1.0 * (class_cells[c] - cells0[c]) / total;
       $display("class %0d weight %0d: %0.3f of %0d cells, expected %0.3f", c, weights[c], share, total, weights[c] / 15.0);
@@ -2166,6 +2281,7 @@ module spb_tb;
       @(negedge clk_core);
       quiet = up_tvalid ? 0 : quiet + 1;
     end
+    /*verilator unroll_disable*/
     for (int p = 0; p < ports; p++) begin
       if (discard_pending[p]) add_frame(p, 64, 1, 0, 0, 0, NEVER);
     end
@@ -2205,7 +2321,9 @@ module spb_tb;
     counters(1, 1);
 
     // set every exponent to +3 and reserve four cells for port 0
+    /*verilator unroll_disable*/
     for (int p = 0; p < ports; p++) set_reg('h101 + 16 * p, 3);
+    /*verilator unroll_disable*/
     for (int k = 0; k < classes; k++) set_reg('h200 + 16 * k, 3);
     set_reg('h100, 4);
     wait_cycles(20);
@@ -2219,16 +2337,19 @@ module spb_tb;
     wave = 0;
     while (remaining > 0) begin
       planned = 0;
+      /*verilator unroll_disable*/
       for (int p = 1; p < ports; p++) begin
         n[p] = remaining - planned > 32 ? 32 : remaining - planned;
         if (p == 5) n[p] = 0;
         c[p] = fill_classes[(p + wave) % 3];
         planned += n[p];
       end
+      /*verilator unroll_disable*/
       for (int p = 1; p < ports; p++) begin
         if (n[p] == 0) continue;
         others = planned - n[p];
         others_class = 0;
+        /*verilator unroll_disable*/
         for (int k = 1; k < ports; k++) begin
           if (k != p && c[k] == c[p]) others_class += n[k];
         end
@@ -2237,6 +2358,7 @@ module spb_tb;
                m_queued[c[p]] + others_class + n[p] <= scale(pool, sh_class_exp[c[p]]);
         if (!fits) error($sformatf("fill head of %0d cells on port %0d would not fit", n[p], p));
       end
+      /*verilator unroll_disable*/
       for (int p = 1; p < ports; p++) begin
         if (n[p] == 0) continue;
         charge(p, c[p], n[p]);
@@ -2257,6 +2379,7 @@ module spb_tb;
     end
 
     // read the frame counters of ports 0 to 5
+    /*verilator unroll_disable*/
     for (int p = 0; p < 6; p++) begin
       reg_read('h108 + 16 * p, 2);
       earlier[p][0] = read_data[0];
@@ -2268,9 +2391,11 @@ module spb_tb;
     @(posedge clk_core);
     #(0.1);
     gap = ((10 - (cycle - ready_cycle)) % 16 + 16) % 16;
+    /*verilator unroll_disable*/
     for (int p = 1; p < 5; p++) add_cells(p, 32, p, gap, p < 4 ? MUST : NEVER);
     add_cells(5, 4, 6, gap, NEVER);
     add_cells(0, 4, 0, gap + 1, MUST);
+    /*verilator unroll_disable*/
     for (int p = 1; p < 4; p++) charge(p, p, 32);
     charge(0, 0, 4);
     $display("[%0d] heads of ports 1 to 5 from cycle %0d after the reset, port 0 a cycle later", cycle,
@@ -2282,6 +2407,7 @@ module spb_tb;
              shared_pool(), m_q[0]);
 
     // compare each port's outcome
+    /*verilator unroll_disable*/
     for (int p = 0; p < 6; p++) begin
       reg_read('h108 + 16 * p, 2);
       if (read_data[0] - earlier[p][0] != 32'(expected[p]) || read_data[1] - earlier[p][1] != 32'(1 - expected[p])) begin
@@ -2316,11 +2442,13 @@ module spb_tb;
     int ahead;
     int start;
     int y;
+    /*verilator unroll_disable*/
     for (int h = 0; h < trial_heads; h++) begin
       candidate[h] = 0;
       decided[h] = -1;
       trial_admit[h] = 0;
     end
+    /*verilator unroll_disable*/
     for (int i = 0; i < TRIAL_SPAN; i++) begin
       y = first + i;
       uncommitted_low[i] = m_uncommitted;
@@ -2328,6 +2456,7 @@ module spb_tb;
       pool_low[i] = not_below_zero(shared_pool());
 
       // lone checks, three cycles after the request beat
+      /*verilator unroll_disable*/
       for (int h = 0; h < trial_heads; h++) begin
         if (trial_beat[h] + 3 == y) candidate[h] = fits_behind(trial_port[h], trial_cells[h], 0);
       end
@@ -2335,7 +2464,9 @@ module spb_tb;
       // decisions six cycles after it, in port order from (y - 6 + 4) mod 16
       start = (y + 14) % PORTS;
       ahead = 0;
+      /*verilator unroll_disable*/
       for (int k = 0; k < PORTS; k++) begin
+        /*verilator unroll_disable*/
         for (int h = 0; h < trial_heads; h++) begin
           if (candidate[h] && trial_beat[h] + 6 == y && trial_port[h] == (start + k) % PORTS) begin
             trial_admit[h] = fits_behind(trial_port[h], trial_cells[h], ahead);
@@ -2346,12 +2477,14 @@ module spb_tb;
       end
 
       // credit last cycle's drops, then charge every candidate of this cycle
+      /*verilator unroll_disable*/
       for (int h = 0; h < trial_heads; h++) begin
         if (decided[h] == y - 1 && !trial_admit[h]) charge(trial_port[h], TRIAL_CLASS, -trial_cells[h]);
       end
       uncommitted_high[i] = m_uncommitted;
       queued_low[i] = m_queued[TRIAL_CLASS];
       pool_high[i] = not_below_zero(shared_pool());
+      /*verilator unroll_disable*/
       for (int h = 0; h < trial_heads; h++) begin
         if (decided[h] == y) charge(trial_port[h], TRIAL_CLASS, trial_cells[h]);
       end
@@ -2362,8 +2495,10 @@ module spb_tb;
   function automatic int trace_lag(int seen [TRIAL_SPAN], int low [TRIAL_SPAN], int high [TRIAL_SPAN]);
     bit inside_bounds;
     int j;
+    /*verilator unroll_disable*/
     for (int lag = 0; lag <= 3; lag++) begin
       inside_bounds = 1;
+      /*verilator unroll_disable*/
       for (int i = 0; i < TRIAL_SPAN; i++) begin
         j = i < lag ? 0 : i - lag;
         if (seen[i] < low[j] || seen[i] > high[j]) inside_bounds = 0;
@@ -2381,6 +2516,7 @@ module spb_tb;
   function automatic string trace_text(int values [TRIAL_SPAN]);
     string text;
     text = "";
+    /*verilator unroll_disable*/
     for (int i = 0; i < 24; i++) text = {text, $sformatf(" %0d", values[i])};
     return text;
   endfunction
@@ -2454,7 +2590,9 @@ module spb_tb;
     m_uncommitted = int'(read_data[1]);
     pool = int'(read_data[2]);
     get_reg('h106 + 16 * 15, value);
+    /*verilator unroll_disable*/
     for (int p = 0; p < ports; p++) m_q[p] = 0;
+    /*verilator unroll_disable*/
     for (int c = 0; c < classes; c++) m_queued[c] = 0;
     m_q[15] = int'(value);
     m_queued[7] = m_q[15];
@@ -2486,6 +2624,7 @@ module spb_tb;
       trial_cells = '{16, 16, 8};
       trial_beat = '{t, t, t + d};
     end
+    /*verilator unroll_disable*/
     for (int h = 0; h < trial_heads; h++) add_cells(trial_port[h], trial_cells[h], TRIAL_CLASS, trial_beat[h] - 3 - now, MAY);
     first = d < 0 ? t + d : t;
     judge_trial(first);
@@ -2506,6 +2645,7 @@ module spb_tb;
     // compare each head with the list and the model
     line = $sformatf("[%0d] case %0d d=%0d (T = %0d):", cycle, kind, d, t);
     wrong = "";
+    /*verilator unroll_disable*/
     for (int h = 0; h < trial_heads; h++) begin
       get_reg('h106 + 16 * trial_port[h], value);
       admitted = int'(value) == trial_cells[h];
@@ -2561,6 +2701,7 @@ module spb_tb;
   // fourth case, at d = 2 alone, gives port 12 a room and credit whose sum carries across 128.
   task automatic run_spacing();
     string probe_faults;
+    /*verilator unroll_disable*/
     for (int kind = 1; kind <= 4; kind++) begin
       assert_core_reset();
       wait_cycles(12);
@@ -2568,6 +2709,7 @@ module spb_tb;
       settle();
 
       // reserves for S = 20, 24, 400 or 146, class 0 at -4 in case 3 and -2 in case 4, port 12 at 0
+      /*verilator unroll_disable*/
       for (int c = 0; c < classes; c++) begin
         set_reg('h200 + 16 * c, (kind == 3 && c == 0) ? -4 : (kind == 4 && c == 0) ? -2 : 3);
       end
@@ -2584,6 +2726,7 @@ module spb_tb;
       endcase
 
       probe_faults = "";
+      /*verilator unroll_disable*/
       for (int d = (kind == 4 ? 2 : -2); d <= (kind == 4 ? 2 : 9); d++) begin
         hold_uplink();
         spacing_trial(kind, d, probe_faults);
@@ -2624,19 +2767,23 @@ module spb_tb;
     $display("[%0d] reserves of 150 on ports 1, 4, 5 and 6 and 1,408 on port 2, shared pool 40", cycle);
 
     // start the four ports four cycles apart, so a decision falls in every fourth cycle
+    /*verilator unroll_disable*/
     for (int p = 0; p < ports; p++) first[p] = frame_count[p];
     foreach (sending[k]) begin
       add_frame(sending[k], 64, 16, 0, 0, 4 * k, MUST);
+      /*verilator unroll_disable*/
       for (int i = 1; i < LEAD; i++) add_frame(sending[k], 64, 16, 0, 0, 0, MUST);
     end
     wait_cycles(100);
 
     // raise to the pool and lower again, at random phases of the traffic
     refused = 0;
+    /*verilator unroll_disable*/
     for (int i = 1; i <= RAISES; i++) begin
       // Keep LEAD frames queued a port, far more than one pass of the loop takes. A port that ran dry would
       // restart in step with the others and lose the spacing of the decisions.
       foreach (sending[k]) begin
+        /*verilator unroll_disable*/
         for (int n = frame_count[sending[k]] - next_frame[sending[k]]; n < LEAD; n++) begin
           add_frame(sending[k], 64, 16, 0, 0, 0, MUST);
         end
@@ -2697,19 +2844,24 @@ module spb_tb;
     int out0;
     real rate;
     settle();
+    /*verilator unroll_disable*/
     for (int p = 0; p < ports; p++) set_reg('h101 + 16 * p, 3);
+    /*verilator unroll_disable*/
     for (int k = 0; k < classes; k++) begin
       set_reg('h200 + 16 * k, 3);
       set_reg('h201 + 16 * k, 'h100);
     end
     up_fixed = 0;
+    /*verilator unroll_disable*/
     for (int p = 0; p < ports; p++) begin
+      /*verilator unroll_disable*/
       for (int i = 0; i < 360; i++) add_cells(p, 1, p / 2, 0, MAY);
     end
 
     // hold the uplink until admission stops
     wait_cycles(2000);
     value = CELLS;
+    /*verilator unroll_disable*/
     for (int poll = 0; poll < 20 && value >= 64; poll++) begin
       get_reg('h0002, value);
       if (value >= 64) wait_cycles(100);
@@ -2735,17 +2887,21 @@ module spb_tb;
   task automatic take_snapshot(int index);
     int k;
     k = 0;
+    /*verilator unroll_disable*/
     for (int p = 0; p < ports; p++) begin
       reg_read('h100 + 16 * p, 6);
       if (read_status != ST_OK) error("register snapshot failed");
+      /*verilator unroll_disable*/
       for (int i = 0; i < 6; i++) begin
         snapshot[index][k] = read_data[i];
         k++;
       end
     end
+    /*verilator unroll_disable*/
     for (int c = 0; c < classes; c++) begin
       reg_read('h200 + 16 * c, 2);
       if (read_status != ST_OK) error("register snapshot failed");
+      /*verilator unroll_disable*/
       for (int i = 0; i < 2; i++) begin
         snapshot[index][k] = read_data[i];
         k++;
@@ -2810,8 +2966,10 @@ module spb_tb;
     packet.push_back({1'b1, 32'h0000_0105});
     new_values = '{32'h270, 32'h271, 32'h5};
     take_snapshot(0);
+    /*verilator unroll_disable*/
     for (int cut = 0; cut < 4; cut++) begin
       old_values = '{32'(1000 + cut), 32'(900 + cut), 32'(1 + cut)};
+      /*verilator unroll_disable*/
       for (int i = 0; i < 3; i++) set_reg('h132 + i, old_values[i]);
       cfg_send_cut(packet, cut, flushed, lost);
       if (flushed) outcome = "rest discarded";
@@ -2825,6 +2983,7 @@ module spb_tb;
       end
 
       // each register old or new, nothing else written
+      /*verilator unroll_disable*/
       for (int i = 0; i < 3; i++) begin
         get_reg('h132 + i, value);
         if (value != old_values[i] && value != new_values[i]) begin
@@ -2838,6 +2997,7 @@ module spb_tb;
       // repeat the packet whole
       cfg_transact(packet);
       if (read_status != ST_OK) error($sformatf("repeated write got status %0d", read_status));
+      /*verilator unroll_disable*/
       for (int i = 0; i < 3; i++) begin
         expect_reg('h132 + i, new_values[i]);
         shadow_write('h132 + i, new_values[i]);
@@ -2849,6 +3009,7 @@ module spb_tb;
     set_reg('h133, 2048);
     set_reg('h134, 0);
     take_snapshot(1);
+    /*verilator unroll_disable*/
     for (int k = 0; k < 112; k++) begin
       if (snapshot[1][k] !== snapshot[0][k]) begin
         error($sformatf("register %h changed from %h to %h", snapshot_address(k), snapshot[0][k], snapshot[1][k]));
@@ -2872,6 +3033,7 @@ module spb_tb;
     get_reg('h155, old_value);
     olds = 0;
     news = 0;
+    /*verilator unroll_disable*/
     for (int k = 0; k < 32; k++) begin
       new_value = {8'd0, ~old_value[23:0]};
       packet.delete();
@@ -2962,12 +3124,15 @@ module spb_tb;
     holds = '{1, 4};
     frames = 0;
     all = 32'((64'd1 << cells) - 64'd1);
+    /*verilator unroll_disable*/
     for (int h = 0; h < 2; h++) begin
+      /*verilator unroll_disable*/
       for (int k = 0; k < cells; k++) begin
         add_stalled_frame(port, length, (length + 3) / 4, 1, cls, gap, MUST, 32'd1 << k, holds[h]);
         port = port == last_port ? first_port : port + 1;
         frames++;
       end
+      /*verilator unroll_disable*/
       for (int k = 0; k + 1 < cells; k++) begin
         add_stalled_frame(port, length, (length + 3) / 4, 1, cls, gap, MUST, 32'd3 << k, holds[h]);
         port = port == last_port ? first_port : port + 1;
@@ -3001,11 +3166,13 @@ module spb_tb;
     set_reg('h271, 'h100);
     up_fixed = 0;
     frames = 0;
+    /*verilator unroll_disable*/
     for (int i = 0; i < 16; i++) begin
       add_stalled_frame(15, 64, 16, 1, 7, 0, MUST, 32'd1, 1 + i % 3);
       frames++;
     end
     port = 0;
+    /*verilator unroll_disable*/
     for (int i = 0; i < 6; i++) frames += add_stall_plans(lengths[i], 64 * lengths[i], port, 0, 14, i % 7, 0);
     wait_ports_idle();
     wait_cycles(100);
@@ -3027,6 +3194,7 @@ module spb_tb;
     // one port, a frame at a time, the last cell part-filled
     frames = 0;
     port = 3;
+    /*verilator unroll_disable*/
     for (int i = 0; i < 4; i++) begin
       frames += add_stall_plans(sparse[i], sparse[i] == 1 ? 64 : 64 * sparse[i] - 20, port, 3, 3, 2, 40);
     end
@@ -3054,9 +3222,12 @@ module spb_tb;
 
     // class 6 strict, the others weighted 1 to 4
     set_reg('h261, 'h100);
+    /*verilator unroll_disable*/
     for (int c = 0; c < 6; c++) set_reg('h201 + 16 * c, 1 + c % 4);
+    /*verilator unroll_disable*/
     for (int i = 0; i < 5; i++) begin
       up_duty = duties[i];
+      /*verilator unroll_disable*/
       for (int p = 0; p < ports; p++) begin
         total = 0;
         while (total < 1000) begin
@@ -3080,6 +3251,7 @@ module spb_tb;
     end
     up_duty = 100;
     set_reg('h261, 1);
+    /*verilator unroll_disable*/
     for (int c = 0; c < 6; c++) set_reg('h201 + 16 * c, 1);
   endtask
 
@@ -3095,6 +3267,7 @@ module spb_tb;
   task automatic fill_to_last_cell(int most);
     int n;
     int cells;
+    /*verilator unroll_disable*/
     for (int p = 0; p < ports; p++) begin
       cells = 0;
       while (cells < 128) begin
@@ -3109,6 +3282,7 @@ module spb_tb;
 
     // the uplink lanes hold cells that have left the memory, so top their ports up again
     counters(1, 1);
+    /*verilator unroll_disable*/
     for (int p = 0; p < ports; p++) begin
       if (m_q[p] < 128) add_cells(p, 128 - m_q[p], p % 8, 0, MUST);
     end
@@ -3133,14 +3307,17 @@ module spb_tb;
     fill_ports = '{2, 3, 5, 7, 9, 10, 11, 12, 13, 14, 15};
     refill_ports = '{4, 6, 8};
     settle();
+    /*verilator unroll_disable*/
     for (int c = 0; c < classes; c++) begin
       set_reg('h200 + 16 * c, 3);
       set_reg('h201 + 16 * c, c == 5 ? 'h100 : 1);
     end
+    /*verilator unroll_disable*/
     for (int p = 0; p < ports; p++) set_reg('h101 + 16 * p, 3);
     up_fixed = 0;
 
     // class 5 from both ports of partition 0
+    /*verilator unroll_disable*/
     for (int i = 0; i < 32; i++) begin
       add_cells(0, 1, 5, 0, MUST);
       add_cells(1, 1, 5, 0, MUST);
@@ -3151,7 +3328,9 @@ module spb_tb;
     // the rest through the reserves of eleven ports
     counters(1, 1);
     share = m_uncommitted / 11;
+    /*verilator unroll_disable*/
     for (int i = 10; i >= 0; i--) set_reg('h100 + 16 * fill_ports[i], i == 0 ? m_uncommitted - 10 * share : share);
+    /*verilator unroll_disable*/
     for (int i = 0; i < 11; i++) begin
       cells = 0;
       while (cells < sh_reserve[fill_ports[i]]) begin
@@ -3174,31 +3353,39 @@ module spb_tb;
     $display("[%0d] memory full", cycle);
 
     // bursts of three beats, each refilled by three ports
+    /*verilator unroll_disable*/
     for (int burst = 0; burst < 16; burst++) begin
       up_allow = 3;
       up_fixed = 1;
       wait_cycles(20);
+      /*verilator unroll_disable*/
       for (int i = 0; i < 3; i++) set_reg('h100 + 16 * refill_ports[i], burst + 1);
+      /*verilator unroll_disable*/
       for (int i = 0; i < 3; i++) add_cells(refill_ports[i], 1, 6 + i % 2, 0, MUST);
       wait_ports_idle();
       wait_cycles(40);
     end
     up_allow = -1;
     settle();
+    /*verilator unroll_disable*/
     for (int p = 0; p < ports; p++) set_reg('h100 + 16 * p, 0);
     expect_reg('h0001, CELLS);
     $display("[%0d] memory empty after the bursts", cycle);
 
     // every port to a reserve of 128 cells
+    /*verilator unroll_disable*/
     for (int p = 0; p < ports; p++) set_reg('h100 + 16 * p, 128);
     up_fixed = 0;
     fill_to_last_cell(8);
     settle();
+    /*verilator unroll_disable*/
     for (int p = 0; p < ports; p++) set_reg('h100 + 16 * p, 0);
+    /*verilator unroll_disable*/
     for (int c = 0; c < classes; c++) begin
       set_reg('h200 + 16 * c, 0);
       set_reg('h201 + 16 * c, 1);
     end
+    /*verilator unroll_disable*/
     for (int p = 0; p < ports; p++) set_reg('h101 + 16 * p, 0);
   endtask
 
@@ -3282,11 +3469,14 @@ module spb_tb;
     request_pending = 0;
     flush_due = 1;
     m_uncommitted = CELLS;
+    /*verilator unroll_disable*/
     for (int i = 0; i < 16; i++) read_data[i] = '0;
+    /*verilator unroll_disable*/
     for (int c = 0; c < CLASSES; c++) begin
       class_cells[c] = 0;
       m_queued[c] = 0;
     end
+    /*verilator unroll_disable*/
     for (int p = 0; p < PORTS; p++) begin
       frame_count[p] = 0;
       next_frame[p] = 0;
@@ -3304,6 +3494,7 @@ module spb_tb;
       received[p] = 0;
       received_error[p] = 0;
       m_q[p] = 0;
+      /*verilator unroll_disable*/
       for (int f = 0; f < MAX_FRAMES; f++) begin
         f_stated[p][f] = 0;
         f_beats[p][f] = 1;
