@@ -51,7 +51,7 @@ foreach bterm [$block getBTerms] {
 }
 
 if {[llength $eco_short_pins] == 0 && !$eco_reset_chain && !$eco_core_reset_chain && [llength $eco_limit_nets] == 0
-    && !$eco_setup_repair && [llength $port_loads] == 0} {
+    && !$eco_setup_repair && [llength $port_loads] == 0 && !$eco_skew} {
   puts "eco: nothing to change"
   write_db $out.odb
   write_def $out.def
@@ -183,6 +183,15 @@ if {[llength $eco_limit_nets] > 0} {
     $net setDoNotTouch 0
   }
   puts "eco: [llength $eco_limit_nets] nets over a limit repaired"
+}
+
+# Delay the clocks of registers that miss setup where the paths they launch
+# have room, and route their leaf nets again
+if {$eco_skew} {
+  source $flow_dir/spb_top_skew.tcl
+  foreach name $skew_nets {
+    destroy_wire [find_net $name]
+  }
 }
 
 # Repair setup, with pins and gates as they are

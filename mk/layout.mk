@@ -178,12 +178,15 @@ $(TOP_DIR)/7_route.odb: $(TOP_DIR)/7_route.inputs
 
 # ECO rounds on the routed top. Each round's finding step times the routed
 # database before it on extracted wires and writes the edits; the round then
-# makes them on that database and routes what changed. Two rounds are run.
-# The second repairs the nets that the first left over a slew or load limit
-# once routed: on run 76 it took 10 nets with 28 new or resized cells and
-# left setup as it was (run 96). A round does setup repair only within the
-# ECO's reach; in run 42 a second round's setup repair made 4,970 changes,
-# which the router had not cleared after 30 minutes.
+# makes them on that database and routes what changed. Three rounds are run.
+# The later ones repair the nets that the one before left over a slew or
+# load limit once routed: on run 76 the second took 10 nets with 28 new or
+# resized cells and left setup as it was (run 96). Every round moves the
+# clock arrival of registers on the paths that miss setup (useful skew), and
+# each round reaches further on the extracted wires of the one before: on
+# run 114 the first took setup at SS from -54.3 to -35.5 ps and a second
+# to -29.7 ps (trial runs 123 and 124). In run 42 a second round's setup repair
+# made 4,970 changes, which the router had not cleared after 30 minutes.
 # (arguments: round, database before)
 define top_eco_round
 $(TOP_DIR)/8_eco$(1)_find.inputs: $(LAYOUT_COMMON) flow/spb_top_corners.tcl flow/report_corners.tcl flow/settings/spb_top.tcl flow/settings/spb_top_closure.tcl flow/settings/spb_top_eco.tcl flow/spb_top_eco_find.tcl $(TOP_SDC) $(TOP_BLOCK_VIEWS) $(2) layout-force
@@ -191,14 +194,15 @@ $(TOP_DIR)/8_eco$(1)_find.inputs: $(LAYOUT_COMMON) flow/spb_top_corners.tcl flow
 $(TOP_DIR)/8_eco$(1)_find.edits: $(TOP_DIR)/8_eco$(1)_find.inputs
 	$$(call layout_stage,spb_top,ECO $(1) finding,spb_top_eco_find,IN_DB=$(2) SDC=$(TOP_SDC) $(TOP_BLOCK))
 
-$(TOP_DIR)/8_eco$(1).inputs: $(LAYOUT_COMMON) flow/spb_top_corners.tcl flow/report_corners.tcl flow/settings/spb_top.tcl flow/settings/spb_top_closure.tcl flow/settings/spb_top_eco.tcl flow/spb_top_eco.tcl flow/spb_top_direct_nets.tcl $(TOP_SDC) $(TOP_BLOCK_VIEWS) $(2) $(TOP_DIR)/8_eco$(1)_find.edits layout-force
+$(TOP_DIR)/8_eco$(1).inputs: $(LAYOUT_COMMON) flow/spb_top_corners.tcl flow/report_corners.tcl flow/settings/spb_top.tcl flow/settings/spb_top_closure.tcl flow/settings/spb_top_eco.tcl flow/spb_top_eco.tcl flow/spb_top_skew.tcl flow/spb_top_direct_nets.tcl $(TOP_SDC) $(TOP_BLOCK_VIEWS) $(2) $(TOP_DIR)/8_eco$(1)_find.edits layout-force
 	$$(layout_stamp)
 $(TOP_DIR)/8_eco$(1).odb: $(TOP_DIR)/8_eco$(1).inputs
 	$$(call layout_stage,spb_top,ECO $(1),spb_top_eco,IN_DB=$(2) SDC=$(TOP_SDC) EDITS=$(TOP_DIR)/8_eco$(1)_find.edits SPEF=$(TOP_DIR)/8_eco$(1)_find.spef $(TOP_BLOCK))
 endef
 $(eval $(call top_eco_round,1,$(TOP_DIR)/7_route.odb))
 $(eval $(call top_eco_round,2,$(TOP_DIR)/8_eco1.odb))
-TOP_ROUTED_DB := $(TOP_DIR)/8_eco2.odb
+$(eval $(call top_eco_round,3,$(TOP_DIR)/8_eco2.odb))
+TOP_ROUTED_DB := $(TOP_DIR)/8_eco3.odb
 
 $(TOP_DIR)/final.inputs: $(LAYOUT_COMMON) flow/settings/spb_top.tcl flow/final.tcl $(TOP_SDC) $(TOP_BLOCK_VIEWS) $(TOP_ROUTED_DB) layout-force
 	$(layout_stamp)

@@ -6,7 +6,10 @@
 # registers launch about 100 ps after the capture reference once the 5% OCV
 # is taken on a 680 ps tree. The ECO repairs setup on the extracted wires,
 # with pins and gates left as they are.
-set eco_repair_setup 1
+# Off since useful skew came in, which leaves setup within the reach below
+# after a round: a second round's setup repair made 4,970 changes on run 42,
+# and up to 60 ps it ended 11.6 ps worse on run 107.
+set eco_repair_setup 0
 set eco_setup_margin 5
 # Skip setup repair on a layout that misses by more than this. On runs 74
 # and 76 (-142.5 and -118.3 ps) it added about 460 buffers on estimated
@@ -24,3 +27,32 @@ set eco_hold_margin 5
 # that the flow put under Liberty's 320 ps, so the finding step takes the
 # nets over 310 ps.
 set eco_find_max_slew 310
+
+# Useful skew (flow/spb_top_skew.tcl). On run 114 the admission's registers
+# missed setup at SS with 20 to 45 ps of hold at FF into them, and most of
+# them launch paths with room: a register missing by 54 ps launched paths
+# with 99 ps to spare. Others, such as the pool credits, miss only on the
+# paths they launch, and take setup from the paths into them. A BUFx2 that
+# drives one clock pin takes about 27 ps at SS and 11 ps at FF, taken here
+# with the 5% derate of each side; the tree's leaf buffers (BUFx6f) take
+# about 37 ps at SS and 15 ps at FF. Where registers form a loop, such as
+# the class credits and the decisions' drop flags, the loop's mean slack is
+# the most that skew can reach, and steps of one such stage come closer to it
+# than stages shared by several registers (about 50 ps each, first trial).
+# The step keeps 15 ps of hold where it moves a clock, since sign-off read
+# hold at FF up to 7 ps below the flow on run 114.
+set eco_useful_skew 1
+set eco_skew_buffer BUFx2_ASAP7_75t_R
+set eco_skew_max_stages 4
+set eco_skew_gain 25
+set eco_skew_loss 29
+set eco_skew_hold_loss 13
+set eco_skew_lift_gain 39
+set eco_skew_lift_loss 35
+set eco_skew_lift_hold_loss 15
+set eco_skew_hold_margin 15
+set eco_skew_target 5
+set eco_skew_min_gain 5
+set eco_skew_max_ends 3000
+set eco_skew_scan_buffer BUFx2_ASAP7_75t_R
+set eco_skew_scan_stages 4
