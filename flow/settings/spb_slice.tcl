@@ -113,7 +113,12 @@ set hold_margin 15
 # wide outline the MAC inputs' hold at FF rose by about 20 ps in the timing
 # view, and the top then buffered 187 of them across the partitions on M7
 # (run 38), so the margin is 40 ps.
-set port_hold_margin 40
+# In b0 the north strip is gone, and the top has no row between a MAC port
+# and its partition pin, so its ECO's hold buffers there ran the nets about
+# 220 um down the partition and back: on eight inputs of partition 2 of
+# run 116 they cost 200 ps of setup at SS in sign-off (run 119). b0's
+# partitions give those inputs 20 ps more.
+set port_hold_margin [dict get {a0 40 b0 60} $revision]
 
 # Routing
 set route_adjustment 0.15
