@@ -9,6 +9,9 @@
 # only if that gains eco_skew_min_gain. So no path falls below the slack that
 # the register at either of its ends had before.
 #
+# Registers that a port reaches, or that reach a port, through logic keep
+# their clocks.
+#
 # Hold: a later clock keeps eco_skew_hold_margin at the register's D pin at SS
 # and FF, and an earlier one at the D pins that the register launches to. The
 # scan inputs that meet these registers, through no logic, are then mended
@@ -90,18 +93,34 @@ set skew_choices [dict create]
 set skew_reach [expr {$eco_skew_target + $eco_skew_max_stages * max($eco_skew_gain, $eco_skew_loss) \
                         + max($eco_skew_lift_gain, $eco_skew_lift_loss)}]
 
-# Registers at either end of the failing paths, worst path first
+# Registers at either end of the failing paths, worst path first. Port
+# registers keep their clocks, since their port budgets count from the mean
+# arrival and sign-off holds their clocks to a window round it.
 set skew_candidates {}
+set skew_port_registers {}
+set skew_inputs [all_inputs]
+set skew_outputs [all_outputs]
 foreach path [find_timing_paths -path_delay max -corner SS -group_path_count $eco_skew_max_ends \
                 -endpoint_path_count 1 -slack_max $eco_skew_target] {
   foreach end {endpoint startpoint} {
     set name [skew_inst_name [get_property $path $end]]
-    if {$name ne "" && [lsearch -exact $skew_candidates $name] < 0 && [skew_register [$skew_block findInst $name]]} {
-      lappend skew_candidates $name
+    if {$name eq "" || [lsearch -exact $skew_candidates $name] >= 0 || [lsearch -exact $skew_port_registers $name] >= 0
+        || ![skew_register [$skew_block findInst $name]]} {
+      continue
     }
+    set inst [$skew_block findInst $name]
+    set clock_pin [sta::db_to_sta_pin [$inst findITerm CLK]]
+    set data_pin [sta::db_to_sta_pin [$inst findITerm D]]
+    if {[llength [find_timing_paths -path_delay max -from $clock_pin -to $skew_outputs -group_path_count 1]] > 0
+        || [llength [find_timing_paths -path_delay max -from $skew_inputs -to $data_pin -group_path_count 1]] > 0} {
+      lappend skew_port_registers $name
+      continue
+    }
+    lappend skew_candidates $name
   }
 }
-puts "eco skew: [llength $skew_candidates] registers at the ends of paths that miss setup by less than $eco_skew_target ps"
+puts "eco skew: [llength $skew_candidates] registers at the ends of paths that miss setup by less than $eco_skew_target ps,\
+  [llength $skew_port_registers] port registers left as they are"
 
 set skew_counts [dict create]
 foreach name $skew_candidates {

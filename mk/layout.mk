@@ -183,10 +183,10 @@ $(TOP_DIR)/7_route.odb: $(TOP_DIR)/7_route.inputs
 # load limit once routed: on run 76 the second took 10 nets with 28 new or
 # resized cells and left setup as it was (run 96). Every round moves the
 # clock arrival of registers on the paths that miss setup (useful skew), and
-# each round reaches further on the extracted wires of the one before: on
-# run 114 the first took setup at SS from -54.3 to -35.5 ps and a second
-# to -29.7 ps (trial runs 123 and 124). In run 42 a second round's setup repair
-# made 4,970 changes, which the router had not cleared after 30 minutes.
+# each round reaches further on the extracted wires of the one before: from
+# run 114's routing the three took setup at SS from -54.3 to -43.3, -28.4
+# and -28.4 ps (run 130). In run 42 a second round's setup repair made
+# 4,970 changes, which the router had not cleared after 30 minutes.
 # (arguments: round, database before)
 define top_eco_round
 $(TOP_DIR)/8_eco$(1)_find.inputs: $(LAYOUT_COMMON) flow/spb_top_corners.tcl flow/report_corners.tcl flow/settings/spb_top.tcl flow/settings/spb_top_closure.tcl flow/settings/spb_top_eco.tcl flow/spb_top_eco_find.tcl $(TOP_SDC) $(TOP_BLOCK_VIEWS) $(2) layout-force
