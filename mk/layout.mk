@@ -178,23 +178,21 @@ $(TOP_DIR)/7_route.odb: $(TOP_DIR)/7_route.inputs
 
 # ECO rounds on the routed top. Each round's finding step times the routed
 # database before it on extracted wires and writes the edits; the round then
-# makes them on that database and routes what changed. Four rounds are run.
+# makes them on that database and routes what changed. Three rounds are run.
 # The later ones repair the nets that the one before left over a slew or
 # load limit once routed: on run 76 the second took 10 nets with 28 new or
-# resized cells and left setup as it was (run 96). The first three move the
-# clock arrival of registers on the paths that miss setup (useful skew),
-# each on the extracted wires of the one before: from run 114's routing they
-# took setup at SS from -54.3 to -43.3, -28.4 and -28.4 ps (run 130), where
-# loops of registers bound what skew can reach. The fourth repairs setup on
-# what is left, which took -28.4 to -15.4 ps in a trial (run 135). In run 42
-# a second round's setup repair, on a layout 4,970 changes away from
-# closing, had not been routed after 30 minutes.
+# resized cells and left setup as it was (run 96). Every round moves the
+# clock arrival of registers on the paths that miss setup (useful skew), and
+# each round reaches further on the extracted wires of the one before: from
+# run 114's routing the three took setup at SS from -54.3 to -43.3, -28.4
+# and -28.4 ps (run 130). In run 42 a second round's setup repair made
+# 4,970 changes, which the router had not cleared after 30 minutes.
 # (arguments: round, database before)
 define top_eco_round
 $(TOP_DIR)/8_eco$(1)_find.inputs: $(LAYOUT_COMMON) flow/spb_top_corners.tcl flow/report_corners.tcl flow/settings/spb_top.tcl flow/settings/spb_top_closure.tcl flow/settings/spb_top_eco.tcl flow/spb_top_eco_find.tcl $(TOP_SDC) $(TOP_BLOCK_VIEWS) $(2) layout-force
 	$$(layout_stamp)
 $(TOP_DIR)/8_eco$(1)_find.edits: $(TOP_DIR)/8_eco$(1)_find.inputs
-	$$(call layout_stage,spb_top,ECO $(1) finding,spb_top_eco_find,IN_DB=$(2) SDC=$(TOP_SDC) ROUND=$(1) $(TOP_BLOCK))
+	$$(call layout_stage,spb_top,ECO $(1) finding,spb_top_eco_find,IN_DB=$(2) SDC=$(TOP_SDC) $(TOP_BLOCK))
 
 $(TOP_DIR)/8_eco$(1).inputs: $(LAYOUT_COMMON) flow/spb_top_corners.tcl flow/report_corners.tcl flow/settings/spb_top.tcl flow/settings/spb_top_closure.tcl flow/settings/spb_top_eco.tcl flow/spb_top_eco.tcl flow/spb_top_skew.tcl flow/spb_top_direct_nets.tcl $(TOP_SDC) $(TOP_BLOCK_VIEWS) $(2) $(TOP_DIR)/8_eco$(1)_find.edits layout-force
 	$$(layout_stamp)
@@ -204,8 +202,7 @@ endef
 $(eval $(call top_eco_round,1,$(TOP_DIR)/7_route.odb))
 $(eval $(call top_eco_round,2,$(TOP_DIR)/8_eco1.odb))
 $(eval $(call top_eco_round,3,$(TOP_DIR)/8_eco2.odb))
-$(eval $(call top_eco_round,4,$(TOP_DIR)/8_eco3.odb))
-TOP_ROUTED_DB := $(TOP_DIR)/8_eco4.odb
+TOP_ROUTED_DB := $(TOP_DIR)/8_eco3.odb
 
 $(TOP_DIR)/final.inputs: $(LAYOUT_COMMON) flow/settings/spb_top.tcl flow/final.tcl $(TOP_SDC) $(TOP_BLOCK_VIEWS) $(TOP_ROUTED_DB) layout-force
 	$(layout_stamp)

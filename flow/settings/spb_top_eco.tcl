@@ -6,10 +6,10 @@
 # registers launch about 100 ps after the capture reference once the 5% OCV
 # is taken on a 680 ps tree. The ECO repairs setup on the extracted wires,
 # with pins and gates left as they are.
-# Only in the last round, after useful skew: a second round's setup repair
-# made 4,970 changes on run 42, and up to 60 ps it ended 11.6 ps worse on
-# run 107, while on run 130's -28.4 ps it gained 13 ps (run 135).
-set eco_setup_repair_rounds {4}
+# Off since useful skew came in, which leaves setup within the reach below
+# after a round: a second round's setup repair made 4,970 changes on run 42,
+# and up to 60 ps it ended 11.6 ps worse on run 107.
+set eco_repair_setup 0
 set eco_setup_margin 5
 # Skip setup repair on a layout that misses by more than this. On runs 74
 # and 76 (-142.5 and -118.3 ps) it added about 460 buffers on estimated
@@ -41,7 +41,7 @@ set eco_find_max_slew 310
 # than stages shared by several registers (about 50 ps each, first trial).
 # The step keeps 15 ps of hold where it moves a clock, since sign-off read
 # hold at FF up to 7 ps below the flow on run 114.
-set eco_skew_rounds {1 2 3}
+set eco_useful_skew 1
 set eco_skew_buffer BUFx2_ASAP7_75t_R
 set eco_skew_max_stages 4
 set eco_skew_gain 25
