@@ -402,7 +402,10 @@ The setup uncertainty is 3% of each period (30 ps and 96 ps), and the hold uncer
 both clock pins carry the 100 MHz scan clock. clk_core enters at the south centre and is balanced along the
 spine to each partition's clock pin, at partition x 61.356 on its south edge (block x 65.676 + 127.680 s,
 y 43.200). Each partition builds its own tree, and the top balances its own flops against the partitions'
-insertion delay.
+insertion delay. In the routed top, some admission and queue registers away from the ports take their clock
+up to about 120 ps later or 40 ps earlier than the balanced tree gives (useful skew, on the paths that miss
+setup at SS); the registers that a port reaches, or that reach a port, keep the balanced arrival that the
+port budgets count from.
 
 Resets
 ------

@@ -44,16 +44,21 @@ From a clean checkout on a machine with the tools that the README lists::
 Open items
 ----------
 
-- **Top setup.** The top of the present RTL routes with no router violation in both revisions (runs 114 and
-  116) and meets hold, and a0 meets up_tuser's output budget, but setup at SS misses: in a0 by 54.3 ps in
-  the flow and 54.4 ps in sign-off's timing, in b0 by 108.4 ps in the flow and 108.1 ps in sign-off's timing. The failing ends are spread
-  over the admission's sums, credits, rooms and decisions and the link store's write data (runs/016).
+- **Top timing.** The top of the present RTL routes with no router violation in both revisions (runs 130
+  and 143), but setup at SS misses: in a0 by 28.4 ps in the flow and 23.4 ps in sign-off's timing (35
+  ends), in b0 by 70.2 ps in the flow and 63.4 ps in sign-off's timing (240 ends). a0 meets hold; b0 misses
+  hold by 0.8 ps at two scan inputs and the core reset's removal in scan shift by 19.9 ps at FF (partial
+  run 144). The failing setup ends are the admission's rooms, class credits and decisions' drop flags,
+  whose registers form loops that the ECO's useful skew cannot take further, the write address into
+  partition 0, and in b0 the dequeue's candidate registers (runs/017).
 - **Top, whole sign-off.** No whole run has ended on a layout of the mended RTL, in either revision. The
   checks that ended on the present layouts are listed in the README's Status.
-- **Partitions.** Signed off in both revisions with the bands (runs 87 and 88, whole runs with ``--record``);
-  the release's clean ``make signoff`` must pass them again.
+- **Partitions.** Signed off in both revisions with the bands (runs 87 and 88, whole runs with ``--record``).
+  b0's partition has since been laid out again with more hold margin on its MAC inputs (run 126); sign-off's
+  layout and timing checks pass on it (partial run 139), and it has had no whole run. The release's clean
+  ``make signoff`` must pass both again.
 - **RTL check at the top** (a fault of the command, row in signoff/pending): the read of the top's RTL outlasts
-  the default time-out; ``make equiv-routed-top`` stands in, EQUIVALENT on runs 114 and 116.
+  the default time-out; ``make equiv-routed-top`` stands in, EQUIVALENT on runs 130 and 143.
 - **Constraint audit at the top** (clocks, sdc, constrained, exceptions; a fault of the command, rows in
   signoff/pending): its stand-in, the four checks alone with five times the time-outs (about 3 h 20 min),
   has not been run on the present layouts, so the port clock limit (50 ps from the mean arrival) is not

@@ -184,7 +184,7 @@ $(TOP_DIR)/7_route.odb: $(TOP_DIR)/7_route.inputs
 # resized cells and left setup as it was (run 96). Every round moves the
 # clock arrival of registers on the paths that miss setup (useful skew), and
 # each round reaches further on the extracted wires of the one before: from
-# run 114's routing the three took setup at SS from -54.3 to -43.3, -28.4
+# run 114's routing the three took setup at SS from -54.0 to -43.3, -28.4
 # and -28.4 ps (run 130). In run 42 a second round's setup repair made
 # 4,970 changes, which the router had not cleared after 30 minutes.
 # (arguments: round, database before)

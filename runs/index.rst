@@ -1246,3 +1246,289 @@ standard-cell area of the level (partitions and macros left out at the top).
      - 0 (sign-off routing)
      - 1025.136 x 142.020 um
      - 016_user_lane_and_density.rst
+   * - 120
+     - spb_top a0
+     - trial ECO round on run 114's routed database: useful skew, a chain shared by each leaf net's chosen registers
+     - as 114
+     - -51.4 (flow)
+     - -1.47
+     - -12.7 at FF, -20.2 at SS, at scan inputs
+     - -
+     - 0
+     - 1025.136 x 147.690 um
+     - 017_useful_skew_and_ci.rst
+   * - 121
+     - spb_top a0
+     - trial: as 120, hold judged at D, scan inputs mended
+     - as 114
+     - -54.9 (flow)
+     - -1.82
+     - +8.2 at FF, +10.6 at SS
+     - -
+     - 0
+     - as 120
+     - 017_useful_skew_and_ci.rst
+   * - 122
+     - spb_top a0
+     - trial: as 121, and earlier clocks a tree level up
+     - as 114
+     - -56.1 (flow)
+     - -1.59
+     - +8.5 at FF, +12.8 at SS
+     - -
+     - 0
+     - as 120
+     - 017_useful_skew_and_ci.rst
+   * - 123
+     - spb_top a0
+     - trial: as 122, a chain of its own for each register
+     - as 114
+     - -35.5 (flow)
+     - -1.14
+     - +4.2 at FF, +5.6 at SS
+     - -
+     - 0
+     - as 120
+     - 017_useful_skew_and_ci.rst
+   * - 124
+     - spb_top a0
+     - trial: a second round on run 123
+     - as 114
+     - -29.7 (flow)
+     - -0.59
+     - +4.2 at FF, +5.3 at SS
+     - -
+     - 0
+     - as 120
+     - 017_useful_skew_and_ci.rst
+   * - 125
+     - spb_top a0
+     - make final-top at commit 3af327a: three ECO rounds with skew, port registers moved (sign-off runs on it stopped)
+     - as 114
+     - -29.0 (flow)
+     - -0.55
+     - +10.5 at FF, +4.2 at SS
+     - -
+     - 0
+     - as 120
+     - 017_useful_skew_and_ci.rst
+   * - 126
+     - spb_slice b0
+     - make final-slice REV=b0 at commit edd0b2f: 60 ps of hold margin on the MAC inputs
+     - a0's routed netlist
+     - +5.5 (flow)
+     - 0
+     - +13.0 at FF
+     - -
+     - 0
+     - 122.688 x 96.660 um
+     - 017_useful_skew_and_ci.rst
+   * - 127
+     - spb_top b0
+     - make final-top REV=b0 from run 125's a0 (no longer built)
+     - a0's routed netlist
+     - -72.8 (flow)
+     - -8.75
+     - +5.1 at FF, +7.8 at SS
+     - -
+     - 0
+     - 1025.136 x 142.020 um
+     - 017_useful_skew_and_ci.rst
+   * - 128
+     - spb_top a0
+     - sign-off's lock, design, bench, coverage and mutant checks on commit 13d097c (partial; make ci's first bench-check step)
+     - RTL
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 017_useful_skew_and_ci.rst
+   * - 129
+     - spb_slice a0
+     - the same on the partition (partial; make ci's second bench-check step)
+     - RTL
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 017_useful_skew_and_ci.rst
+   * - 130
+     - spb_top a0
+     - make final-top at commit ed9e336: three ECO rounds with skew, port registers kept
+     - as 114
+     - -28.4 (flow)
+     - -0.50
+     - +11.1 at FF, +10.8 at SS
+     - -
+     - 0
+     - 1025.136 x 147.690 um, 151,402 um2
+     - 017_useful_skew_and_ci.rst
+   * - 131
+     - spb_top a0
+     - sign-off's layout and timing checks on run 130 (partial)
+     - as 130
+     - -23.4 (sign-off)
+     - -0.344
+     - +6.9 at FF, +6.1 at SS (sign-off)
+     - -
+     - 0 (sign-off routing)
+     - as 130
+     - 017_useful_skew_and_ci.rst
+   * - 132
+     - spb_top a0
+     - sign-off's constraint audit on run 130, five times the time-outs (partial): clocks, sdc, constrained, exceptions pass
+     - as 130
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 017_useful_skew_and_ci.rst
+   * - 133
+     - spb_top b0
+     - make final-top REV=b0 from run 130's a0; stopped after the first ECO round
+     - a0's routed netlist
+     - -79.3 (flow, first round)
+     - -4.49
+     - +7.0 at FF
+     - -
+     - 0
+     - 1025.136 x 142.020 um
+     - 017_useful_skew_and_ci.rst
+   * - 134
+     - spb_top a0
+     - sign-off's RTL check alone, five times the time-outs; stopped after 33 min in its read at 37.5 GB
+     - RTL
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 017_useful_skew_and_ci.rst
+   * - 135
+     - spb_top a0
+     - trial: setup repair in a round of its own on run 130
+     - as 130
+     - -15.4 (flow)
+     - -0.20
+     - +9.0 at FF, +5.3 at SS
+     - -
+     - 0
+     - as 130
+     - 017_useful_skew_and_ci.rst
+   * - 136
+     - spb_top a0
+     - make final-top at commit b755858: a fourth round with setup repair (no longer built)
+     - as 114
+     - -15.4 (flow)
+     - -0.20
+     - +9.0 at FF, +5.3 at SS
+     - -
+     - 0
+     - as 130
+     - 017_useful_skew_and_ci.rst
+   * - 137
+     - spb_top a0
+     - sign-off's layout and timing checks on run 136 (partial); electrical fails on three slew pins in scan shift
+     - as 136
+     - -39.6 (sign-off)
+     - -0.232
+     - +3.3 (sign-off)
+     - -
+     - 0 (sign-off routing)
+     - as 130
+     - 017_useful_skew_and_ci.rst
+   * - 138
+     - spb_top b0
+     - make final-top REV=b0 from run 136's a0; stopped after routing
+     - a0's routed netlist
+     - -170.6 (routed)
+     - -55.04
+     - +22.3 at SS (routed)
+     - -
+     - 0
+     - 1025.136 x 142.020 um
+     - 017_useful_skew_and_ci.rst
+   * - 139
+     - spb_slice b0
+     - sign-off's layout and timing checks, drc, lvs, power and ir on run 126 (partial): all pass
+     - as 126
+     - +4.5 (sign-off)
+     - 0
+     - +11.9 at FF (sign-off)
+     - -
+     - 0 (sign-off drc)
+     - 122.688 x 96.660 um
+     - 017_useful_skew_and_ci.rst
+   * - 140
+     - spb_top a0
+     - make final-top at commit 4a5c9b7: run 130's layout again, byte for byte
+     - as 114
+     - -28.4 (flow)
+     - -0.50
+     - +11.1 at FF, +10.8 at SS
+     - -
+     - 0
+     - as 130
+     - 017_useful_skew_and_ci.rst
+   * - 141
+     - spb_top b0
+     - make final-top REV=b0 after run 140 (as run 133 to the picosecond)
+     - a0's routed netlist
+     - -79.3 (flow)
+     - -2.99
+     - +7.0 at FF, +12.4 at SS
+     - -
+     - 0
+     - 1025.136 x 142.020 um
+     - 017_useful_skew_and_ci.rst
+   * - 142
+     - spb_top b0
+     - sign-off's layout and timing checks on run 141 (partial); recovery at the core reset synchronizer fails by 49.1 ps
+     - as 141
+     - -69.5 (sign-off)
+     - -2.878
+     - +5.5 at FF (sign-off)
+     - -
+     - 0 (sign-off routing)
+     - as 141
+     - 017_useful_skew_and_ci.rst
+   * - 143
+     - spb_top b0
+     - make final-top REV=b0 at commit 1ff19ea: the core reset synchronizer held beside its pin
+     - a0's routed netlist
+     - -70.2 (flow)
+     - -7.66
+     - +1.7 at FF, +6.3 at SS
+     - -
+     - 0
+     - 1025.136 x 142.020 um, 145,590 um2
+     - 017_useful_skew_and_ci.rst
+   * - 144
+     - spb_top b0
+     - sign-off's layout and timing checks on run 143 (partial); hold misses by 0.8 ps at two scan inputs, removal in scan shift by 19.9 ps
+     - as 143
+     - -63.4 (sign-off)
+     - -4.62
+     - -0.7 at FF, -0.8 at SS (sign-off)
+     - -
+     - 0 (sign-off routing)
+     - as 143
+     - 017_useful_skew_and_ci.rst
+   * - 145
+     - spb_top a0
+     - sign-off's grid, macros, lvs, power and ir on run 130 (partial): all pass
+     - as 130
+     - -
+     - -
+     - -
+     - -
+     - -
+     - as 130
+     - 017_useful_skew_and_ci.rst

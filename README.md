@@ -10,20 +10,25 @@ Configuration packets arrive on their own 312.5 MHz clock. The block is 1025.136
 and 1025.136 x 142.020 um in b0, where the MAC cluster takes a strip off the north edge.
 
 Both revisions of the partition are signed off in the final outline, on the mended RTL with the M6 bands
-below (SIGNOFF PASS, runs 87 and 88). The top is **not signed off**. The admission counters were mended after
+below (SIGNOFF PASS, runs 87 and 88); b0's partition has since been laid out again with more hold margin on
+its MAC inputs (run 126), and sign-off's layout and timing checks pass on it (partial run 139), but it has
+not had a whole sign-off run again. The top is **not signed off**. The admission counters were mended after
 the top's earlier layouts (commit 59d9a15, so that a reserve admission leaves the shared pool alone and a
 dropped candidate is credited in the next cycle), and the RESERVE write check then reads the same pool.
 About 2,050 nets must then cross the spine's busiest line, so each partition keeps two bands of M6 free for
 the top's east-west wires. The uplink's user lane drives up_tuser and up_tlast from registers (commit
-212abff), and the top is placed at a density of 0.60. `make final-top` builds run 114 in a0 and run 116 in
-b0. Both route with no router violation and meet hold, and a0 meets up_tuser's output budget, but both
-**miss setup at SS**: a0 by 54.3 ps in the flow and 54.4 ps in sign-off's timing, b0 by 108.4 ps in the
-flow and 108.1 ps in sign-off's timing. The failing ends are spread over the admission's sums, credits,
-rooms and decisions, the link store's write data and the partitions' inputs
-(runs/015_top_setup_causes.rst, runs/016_user_lane_and_density.rst). The layouts of runs
-46 (a0) and 47 (b0), which commit c5cb2f6 built and which met setup and hold in sign-off's timing, are of
-the RTL before the mend. Revision
-b0 of both levels keeps a0's pins (`make pin-compare`, run 116).
+212abff), and the top is placed at a density of 0.60. The top's ECO rounds move the clocks of registers on
+the paths that miss setup (useful skew, flow/spb_top_skew.tcl). `make final-top` builds run 130 in a0
+(rebuilt byte for byte as run 140) and run 143 in b0. Both route with no router violation, but both **miss
+setup at SS**: a0 by 28.4 ps in the flow and 23.4 ps in sign-off's timing (35 ends), b0 by 70.2 ps in the
+flow and 63.4 ps in sign-off's timing (240 ends). a0 meets hold. b0 **misses hold** in sign-off's timing by
+0.8 ps at two scan inputs, and the core reset's removal in scan shift by 19.9 ps at FF, since its
+synchronizer now sits beside its pin and the ECO's delay chain is as short as a0's. The failing setup ends
+are the admission's rooms, class credits and decisions' drop flags, whose registers form loops that skew
+cannot take further, the write address into partition 0, and in b0 the dequeue's candidate registers
+(runs/017_useful_skew_and_ci.rst). The layouts of runs 46 (a0) and 47 (b0), which commit c5cb2f6 built and
+which met setup and hold in sign-off's timing, are of the RTL before the mend. Revision b0 of both levels
+keeps a0's pins (`make pin-compare`, run 143).
 
 ![Routed top, a0](doc/images/spb_top_a0_routed.png)
 
@@ -32,19 +37,19 @@ b0 of both levels keeps a0's pins (`make pin-compare`, run 116).
 ## Targets and results
 
 Figures are from the runs named in the last column (records in `runs/`, run 45 on in
-runs/010_routability_closure.rst to runs/016_user_lane_and_density.rst). The partition's RTL is unchanged
-since commit cd166a2, and its layouts are those of runs 87 and 88. The top's figures of runs 109 to 117 are
-of the present RTL and of the layouts that `make final-top` builds (run 114 in a0, run 116 in b0; run 109
-is run 114 before its ECO's core reset chain). Figures marked "before the mend" (runs 46 to 48) are of the
+runs/010_routability_closure.rst to runs/017_useful_skew_and_ci.rst). The partition's RTL is unchanged
+since commit cd166a2; its a0 layout is that of run 87, and its b0 layout that of run 126. The top's figures
+of runs 130 to 144 are of the present RTL and of the layouts that `make final-top` builds (run 130 in a0,
+run 143 in b0). Figures marked "before the mend" (runs 46 to 48) are of the
 RTL of commit cd166a2 and the layouts of commit c5cb2f6 (see the specification's RTL freeze). Figures that
 rest on the SRAM macros' typical-only views are estimates.
 "Sign-off, partial" marks a `signoff run --only` on the named layout, which is no sign-off.
 
 | Target | Specification | Measured, a0 | Measured, b0 | Run |
 |---|---|---|---|---|
-| clk_core setup at SS (0.63 V, 100 C) | 1.0 ns, 30 ps uncertainty, 5% OCV | partition +13.7 ps (sign-off, run 87); present top -54.4 ps (sign-off timing, partial, run 117) and -54.3 ps (flow, run 114), with up_tuser's 550 ps output budget met; top before the mend +3.6 ps (sign-off timing, partial, run 48) | partition +14.5 ps (sign-off, run 88); present top -108.4 ps (flow, run 116); -108.1 ps (sign-off timing, partial, run 119); top before the mend +0.5 ps | 48, 87, 88, 114, 116, 117, 119 |
-| Hold at FF, 8 ps uncertainty | no violation | partition +5.5 ps (sign-off, run 87); present top +5.3 ps (sign-off timing, partial, run 117) and +12.2 ps (flow, run 114) | partition +9.7 ps (sign-off, run 88); present top +0.3 ps (flow, run 116); +1.9 ps (sign-off timing, partial, run 119) | 87, 88, 114, 116, 117, 119 |
-| Slew and load | Liberty's limits, 0.32 ns slew | partition met (sign-off); present top: no pin over a limit (sign-off, partial, run 117) | partition met (sign-off); present top : no pin over a limit (sign-off, partial, run 119) | 87, 88, 117, 119 |
+| clk_core setup at SS (0.63 V, 100 C) | 1.0 ns, 30 ps uncertainty, 5% OCV | partition +13.7 ps (sign-off, run 87); present top -23.4 ps, 35 ends (sign-off timing, partial, run 131) and -28.4 ps (flow, run 130); top before the mend +3.6 ps (sign-off timing, partial, run 48) | partition +4.5 ps (sign-off timing, partial, run 139); present top -63.4 ps, 240 ends (sign-off timing, partial, run 144) and -70.2 ps (flow, run 143); top before the mend +0.5 ps | 48, 87, 130, 131, 139, 143, 144 |
+| Hold at FF, 8 ps uncertainty | no violation | partition +5.5 ps (sign-off, run 87); present top +6.9 ps (sign-off timing, partial, run 131; +6.1 ps at SS) and +11.1 ps (flow, run 130) | partition +11.9 ps (sign-off timing, partial, run 139); present top -0.7 ps at a scan input, and the core reset's removal in scan shift -19.9 ps (sign-off timing, partial, run 144), against +1.7 ps in the flow (run 143) | 87, 130, 131, 139, 143, 144 |
+| Slew and load | Liberty's limits, 0.32 ns slew | partition met (sign-off); present top: no pin over a limit (sign-off, partial, run 131) | partition met (sign-off, partial, run 139); present top: no pin over a limit (sign-off, partial, run 144) | 87, 131, 139, 144 |
 | Throughput, whole-cell frames on every port | at least 99.9% of the cycles with up_tready high and a frame queued | 100.0% (`workload`); 100.0% after a stall has filled the buffer (`refill`); every cycle with up_tready high and a frame queued moves a beat (`stall_sweep`, and `ready_random` at 10 to 90%) | the same netlist | testbench runs, 24 of 24 on the present RTL |
 | Partition cells | at most 1.5 x 12,000 | 10,810 | a0's netlist | 48 |
 | Top (spine) cells | at most 1.5 x 100,000 | 104,064 cells from synthesis of the present RTL; 97,240 logic cells before the mend (sign-off size check) | a0's netlist | 48, 114 |
@@ -53,15 +58,15 @@ rest on the SRAM macros' typical-only views are estimates.
 | Block outline | about 7:1, at most 152,000 um2 | 1025.136 x 147.690 um, 6.94:1, 151,402 um2 | 1025.136 x 142.020 um, 7.22:1, 145,590 um2 | 46, 47 |
 | Channels between partitions | at most 10 um | 4.992 um | 4.992 um | 46, 47 |
 | b0 pins against a0 | E, W, S unmoved; N moved by the strip, in order | | both levels pass (`make pin-compare`) | 47 |
-| Register clocks at ports | within 50 ps of the mean arrival | sign-off's constraint audit that judges this has not ended on a layout of the mended RTL (stopped by its time-out on run 76's layout, run 94) | not run | 94 |
-| A buffer at every port | sign-off's electrical check | partition met; top: every one of the 1,559 port bits meets a buffer first (`make port-buffers`) | the same (`make port-buffers REV=b0`) | 114, 116 |
-| SLVT share of cells | at most 25% | partition 4.8%, top 23.1% of 138,228 cells (routed netlists) | partition 1.0%, top 20.6% of 141,574 cells | 114, 116 |
-| Static IR drop | 1% partition and 2% top, 3% in all | partition 0.29% (sign-off); top 0.68% on VDD, 0.78% on VSS (sign-off, partial, run 109); both levels together 1.57% before the mend (run 48) | partition 0.28% (sign-off); top 1.49% on VDD, 1.25% on VSS before the mend (sign-off, partial) | 48, 109 |
-| Power at TT, workload | none given | 19.8 mW a partition (sign-off estimate); top 201 mW for the block with its partitions before the mend (sign-off, partial); the power check passed on run 109 | partition 19.7 mW; block 200 mW before the mend (sign-off, partial) | 48, 109 |
-| Equivalence, routed top with its RTL | proof | EQUIVALENT (`make equiv-routed-top`) | EQUIVALENT | 114, 116 |
-| Scan shift through every chain | every chain | both levels pass | both levels pass | 114, 116 |
-| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS with the M6 bands, 28 checks, a whole run with `--record` (runs/signoff/spb_slice-a0.txt) | SIGNOFF PASS with the bands, 29 checks, `--record` (runs/signoff/spb_slice-b0.txt) | 87, 88 |
-| Top sign-off | SIGNOFF PASS | not signed off: setup at SS fails (partial run 117); no whole run on a layout of the mended RTL | not signed off: setup at SS fails (partial run 119) | 117, 119 |
+| Register clocks at ports | within 50 ps of the mean arrival | within 19.1 ps at SS, 26.5 ps at FF, of 3,586 port registers (sign-off's constraint audit alone, partial run 132 on run 130) | not run on the present layout | 132 |
+| A buffer at every port | sign-off's electrical check | partition met; top: every one of the 1,559 port bits meets a buffer first (`make port-buffers`) | the same (`make port-buffers REV=b0`) | 130, 143 |
+| SLVT share of cells | at most 25% | partition 5.8%, top 22.9% of 139,562 cells (routed netlists) | partition 2.6% of 15,072 cells, top 21.1% of 140,997 cells | 130, 126, 143 |
+| Static IR drop | 1% partition and 2% top, 3% in all | partition 0.29% (sign-off); top 0.70% on VDD, 0.78% on VSS (sign-off, partial, run 145 on run 130); both levels together 1.57% before the mend (run 48) | partition 0.24% (sign-off, partial, run 139); top 1.49% on VDD, 1.25% on VSS before the mend (sign-off, partial) | 48, 139, 145 |
+| Power at TT, workload | none given | 19.8 mW a partition (sign-off estimate); top 201 mW for the block with its partitions before the mend (sign-off, partial); the power check passed on run 130 (run 145: 46.5 mW for the top's own cells) | partition 20.2 mW (sign-off estimate, partial, run 139); block 200 mW before the mend (sign-off, partial) | 48, 139, 145 |
+| Equivalence, routed top with its RTL | proof | EQUIVALENT (`make equiv-routed-top`) | EQUIVALENT | 130, 143 |
+| Scan shift through every chain | every chain | both levels pass | both levels pass | 130, 143 |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS with the M6 bands, 28 checks, a whole run with `--record` (runs/signoff/spb_slice-a0.txt) | SIGNOFF PASS on run 73's layout with the bands, 29 checks, `--record` (runs/signoff/spb_slice-b0.txt); the present layout (run 126) passes 12 layout and timing checks (partial run 139) and has had no whole run | 87, 88, 139 |
+| Top sign-off | SIGNOFF PASS | not signed off: setup at SS fails (partial run 131); no whole run on a layout of the mended RTL | not signed off: setup at SS, hold and removal in scan shift fail (partial run 144) | 131, 144 |
 
 ## Building
 
@@ -88,10 +93,10 @@ UTC on 2026-12-26, beside other runs):
 
     memory                   seconds     make memory added a 34 GB swap file (80 GB in all)
     layout spb_slice         about 5 min   synthesis of the partition, then its layout to GDS and timing views, a0 and b0
-    layout spb_top a0        about 20 min  eight router threads: synthesis 5 min, routing 8.5 min, the ECO rounds 2.5 min (run 109)
-    layout spb_top b0        about 30 min  from a0's routed netlist: routing 20 min beside other runs (run 110)
-    sign-off spb_slice       not run again; SIGNOFF PASS in runs 87 and 88
-    sign-off spb_top         not run as in make signoff; see Status
+    layout spb_top a0        about 25 min  eight router threads: synthesis 5 min, routing 8.5 min (run 109), the three ECO rounds 8 min (run 140)
+    layout spb_top b0        about 45 min  from a0's routed netlist, beside other runs (run 143: 44 min, of which routing 29 and the ECO rounds 10)
+    sign-off spb_slice       not run again as a whole; SIGNOFF PASS in runs 87 and 88; b0's layout checks on run 126 in 13 min (run 139)
+    sign-off spb_top         not run as in make signoff; layout and timing checks about 40 min (runs 131, 142), the constraint audit 2 h 38 min (run 132); see Status
     project checks           run one by one: scan shift, four-state reset and clock report 10 min, equivalence 2 min
 
 The earlier outline's `make signoff` took 4 hours 10 minutes from a clean clone (run 33). The top's whole
@@ -115,8 +120,13 @@ Signed off: the partition in both revisions, on the mended RTL with the M6 bands
 SIGNOFF PASS in whole runs with `--record`, a0 with 28 checks (run 87) and b0 with 29 (run 88), which wrote
 their figures to runs/signoff.csv (runs/signoff/spb_slice-a0.txt and spb_slice-b0.txt; runs/015). The
 partition's sign-off bench also reads the top's RTL, and those runs read it before the user lane's change
-of commit 212abff; the partition's own RTL and layouts are unchanged, and it was not signed off again after
-that change. Nothing else is signed off. What each open item needs, with its figure, is here and in `signoff/pending`:
+of commit 212abff. a0's partition layout is unchanged since. b0's partition was laid out again with 60 ps
+of hold margin on its MAC inputs (commit edd0b2f, run 126), since b0 has no row between a MAC port and its
+partition pin where the top could delay it; sign-off's layout and timing checks pass on it (partial run
+139, runs/signoff/spb_slice-b0-partial-run139.txt: setup +4.5 ps at SS, hold +11.9 ps at FF, drc, lvs,
+IR drop 0.24%), but its bench, mutant, gate simulation and record checks have not been run on it, so it is
+not signed off again. Nothing else is signed off. What each open item needs, with its figure, is here and in
+`signoff/pending`:
 
 - Partition mutants: the partition's testbench now drives its cell store and checks that each data macro
   holds the word it last read in cycles without a read, which catches bank_ce[1] held at 1, the control
@@ -129,56 +139,77 @@ that change. Nothing else is signed off. What each open item needs, with its fig
   check: 96.7% of all mutants and 100% of the control mutants caught, and 93.3% and 80.0% by the
   partition's own bench alone, which sign-off notes as what binds at a release.
 
-- Top of a0 (run 114, `make final-top` at the present commit): synthesis gives 104,064 cells, placement
-  at density 0.60, and two ECO rounds on the routed layout. The first repairs the nets over a slew or load
-  limit (with slew judged against 310 ps, since sign-off reads some pins a few percent slower than the
-  flow), puts the delay chains on both reset synchronizers' paths for scan shift, and a port buffer in
-  front of any load left on an input's own net; the second repairs what the first left over a limit once
-  routed. Setup repair stays off beyond 40 ps of negative slack, since it lost ground on runs 74, 76 and
-  107. In the flow it misses setup at SS by 54.3 ps (TNS -5.85 ns), with hold +20.1 ps at SS and +12.2 ps
-  at FF and no router violation. The routed netlist is EQUIVALENT to the RTL (`make equiv-routed-top`), and
-  port buffers, Vt share and the routed floorplan pass. Sign-off's checks on it (partial run 117,
-  runs/signoff/spb_top-a0-partial.txt): placement, routing, parasitics and corners pass; setup fails at SS by 54.4 ps (287 of 48,923 ends, -4.38 ns in all, worst u_qm.write_addr_q[3] to u_slice0/wr_addr[3]), and every other slack item passes: up_tuser's output budget by 79.6 ps, hold at every corner (worst +5.3 ps at FF, scan_in[31] into partition 7), and the core reset's removal in scan shift (+3.6 ps at FF). Electrical fails only on its port buffer item, and no pin is over a slew or load limit. drc, lvs, grid, macros, power and ir were not run again on run 114 (see run 109 below). Scan shift at both levels, the four-state reset check and the clock report pass on it too.
-- Sign-off's checks on run 109, the same layout before the core reset chain and the 310 ps slew finding
-  (partial, stopped before drc had ended, runs/signoff/spb_top-a0-run109-partial.txt): placement, grid,
-  lvs, macros, power, ir (0.68% on VDD, 0.78% on VSS, the partitions counted at their Liberty's power
-  alone) and corners passed; slack failed on setup at SS (-55.0 ps, 292 ends) and on the core reset's
-  removal and hold in scan shift (-90.4 ps at SS), and electrical on one pin at 327.1 ps of slew and its
-  port buffer item. Those two faults led to the ECO's core reset chain and slew finding limit.
-- Where the top's setup goes: on run 109, timed by a script of this pass on the ECO's parasitics, 362 ends
-  fail at -4.2 to -52.4 ps, spread over the link store's write data and the admission's class sums, port
-  counts, class credits, unused-cell sums, prefix sums, decisions, lone checks and rooms (runs/016). On the
-  admission's failing paths of runs 76 and 96 the logic between the registers alone took 510 to 790 ps of
-  the 1,000 ps period (runs/015). RTL trials that shortened that logic (rooms from terms scaled a cycle
-  ahead, three-operand compares, rooms kept per group of ports) and higher synthesis aims all added cells
-  to the spine and lost 130 to 290 ps at placement (runs/016); none is committed.
-- Top of b0 (run 116, `make final-top REV=b0` after run 114): placed again from a0's routed netlist without
-  its buffers, it routes with no router violation and misses setup at SS by 108.4 ps in the flow, with
-  hold met. Its routed netlist is EQUIVALENT to the RTL; port buffers, Vt share,
-  the routed floorplan, scan shift at both levels and the four-state reset check pass, and `make
-  pin-compare` passes at both levels. Sign-off's checks on it (partial run 119,
-  runs/signoff/spb_top-b0-partial.txt): setup fails at SS by 108.1 ps (723 ends, -26.02 ns), worst on two
-  MAC port inputs of partition 2 that the ECO gave hold buffers without looking at their setup, and past
-  them on the admission (-97.7 ps) and the dequeue; every other slack item passes, hold at FF by 1.9 ps;
-  placement, parasitics and corners pass, and so does routing with no violation, and electrical fails only on its port buffer item.
-- Sign-off's RTL checks of the top on the present RTL (run 115, `--only lock,design,bench,coverage,mutants`,
-  runs/signoff/spb_top-a0-rtl-run115.txt): the bench passes all 16 items, and 100% of all mutants (30 of
-  30) and of the control mutants (20 of 20) are caught. Coverage could not run there: its compile outlasted
-  the 60-minute time-out beside the layout runs. Coverage alone then passed (run 118, runs/signoff/spb_top-a0-coverage-run118.txt): 99.6% of lines (1,961 of 1,969) and 98.35% of branches (596 of 606), with no uncovered point in the uplink lane. The testbench's own 24 runs pass
-  (`tb/run_bench.sh`), and `make lane-proof` proves the user lane with registered heads equal to the
-  direct lane.
+- Top of a0 (run 130, `make final-top` at the present commit, rebuilt byte for byte as run 140): synthesis
+  gives 104,064 cells, placement at density 0.60, and three ECO rounds on the routed layout. The first
+  repairs the nets over a slew or load limit (with slew judged against 310 ps, since sign-off reads some
+  pins a few percent slower than the flow), puts the delay chains on both reset synchronizers' paths for
+  scan shift, and a port buffer in front of any load left on an input's own net; the later ones repair
+  what the one before left over a limit once routed. Every round moves the clocks of registers at the ends
+  of the paths that miss setup (flow/spb_top_skew.tcl): later by a chain of buffers of their own, or
+  earlier by a level of the tree, each only as far as keeps the worst path in and out of it above what it
+  had, with 15 ps of hold kept at its D pins and hold buffers at the scan inputs it meets; port registers
+  keep their clocks. The three rounds took setup at SS from -54.0 ps after routing to -43.3, -28.4 and
+  -28.4 ps (TNS -5.85 to -0.50 ns), with hold +10.8 ps at SS and +11.1 ps at FF and no router violation;
+  the clock report gives an insertion of 286.9 to 757.5 ps at SS. The routed netlist is EQUIVALENT to the RTL
+  (`make equiv-routed-top`), and port buffers, Vt share (SLVT 22.9% of 139,562 cells), the routed
+  floorplan, scan shift at both levels, the four-state reset check and the clock report pass. Sign-off's
+  checks on it (partial run 131, runs/signoff/spb_top-a0-partial-run131.txt): setup fails at SS by 23.4 ps
+  (35 of 48,923 ends, -0.344 ns in all), worst u_adm.judge_share_total[2] to u_adm.room_class[7][0], then
+  the class credits and drop flags and u_qm.write_addr_q[1] into partition 0 (-18.5 ps). Every other slack
+  item passes: output budgets (+81.7 ps at SS), hold at every corner (+6.1 ps at SS at a scan input, +6.9
+  ps at FF at scan_in[31] into partition 7), and the core reset's removal in scan shift (+5.5 ps at FF).
+  Placement, routing, parasitics and corners pass; electrical fails only on its port buffer item, with no
+  pin over a slew or load limit. Grid, macros, lvs, power and ir pass on it (partial run 145,
+  runs/signoff/spb_top-a0-phys-run145.txt; IR drop 0.70% on VDD and 0.78% on VSS); drc was not run on it.
+- What is left of the top's setup: the rooms, class credits and drop flags form loops of registers (a
+  decision's drop flags feed the class credits, which feed the next decision), and skew can only share a
+  loop's slack among its registers. Setup repair in a fourth ECO round (run 136) read -15.4 ps in the flow
+  but -39.6 ps in sign-off's timing, with three pins over the slew limit in scan shift on its new buffers
+  (partial run 137), so it is not in the flow. On the admission's failing paths the logic between the
+  registers alone took 510 to 790 ps of the 1,000 ps period (runs/015). RTL trials that shortened it added
+  cells to the spine and lost 130 to 290 ps at placement (runs/016); none is committed.
+- Top of b0 (run 143, `make final-top REV=b0` after run 140): placed again from a0's routed netlist without
+  its buffers, with the core reset synchronizer held beside its pin (commit 1ff19ea), and given the same
+  three ECO rounds. Its partition's MAC inputs now need no hold buffer at the top. It routes with no router
+  violation at -116.6 ps, and the rounds take it to -98.6, -84.1 and -70.2 ps of setup at SS in the flow
+  (TNS -7.66 ns), with hold +6.3 ps at SS and +1.7 ps at FF. Its routed netlist is EQUIVALENT to the RTL;
+  port buffers, Vt share (SLVT 21.1% of 140,997 cells), the routed floorplan, scan shift at both levels and
+  the four-state reset check pass, and `make pin-compare` passes at both levels. Sign-off's checks on it
+  (partial run 144, runs/signoff/spb_top-b0-partial-run144.txt): setup fails at SS by 63.4 ps (240 of 48,923
+  ends, -4.62 ns), worst u_adm.room_class[6][0] to u_adm.drop_charged[15]; hold fails by 0.8 ps at SS and
+  TT and 0.7 ps at FF, each at one scan input of the prefix sums' registers (u_adm.u_prefix.ahead_class[88]
+  and [84]); and the core reset's
+  removal in scan shift fails by 13.9 ps at TT and 19.9 ps at FF. The recovery check that run 141 failed
+  passes. Placement, parasitics and corners pass; electrical fails only on its port buffer item, with no
+  pin over a slew or load limit; routing passes.
+  Run 141, the same without the synchronizer's region, ended at -79.3 ps in the flow, and sign-off's
+  timing on it (partial run 142, runs/signoff/spb_top-b0-partial-run142.txt) read -69.5 ps of setup (147
+  ends) and a recovery miss of 49.1 ps at the synchronizer, which b0's placement had put 400 um from its
+  pin.
+- Testbench compile: continuous integration failed on commit deb921f when sign-off's coverage compile
+  outlasted its 60-minute time-out. The bench's loops now stay loops in the simulator's C++ (commit
+  13d097c), and the first steps of `make ci`'s bench-check pass on it in 849 s for the top (run 128,
+  runs/signoff/spb_top-a0-rtl-run128.txt: bench 16 of 16, coverage 99.6% of lines and 98.35% of
+  branches, 100% of all mutants and of the control mutants) and 582 s for the partition (run 129,
+  runs/signoff/spb_slice-a0-rtl-run129.txt). The testbench's own 24 runs pass (`tb/run_bench.sh`), each
+  with the same log as before, and `make lane-proof` proves the user lane with registered heads equal to
+  the direct lane.
 - No whole sign-off run of the top has ended on any layout of the mended RTL. The last whole run with five
   times the time-outs (run 48, on run 46's layout) was stopped before extraction, since its constraint
   audit alone takes over three hours; its RTL read held the sign-off process over 40 GB.
 - Constraint audit (clocks, sdc, constrained, exceptions): a fault of the command in the whole run (rows in
-  `signoff/pending`). Its stand-in, the same four checks alone with five times the time-outs, takes about
-  3 h 20 min and has not been run on the present layouts, so sign-off has not judged the port registers'
-  50 ps window on them.
+  `signoff/pending`). Its stand-in, the same four checks alone with five times the time-outs
+  (`signoff/spb_top_audit.toml`), was run again on run 130's layout (run 132, runs/signoff/spb_top-a0-audit-run132.txt) and passed all four
+  in 2 h 38 min beside other runs: clocks 16 of 16 (the 3,586 port registers' clocks within 19.1 ps of the
+  mean arrival at SS, against 50 ps), sdc 21 of 21, constrained 19 of 19 and exceptions 3 of 3. It has not
+  been run on b0's present layout. The whole run's time-out still stops the audit, so the rows stay.
 - RTL check at the top: a fault of the command (row in `signoff/pending`); `make equiv-routed-top` stands in
-  and proves the routed netlists of runs 114 and 116 equal to the RTL.
+  and proves the routed netlists of runs 130 and 143 equal to the RTL. Tried again alone with five times
+  the time-outs (run 134), the check was stopped after 33 minutes, still reading the RTL at 37.5 GB
+  resident, when the machine had run into swap beside the layout and sign-off runs.
 - Port buffers: sign-off's electrical check counts the MAC port bits, which meet only partition pins, as
-  unbuffered (row marked as a fault of the command). `make port-buffers` stands in and passes on runs 114
-  and 116.
+  unbuffered (row marked as a fault of the command). `make port-buffers` stands in and passes on runs 130
+  and 143.
 - Hand-off: `make handoff` has not been run on the present layouts; it collected every view of both levels
   of runs 46 and 47.
 - Release 1.0 (doc/release.rst) is not made: it needs both levels of both revisions signed off and one clean
@@ -186,6 +217,11 @@ that change. Nothing else is signed off. What each open item needs, with its fig
 - `make signoff` has not been run as one command on these layouts.
 - runs/signoff.csv still holds the top's figures from run 33's layout (the record check compares a run's
   figures with it); the next whole run of the top on run 46's or 47's layout must be run with `--record`.
+- Weakness of the ECO's skew step: it takes each stage at a fixed delay (about 27 ps at SS for a BUFx2 on
+  one clock pin), and it judges hold at the scan inputs it mends on the new buffers' pins alone, before
+  their wires are routed. Both of b0's hold misses of run 144 are at scan inputs of registers that it
+  delayed and then mended (u_adm.u_prefix.ahead_class[88] and [84]); the flow, on extracted wires after
+  the round, read hold +1.7 ps at FF.
 - Weaknesses found by the testbench runs: the interface description does not say whether a one-cycle
   partition reset is allowed (the spine never makes one); the `full_buffer` run reaches the free-pool
   hazard only under the present bank rule; and `refill`'s 95% bound would pass a lane that loses one cycle
